@@ -43,6 +43,7 @@ Port                Dir  Width  Meaning
 
 The fabric sends a flit only with a credit in hand, as four beats in
 consecutive cycles, the first with ``fab_tx_first``.
+Full rate needs the first beat at most 4 cycles after the credit pulse.
 After a core reset the fabric holds no credit and the bridge returns two.
 A beat sent without credit, a flit of other than four consecutive beats, or a
 beat during a core reset is a fabric error whose outcome is undefined.
@@ -177,8 +178,9 @@ Where requests meet
   of the choice affects the next slot.
 * A NAK and an acknowledgement in one header: the acknowledgement is taken
   first.
-* A NAK arriving while a replay runs from another number rewinds again; one
-  for the number that the running replay started from is ignored.
+* A NAK with hold = 0 for the number that a running replay started from,
+  while that replay was started by a NAK, is ignored. Any other NAK rewinds
+  again, including one with hold = 1.
 
 Partition, ``lulua_fec``
 ========================

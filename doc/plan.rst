@@ -162,70 +162,333 @@ Replay and acknowledgement
 Receiver
 --------
 
-The receiver keeps the expected sequence number *E* and one of three gap
-states.
+The receiver handles one received slot at a time, in slot order.
+Its decision for a flit, and the resulting *E*, gap state and NAK request,
+are in force before the next slot is handled.
 
-=============  =========================================================
-State          Meaning
-=============  =========================================================
-``open``       no flit is missing
-``nak_sent``   one NAK has been sent for *E*; nothing more is asked for
-``credit``     flit *E* was refused for lack of fabric credit and the
-               NAK for it waits until credit for a whole flit is there
-=============  =========================================================
+A flit is bad when any of the four partitions flags its codeword, or when
+its kind is 2 or 3.
+A bad flit is never delivered and its header is not read, whichever
+codeword was flagged.
 
-Each received flit is handled as follows, in one place, in slot order.
+===============  ======================  ==============  ==============
+Flit             ``open``                ``nak_sent``    ``credit``
+===============  ======================  ==============  ==============
+bad              NAK request,            dropped         dropped
+                 to ``nak_sent``
+good idle        header read             header read     header read
+*E*, credit      delivered, *E* + 1,     as in ``open``  as in ``open``
+                 to ``open``
+*E*, no credit   dropped, to ``credit``  dropped, to     dropped
+                                         ``credit``
+ahead of *E*     dropped, NAK            dropped         dropped
+                 request, to
+                 ``nak_sent``
+behind *E*       dropped                 dropped         dropped
+===============  ======================  ==============  ==============
 
-* A bad flit (any module's codeword bad, or a header whose kind is 2 or 3)
-  is dropped, and its header is not read. In ``open`` it sends one NAK for
-  *E* and moves to ``nak_sent``.
-* A good idle flit is dropped after its header is read.
-* A good data flit with seq = *E* is delivered if the fabric receive credit
-  holds a whole flit at its first beat. *E* then advances and the state
-  returns to ``open``. Without credit the flit is dropped and the state
-  becomes ``credit``.
-* A good data flit ahead of *E* is dropped. In ``open`` it sends one NAK for
-  *E* and moves to ``nak_sent``; in the other states it is dropped silently.
-* A good data flit behind *E* is a duplicate and is dropped. The next
-  header acknowledges it again.
+*E* changes only on a delivery.
+A flit refused for lack of credit leaves *E* where it was.
+A delivery or a refusal cancels a NAK request that has not yet been sent.
 
-In ``credit`` every header sent carries hold = 1.
-When the fabric's credit covers a whole flit again, one NAK with hold = 1
-is sent and the state becomes ``nak_sent``.
-Every header sent carries ack_seq = *E*.
-The NAK goes out in the header of the next flit sent, data or idle, and
-only in that one.
+In ``credit``, once the fabric receive credit covers a whole flit, a NAK
+request with hold = 1 is made and the state becomes ``nak_sent``.
+If flit *E* arrives with credit before that request is made, it is
+delivered and no NAK is sent.
+
+A NAK request is carried by the header of the next flit that leaves,
+data or idle, and by that header only.
+The ack_seq of that header, and so the number the NAK names, is *E* in the
+cycle the header is built.
+A header without a NAK carries hold = 1 while the gap state is ``credit``,
+and hold = 0 in ``open`` and ``nak_sent``.
+Note that after the NAK with hold = 1 the state is ``nak_sent``, so the
+headers after it carry hold = 0 again.
+
+Training codewords carry no header, so nothing is sent or read as a header
+while the link trains.
+A NAK request still waiting when the link leaves the data phase is dropped.
+At the first data slot after a training with kept = 1, *E* is kept, the
+gap state is ``open`` and no NAK request is waiting.
 
 Sender
 ------
 
-The sender keeps the next new sequence number *N*, the oldest
-unacknowledged number *A* and the replay pointer.
-The buffer holds flits *A* to *N*-1, and a new flit is taken from the fabric
-only while N - A < 64.
+=====================  =========================================================
+State                  Meaning
+=====================  =========================================================
+*A*                    oldest unacknowledged number
+*N*                    next new number
+*R*                    replay pointer (a replay runs while *R* differs from *N*)
+replay start           the number the running replay started from
+started by NAK         1 when the running replay was started by a NAK
+rewind count           counted rewinds since *A* last moved
+hold view              hold of the last good header, taken as 0 in a NAK
+replay timer           core cycles, compared with ``REPLAY.timer``
+=====================  =========================================================
 
-* An ack_seq from a good flit's header moves *A* forward to it when it lies
-  between *A* and *N*. It resets the replay timer and the rewind count.
-* A NAK for *n* is first taken as an acknowledgement of everything before
-  *n*. The sender then rewinds to *n* (go-back-N): the following slots
-  resend *n*, *n*+1 and so on before any new flit. A NAK for the number that
-  a running replay started from is ignored. A NAK with hold = 0 counts one
-  rewind; with hold = 1 it counts none.
-* The replay timer counts cycles while *A* differs from *N* and the last
-  received header had hold = 0. When it reaches ``REPLAY.timer`` it rewinds
-  to *A*, counts one rewind and restarts.
-* The rewind count is the number of counted rewinds since *A* last moved.
-  When it exceeds ``REPLAY.limit`` the link retrains, keeping its replay
-  state.
+While a replay runs, every data slot sends flit *R* and advances *R*.
+New flits are taken from the transmit buffer only while no replay runs and
+N - A is below 64.
 
-Acknowledgement fields are written into the header as the flit leaves the
-replay buffer, so a replayed flit carries current ones.
+The header of every good received flit is used in this order:
 
-What the model checks found
----------------------------
+#. An ack_seq outside the window (behind *A* or beyond *N*) cannot occur on
+   a working link. The whole header is then ignored, NAK included, and an
+   assertion flags it in simulation.
+#. An ack_seq ahead of *A* moves *A* to it and frees the entries before
+   it. It clears the rewind count and the replay timer. If *R* is now
+   behind *A*, *R* is set to *A*, so freed entries are never read.
+#. The hold view is set to the header's hold when nak = 0, and to 0 when
+   nak = 1.
+#. With nak = 1 the header names *n* = ack_seq, which after step 2 equals
+   *A*:
 
-The replay rules were model-checked before the RTL was written; the models
-and what they leave out are described under Verification.
+   * If *n* = *N* nothing is replayed and no rewind is counted. This
+     follows a bad idle flit at the partner.
+   * A NAK with hold = 0 for the replay start, while a replay started by a
+     NAK runs, is ignored.
+   * Otherwise the sender rewinds to *n*: *R* = *n*, replay start = *n*,
+     started by NAK = 1, and the replay timer is cleared. A NAK with
+     hold = 0 counts one rewind, one with hold = 1 counts none.
+
+A NAK with hold = 1 is never ignored, because the partner sends it only
+after it refused flit *n* for credit, which may have been the replayed
+copy.
+A NAK that arrives while a replay runs from another number, or while a
+replay started by the timer or by the resume after training runs, rewinds
+again.
+
+The replay timer counts core cycles while the link is in the data phase,
+*A* differs from *N*, no replay runs and the hold view is 0.
+It is cleared when *A* moves, at every rewind, in every cycle in which the
+hold view is 1, and during training.
+When it reaches ``REPLAY.timer`` the sender rewinds to *A* (replay start =
+*A*, started by NAK = 0), counts one rewind and clears the timer.
+``REPLAY.timer`` must exceed the longest time from sending a flit to
+receiving the header that answers it, or the timer fires on a healthy
+link.
+
+The rewind count is cleared when *A* moves and at the end of training.
+When a counted rewind would make it exceed ``REPLAY.limit``, the link
+retrains instead of replaying.
+With the reset value of 8 the ninth counted rewind without progress
+retrains.
+
+After a training with kept = 1 on both sides, the sender rewinds to *A* at
+the first data slot (started by NAK = 0) without counting, and starts with
+a hold view of 0 and a cleared timer and rewind count.
+
+Acknowledgement fields (nak, hold and ack_seq) are written into the header
+of every data and idle flit after the replay buffer, from the receiver's
+state in the cycle the header is built (S-1, the slice registers).
+The buffer never holds them, so a replayed flit carries current ones.
+Kind and seq come with the slot choice.
+
+Timing of a NAK
+---------------
+
+The cycles below count from the cycle in which partition 0 presents the
+status and header of a received slot.
+
+=====  =============================================================
+Cycle  Step
+=====  =============================================================
+0      partition 0 presents the header
+1      the top registers it
+2      acknowledgement and NAK compared against the window and
+       applied, and used by the slot choice of this cycle
+3      SRAM read, first beat of the replayed slot
+4      read data registered
+5      slice registers, acknowledgement fields inserted
+6      the partition registers the first replayed slice
+=====  =============================================================
+
+The replay starts at the first slot whose choice cycle is cycle 2 or later.
+A NAK registered by the top in the choice cycle itself is therefore used
+by the next choice, four cycles later.
+Module alignment places cycle 2 on a choice cycle, so the first replayed
+slice is registered in the partition 6 cycles after the header was
+presented.
+At any other phase it is 7 to 9 cycles.
+Only a training codeword delays the replay further.
+
+A new flit and a replayed flit are never chosen for the same slot, so the
+SRAMs are either written or read in cycles S-3 to S.
+A NAK acts only through the slot choice, and nothing starts a read outside
+it.
+
+Model check
+-----------
+
+The rules above were model-checked in Murphi (``make model``, outside CI) before the
+replay and receive units were written.
+One model covers the messages between two link ends over a channel that corrupts
+flits, and the other the replay pipeline cycle by cycle.
+
+=================  ======================================  ===========  ========
+Run                Configuration                           States       Time
+=================  ======================================  ===========  ========
+``link_general``   2 bad flits A to B, 1 lost NAK, one     7,347,516    98 s
+                   retrain, timer, fabric credit varies
+``link_dr1``       one bad codeword, no timer, credit      8,004        < 1 s
+                   always there
+``link_stall``     no faults, timer, fabric credit held    3,144        < 1 s
+                   back without bound
+``pipeline``       all four header phases, one training,   1,207,311    48 s
+                   fabric delay 1 to 3 cycles
+=================  ======================================  ===========  ========
+
+The link model uses a window of 3 with sequence numbers modulo 12 (the
+plan's 64 of 256 scaled down), channels two flits deep, ``REPLAY.limit``
+= 1 and one flit of fabric receive credit.
+The pipeline model uses a window of 4 with sequence numbers modulo 8, and
+acknowledgement numbers of its own receiver modulo 4.
+
+Rules of the plan that had to change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+**A NAK with hold = 1 was ignored.**
+With the plan's rule (a NAK for the number a running replay started from
+is ignored), the run ``link_ignore_any`` fails "counted rewinds never
+outnumber faults" in 16 steps with no fault at all.
+Flits 0 to 2 are sent, flit 0 is delivered and acknowledged, and the link
+retrains.
+The resume replay from 1 starts, the partner refuses flit 1 for lack of
+credit, and when credit returns it sends the NAK with hold = 1 for 1.
+That NAK arrives while the replay from 1 still runs and is ignored, flit 2
+is then dropped silently in ``nak_sent``, and only the replay timer
+recovers, with a counted rewind.
+Without a retrain the same sequence follows one bad codeword when the
+replayed copy is refused (18 steps, two counted rewinds for one fault).
+The fix is that a NAK with hold = 1 is never ignored, and that only a NAK
+with hold = 0 is ignored, and only while a replay started by a NAK for the
+same number runs.
+
+**The fabric transmit delay of 4 cycles loses slots.**
+Run ``pipeline_fabric_delay`` (the plan's 4 cycles) fails "idle slot while
+the fabric keeps up" in 16 cycles.
+The choice in cycle *c* takes the flit of entry 0, the credit pulse is in
+*c* + 1, and the fabric sends the first beat of the next flit in *c* + 5.
+Its last beat is on the port in *c* + 8, the cycle of the choice that needs
+it, so that choice finds three beats and sends an idle flit.
+With the first beat at most 3 cycles after the pulse the model finds no
+idle slot, so the plan's figure must be 3 cycles.
+
+**A transmit buffer entry is refilled while it is read.**
+The credit for a flit goes back in the cycle after its choice, but the SRAM
+reads the flit's beats from the buffer in cycles S-3 to S.
+A fabric that answers the credit in one cycle therefore writes beat 0 of
+the next flit into the entry while beats 1 to 3 of the leaving flit are
+still to be read.
+Run ``pipeline_free_late``, in which an entry is freed only after its last
+beat is read, fails "flit sent with no free buffer entry" in 9 cycles.
+The fix is to treat the entry as free from the choice and to write beat *k*
+of the next flit only after beat *k* of the leaving one was read, which the
+timing guarantees.
+
+**The hold bit of a NAK.**
+The first run of the link model stopped with the sender's last header
+being the NAK with hold = 1, which the plan's timer rule reads as "the
+partner waits for credit", so the timer stayed stopped.
+On the link the next header clears it one slot later, so this is not a hang
+in hardware, but the rule now takes the hold view only from headers without
+a NAK.
+
+Properties and their broken rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each switch below is a constant at the top of its model.
+The traces are the shortest ones (one thread) and are in the build folder
+as ``<run>.log``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - Property
+     - Broken rule (switch)
+     - Counterexample
+   * - one bad codeword gives exactly one rewind
+     - NAK for every out-of-order flit (``nak_every``)
+     - Flit 0 is bad, flit 1 follows. The partner NAKs 0 for both. The replay of 0 and 1 ends before the second NAK arrives, which rewinds again and retrains (11 steps).
+   * - counted rewinds never outnumber faults
+     - plan's ignore rule (``ignore_any``)
+     - See above (16 steps).
+   * - fabric stall never reaches the replay limit
+     - timer runs while the partner reports hold (``timer_hold``)
+     - The partner refuses flit 1 and sends hold = 1. The timer fires twice while the stall lasts and the link retrains (12 steps).
+   * - no deadlock (stuck)
+     - hold stays 1 in ``nak_sent`` (``hold_sticky``)
+     - After a retrain a bad idle flit makes the partner NAK 1, which the sender takes as an acknowledgement because 1 is not yet sent. Flit 1 is then corrupted, the partner waits in ``nak_sent`` with hold = 1, the timer never runs, and with the window full nothing can happen (19 steps).
+   * - every flit is acknowledged (liveness)
+     - same, deadlock check off
+     - The same state found by the liveness check (5,466,804 states, 85 s).
+   * - flit delivered out of order
+     - refused flit advances *E* (``skip_refused``)
+     - Flit 1 is refused for credit, *E* moves to 2 and flit 2 is delivered (7 steps).
+   * - flit delivered twice
+     - a flit behind *E* is delivered (``dup_delivered``)
+     - Flit 0 is delivered, the link retrains before the acknowledgement leaves, and the resume replay of 0 is delivered again (6 steps).
+   * - delivered payload differs
+     - only the header codeword's status is used (``one_module``)
+     - Flit 0's payload codeword is uncorrectable, the header is good, and the flit is delivered (3 steps).
+   * - buffer entry reused before acknowledged
+     - window test N - A <= 3 (``window``)
+     - A fourth flit is taken while flit 1 is unacknowledged (6 steps).
+   * - ack or nak outside the window
+     - sender restarts at 0 on a retrain with kept = 1 (``tx_forget``)
+     - After the retrain the partner's ack_seq 1 lies outside the sender's empty window (5 steps).
+   * - sram read and written in one cycle
+     - NAK loads the read address at once, not through the choice (``fast_read``)
+     - NAK for 0 compared at phase 1, during the write window of new flit 0 (10 cycles).
+   * - replayed flit carries an old acknowledgement
+     - acknowledgement fields stored with the flit (``acks_stored``)
+     - Flit 0 is written with ack 0, *E* moves to 1, and the replay of 0 leaves with ack 0 (15 cycles).
+   * - buffer entry overwritten before acknowledged
+     - window test N - A <= 4 (``window``)
+     - The fifth flit is chosen with flit 0 unacknowledged (116,239 states).
+   * - fabric credit over two
+     - a credit also for replayed slots (``credit_replay``)
+     - A replay slot returns a credit while one flit is buffered and another arrives, which makes three (13 cycles).
+   * - flit sent with no free buffer entry
+     - entry freed after its last beat (``free_late``)
+     - See above (9 cycles).
+   * - nak to replay missed 6 cycles at the planned phase
+     - one more register before the compare (``broken_extra_stages = 1``)
+     - At the planned phase the compare falls one cycle after the choice and the replay arrives after 10 cycles.
+   * - nak to replay took more than 9 cycles
+     - two more registers, header at phase 1
+     - Replay after 11 cycles.
+   * - idle slot while the fabric keeps up
+     - fabric delay of 4 cycles (``plan_fabric_delay``)
+     - See above.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The link model carries data in one direction only, from A to B, and B's
+headers ride on idle flits.
+Bad flits on the return path lose only a NAK: a lost header without a NAK
+is repeated by the next slot, so it is modelled as a delay.
+Loss of replay state (kept = 0) and the training itself are not modelled,
+and a retrain flushes both channels at once.
+The model has no time.
+The replay timer fires only when the link is quiet (both channels empty,
+the partner has no header to send, no replay runs), which stands for a
+``REPLAY.timer`` far longer than the round trip.
+For the same reason the scenario with one bad codeword runs without the
+timer.
+Payload tags equal the sequence number, and only one flit of fabric receive
+credit is modelled.
+
+The pipeline model has no protocol partner.
+Headers name any number in the window at the planned rate of one per slot,
+in order, and the model's own receiver advances *E* at will.
+It has no rewind count, replay timer or limit, one SRAM stands for the
+eight, one training period is allowed, and payload data is not carried, so
+the data check rests on the SRAM addressing and the buffer's beat order.
+The header phase is fixed for a run, and all four phases are explored.
 
 Transmit slot schedule
 ======================
@@ -246,13 +509,22 @@ Fabric transmit buffer
 ----------------------
 
 The transmit buffer holds two flits.
-After a core reset the bridge returns two credits, one a cycle, and then
-returns one credit for each flit that leaves the buffer, in the cycle after
-the slot choice that takes it.
-A fabric that sends the first beat of a flit within 4 cycles of the credit
-pulse keeps the bridge at full rate.
-This is the fabric's credit-to-beat delay that the bridge supports, and the
-sustained testbench run uses it.
+After a core reset the bridge returns two credits, one a cycle.
+It then returns a credit only for a slot choice that takes a new flit, in
+the cycle after that choice, and never for a replayed, idle or training
+slot.
+The entry of the flit taken is free from the choice.
+Beat *k* of the leaving flit is read in cycle S-3+k, and beat *k* of the
+next flit can be written into the entry from cycle S-2+k, so each beat is
+read before it is overwritten.
+A flit counts as whole for the choice once its first three beats are
+stored and its last beat is on ``fab_tx_data``.
+A fabric that sends the first beat of a flit at most 4 cycles after the
+credit pulse therefore keeps the bridge at full rate, and the sustained
+testbench run uses that delay.
+The model check showed that a bridge which waited for the last beat to be
+stored would need a delay of 3 cycles, so the path from the port into the
+slot choice is part of the design and is timed as such.
 
 Fabric receive credit
 ---------------------
@@ -260,6 +532,7 @@ Fabric receive credit
 The fabric gives credit in flits (``fab_rx_credit``).
 The bridge delivers a flit only with credit for all of it at its first
 beat, and uses one credit a flit.
+A credit pulse counts in the cycle in which it is on the port.
 To keep full rate the fabric must hold at least two flits of credit and
 return each within 4 cycles of the flit's last beat.
 
