@@ -105,9 +105,14 @@ formed from bytes 0 to 123.
 The syndromes are S_j = c(alpha^j) for j = 0 to 3.
 An error at byte *b* has the locator alpha^(127-b).
 The code corrects any two byte errors.
-With three or more it reports the codeword uncorrectable where the
-locator's degree disagrees with the number of roots found, and the CRC
-flags most of the rest.
+The decoder reports a codeword uncorrectable when the length of the
+Berlekamp-Massey register exceeds 2, or differs from the number of roots
+that the search finds among the 128 positions.
+The length is used rather than the degree of the locator, since the degree
+can fall below the length (for example S = (0, a, 0, a + a^2) gives a
+constant locator), and such a codeword would otherwise pass as having no
+error.
+With three or more errors the CRC flags most of what the code misses.
 
 Lane interleave
 ---------------
