@@ -35,7 +35,7 @@ module d2d_train (
 
   // cycles from lk_tx_rd_start to lk_rx_first at the partition pins, provisional until the
   // partition is built, and used only modulo 4
-  localparam int PARTITION_RX_LATENCY = 40;
+  localparam int PARTITION_RX_LATENCY = 25;
   // lk_rx_first must reach the u_fec0 pins at slot phase 2, because the header is registered
   // twice in the top and so reaches the replay at phase 0, the cycle of the slot choice
   localparam int RX_FIRST_PHASE = 2;
