@@ -33,8 +33,9 @@ module d2d_train (
   output logic        state_loss_event
 );
 
-  // cycles from lk_tx_rd_start to lk_rx_first at the partition pins, provisional until the
-  // partition is built, and used only modulo 4
+  // cycles from lk_tx_rd_start to lk_rx_first at the partition pins: 7 to the decoder and
+  // 14 + 128 / SEARCH_WIDTH through it; only the value modulo 4 is used, so it must follow
+  // any change of the partition's SEARCH_WIDTH
   localparam int PARTITION_RX_LATENCY = 25;
   // lk_rx_first must reach the u_fec0 pins at slot phase 2, because the header is registered
   // twice in the top and so reaches the replay at phase 0, the cycle of the slot choice
