@@ -1,0 +1,173 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+BUILD := build
+
+.PHONY: all synth-fec synth-top floorplan-fec floorplan-top pdn-fec pdn-top place-fec place-top equiv-fec \
+  check-fec unit model test signoff early early-lulua_fec early-lulua_d2d FORCE
+.DELETE_ON_ERROR:
+
+all: place-fec
+
+# reset and scan checks
+include scripts/checks.mk
+
+# sources, in the order of each level's design description
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+FEC_FILES := $(call design_files,designs/lulua_fec.json)
+TOP_FILES := $(call design_files,designs/lulua_d2d.json)
+
+# stamps follow the content of their inputs, so a stage reruns only when
+# one of them really changed
+# $(call stamp,FILES,SETTINGS)
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# synthesis
+FEC_SYNTH := $(BUILD)/lulua_fec/synth
+TOP_SYNTH := $(BUILD)/lulua_d2d/synth
+FEC_VIEW := $(wildcard $(BUILD)/lulua_fec/views/lulua_fec.slow.lib)
+
+$(FEC_SYNTH)/inputs.sha: FORCE
+	$(call stamp,$(FEC_FILES) constraints/lulua_fec.func.sdc tools/synth.tcl,$(SYNTH_SETTINGS))
+
+$(FEC_SYNTH)/synth.v: $(FEC_SYNTH)/inputs.sha
+	$(call synthesize,lulua_fec,$(FEC_SYNTH),$(filter-out models/%,$(FEC_FILES)),constraints/lulua_fec.func.sdc,,)
+
+# the partition is hardened, so the top takes it as a box, timed by its
+# slow view once the layout has written one
+$(TOP_SYNTH)/inputs.sha: FORCE
+	$(call stamp,$(TOP_FILES) $(FEC_VIEW) constraints/lulua_d2d.func.sdc tools/synth.tcl,$(SYNTH_SETTINGS))
+
+$(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.sha
+	$(call synthesize,lulua_d2d,$(TOP_SYNTH),$(filter-out models/%,$(TOP_FILES)),constraints/lulua_d2d.func.sdc,lulua_fec,$(FEC_VIEW))
+
+synth-fec: $(FEC_SYNTH)/synth.v
+synth-top: $(TOP_SYNTH)/synth.v
+
+# layout stages
+# each script runs from the project root, takes BUILD, NETLIST and SDC from
+# the environment, and leaves STAGE.odb and STAGE.def in BUILD
+layout_settings = BUILD=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth/synth.v SDC=constraints/$(1).func.sdc $(2)
+TOP_LAYOUT_SETTINGS := $(if $(FEC_VIEW),FEC_LIB=$(FEC_VIEW))
+
+# $(call layout_stage,LEVEL,STAGE,INPUT,TARGET,SETTINGS)
+define layout_stage
+$(BUILD)/$(1)/$(2).sha: $(3) FORCE
+	$$(call stamp,$(3) flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $$(wildcard flow/common/*.tcl) constraints/$(1).func.sdc,$$(LAYOUT_SETTINGS) $(5))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
+	$$(call layout,flow/$(1)/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log,$$(call layout_settings,$(1),$(5)))
+
+$(4): $(BUILD)/$(1)/$(2).odb
+endef
+
+$(eval $(call layout_stage,lulua_fec,floorplan,$(FEC_SYNTH)/synth.v,floorplan-fec,))
+$(eval $(call layout_stage,lulua_fec,pdn,$(BUILD)/lulua_fec/floorplan.odb,pdn-fec,))
+$(eval $(call layout_stage,lulua_fec,place,$(BUILD)/lulua_fec/pdn.odb,place-fec,))
+$(eval $(call layout_stage,lulua_d2d,floorplan,$(TOP_SYNTH)/synth.v,floorplan-top,$(TOP_LAYOUT_SETTINGS)))
+$(eval $(call layout_stage,lulua_d2d,pdn,$(BUILD)/lulua_d2d/floorplan.odb,pdn-top,$(TOP_LAYOUT_SETTINGS)))
+$(eval $(call layout_stage,lulua_d2d,place,$(BUILD)/lulua_d2d/pdn.odb,place-top,$(TOP_LAYOUT_SETTINGS)))
+
+# clock tree, routing, the last repairs and the final layout
+.PHONY: cts-fec route-fec eco-fec final-fec views-fec
+$(eval $(call layout_stage,lulua_fec,cts,$(BUILD)/lulua_fec/place.odb,cts-fec,))
+$(eval $(call layout_stage,lulua_fec,route,$(BUILD)/lulua_fec/cts.odb,route-fec,))
+$(eval $(call layout_stage,lulua_fec,eco,$(BUILD)/lulua_fec/route.odb,eco-fec,))
+$(eval $(call layout_stage,lulua_fec,final,$(BUILD)/lulua_fec/eco.odb,final-fec,))
+
+# the partition's abstract and timing views, one corner a session
+FEC_VIEWS := $(BUILD)/lulua_fec/views
+FEC_CORNERS := slow typical fast
+
+$(FEC_VIEWS)/inputs.sha: $(BUILD)/lulua_fec/final.odb FORCE
+	$(call stamp,$(BUILD)/lulua_fec/final.odb flow/lulua_fec/views.tcl flow/lulua_fec/setup.tcl $(wildcard flow/common/*.tcl) constraints/lulua_fec.func.sdc,$(LAYOUT_SETTINGS))
+
+$(FEC_VIEWS)/lulua_fec.%.lib: $(FEC_VIEWS)/inputs.sha
+	$(call layout,flow/lulua_fec/views.tcl,$(BUILD)/lulua_fec/logs/views_$*.log,$(call layout_settings,lulua_fec,CORNER=$*))
+
+$(FEC_VIEWS)/lulua_fec.lef: $(FEC_VIEWS)/lulua_fec.slow.lib
+
+views-fec: $(foreach corner,$(FEC_CORNERS),$(FEC_VIEWS)/lulua_fec.$(corner).lib) $(FEC_VIEWS)/lulua_fec.lef
+
+# equivalence of the placed partition, scan stitched, with its RTL
+FEC_PLACED := $(BUILD)/lulua_fec/place.v
+FEC_EQUIV := $(BUILD)/lulua_fec/equiv
+
+$(FEC_EQUIV)/inputs.sha: $(BUILD)/lulua_fec/place.odb FORCE
+	$(call stamp,$(FEC_SYNTH)/synth.v $(FEC_PLACED) $(FEC_FILES) tools/equiv.sh,$(SYNTH_SETTINGS))
+
+$(FEC_EQUIV)/proved: $(FEC_EQUIV)/inputs.sha
+	@rm -f $@
+	$(call prove,lulua_fec,$(FEC_PLACED),$(FEC_SYNTH)/stages,$(FEC_EQUIV),core_clk rx_clk,$(filter-out models/%,$(FEC_FILES)))
+	@touch $@
+
+equiv-fec: $(FEC_EQUIV)/proved
+
+# floorplan and scan checks of the placed partition
+check-fec: place-fec
+	$(call layout,scripts/check_floorplan.tcl,$(BUILD)/lulua_fec/logs/check.log,$(call layout_settings,lulua_fec,LEVEL=lulua_fec))
+	@grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/lulua_fec/logs/check.log
+
+# unit benches
+# a bench either takes the simulator's command in SIM, or a name in SIM
+# and runs the hook tools/sim/NAME.sh
+UNIT_BENCHES := $(wildcard tests/unit/*/run.sh)
+
+unit:
+	@status=0; for bench in $(UNIT_BENCHES); do \
+	  simulator="$(SIM)"; grep -q 'tools/sim/' $$bench && simulator=$(SIM_HOOK); \
+	  echo "== $$bench"; \
+	  SIM="$$simulator" WORK_DIR=$(BUILD)/unit/$$(basename $$(dirname $$bench)) \
+	    BUILD_DIR=$(BUILD)/unit/$$(basename $$(dirname $$bench)) $$bench || status=1; \
+	done; exit $$status
+
+# protocol model, checked outside CI
+model:
+	@mkdir -p $(BUILD)/protocol
+	$(MODEL_CHECK) model/link_messages.m -o $(BUILD)/protocol/link_messages.c > /dev/null
+	cc -O2 -mcx16 -o $(BUILD)/protocol/link_messages $(BUILD)/protocol/link_messages.c -lpthread
+	$(BUILD)/protocol/link_messages > $(BUILD)/protocol/link_messages.log 2>&1 || { tail -30 $(BUILD)/protocol/link_messages.log; false; }
+	@grep -q "No error found" $(BUILD)/protocol/link_messages.log
+
+# sign-off
+SIGNOFF_FUNCTION := lock,design,bench
+
+signoff-function-%:
+	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION)
+
+early-lulua_fec: place-fec
+	signoff run signoff/lulua_fec.toml --early $(BUILD)/lulua_fec/place.def
+
+early-lulua_d2d: synth-top
+	signoff run signoff/lulua_d2d.toml --early $(TOP_SYNTH)/synth.v
+
+early: early-lulua_fec early-lulua_d2d
+
+# whole runs, one at a time
+signoff:
+	signoff run signoff/lulua_fec.toml
+	signoff run signoff/lulua_d2d.toml
+
+# what CI runs: every step is tried, and the count of those that passed and
+# failed ends the output
+TEST_STEPS := unit reset-xcheck signoff-function-lulua_fec signoff-function-lulua_d2d place-fec \
+  equiv-fec early-lulua_fec early-lulua_d2d check-fec scan-shift-fec
+
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "PASS $$step"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$step"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -1,0 +1,47 @@
+include = "signoff/lulua_d2d.limits.toml"
+design = "designs/lulua_d2d.json"
+
+[files]
+synth = "build/lulua_d2d/synth/synth.v"
+def = "build/lulua_d2d/final.def"
+gds = "build/lulua_d2d/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lulua_d2d.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lulua_d2d.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "lulua_fec"
+lef = "build/lulua_fec/views/lulua_fec.lef"
+gds = "build/lulua_fec/final.gds"
+lib = { slow = "build/lulua_fec/views/lulua_fec.slow.lib", typical = "build/lulua_fec/views/lulua_fec.typical.lib", fast = "build/lulua_fec/views/lulua_fec.fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched by the layout flow"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n", "phy*_rx_rst_n"]
+modes = ["func"]
+reason = "raw resets, asserted asynchronously and released through reset_sync (the receive resets inside the partitions)"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "set before a test starts and held for all of it"
