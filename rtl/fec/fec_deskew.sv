@@ -572,13 +572,26 @@ module fec_deskew (
 
   assign reference_word = aligned[reference_lane_q];
 
+  // a codeword cut by a restart or a receive reset is finished with filler words, because the
+  // decoder takes whole codewords only
+  logic [1:0] tail_count_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n)
+      tail_count_q <= 2'd0;
+    else if (streaming)
+      tail_count_q <= 2'd3 - word_position_q;
+    else if (tail_count_q != 2'd0)
+      tail_count_q <= tail_count_q - 2'd1;
+  end
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       rd_valid <= 1'b0;
       rd_first <= 1'b0;
       rd_train <= 1'b0;
     end else begin
-      rd_valid <= streaming;
+      rd_valid <= streaming || (tail_count_q != 2'd0);
       rd_first <= streaming && (word_position_q == 2'd0);
       rd_train <= streaming && (word_position_q == 2'd0) && (&marker_lanes);
     end
