@@ -211,7 +211,7 @@ module d2d_link_rx (
     uncorrectable_sum = 3'd0;
     crc_sum = 3'd0;
     for (int m = 0; m < 4; m++) begin
-      if (first[m] && !train[m]) begin
+      if (rx_data_phase && first[m] && !train[m]) begin
         corrected_sum = corrected_sum + {2'd0, status[m][1:0] != 2'd0};
         uncorrectable_sum = uncorrectable_sum + {2'd0, status[m][2]};
         crc_sum = crc_sum + {2'd0, status[m][3]};

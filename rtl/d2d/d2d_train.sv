@@ -79,6 +79,8 @@ module d2d_train (
   logic        all_ready;
   logic        train_slot;
   logic        retrain;
+  logic [63:0] lane_en_q;
+  logic        lanes_changed;
 
   // partition status
   always_ff @(posedge clk) begin
@@ -106,12 +108,24 @@ module d2d_train (
   assign train_slot = rx_first_q && rx_train_q;
   assign lanes_disabled = ~&lane_en;
 
+  // the partitions search again after any change of their lane enables, so the pick of the
+  // read start waits for their new lock
+  always_ff @(posedge clk) begin
+    lane_en_q <= lane_en;
+  end
+
+  assign lanes_changed = lane_en != lane_en_q;
+
   // retrain causes
   always_comb begin
     retrain = retrain_request;
     if (state != TRAIN && (!all_locked || lanes_disabled || replay_limit))
       retrain = 1'b1;
     if (rx_data_phase && train_slot)
+      retrain = 1'b1;
+    // a partner that falls back to training before its data_next would otherwise leave this
+    // end sending data to a receiver that never enters the data phase
+    if ((state == DATA_NEXT || state == DATA) && !rx_data_phase && train_slot && !peer_flags_q[0])
       retrain = 1'b1;
   end
 
@@ -185,7 +199,10 @@ module d2d_train (
       end else begin
         case (state)
           TRAIN: begin
-            if (holdoff != 4'd0) begin
+            if (lanes_changed) begin
+              pick <= PICK_WAIT;
+              holdoff <= 4'(SEARCH_HOLDOFF);
+            end else if (holdoff != 4'd0) begin
               holdoff <= holdoff - 4'd1;
             end else begin
               case (pick)
