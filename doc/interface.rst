@@ -29,6 +29,33 @@ Port                 Dir  Width  Clock      Meaning
 ``scan_out``         out  20     core_clk   chain outputs, in the same order
 ===================  ===  =====  =========  =====================================================
 
+Reset release
+-------------
+
+Each reset is synchronized inside, so the logic behind a port leaves reset
+some cycles after the reset pin rises, and a transfer offered earlier is
+treated as one offered during the reset.
+
+===================  ==========================================================
+Reset                The ports are live
+===================  ==========================================================
+``core_rst_n``       from the 8th rising edge of ``core_clk`` after the pin
+                     rises: ``fab_rx_credit`` pulses are counted and the
+                     transmit credits are returned from then on; AXI ready
+                     outputs rise no earlier
+``axi_rst_n``        AXI ready outputs rise no earlier than the 16th core
+                     cycle after the pin rises; an access offered earlier
+                     waits for them
+``phy<m>_rx_rst_n``  the receive side writes from the 8th rising edge of the
+                     receive clock; the link retrains by itself
+===================  ==========================================================
+
+Within 8 core cycles of ``core_rst_n`` falling, ``fab_tx_credit``,
+``fab_rx_valid``, ``fab_link_up`` and the AXI ready outputs are low.
+``axi_clk_phase`` may change its phase once at the start and once at the
+end of an AXI reset; it alternates again from the 8th core cycle after the
+pin rises, and the AXI master must follow it.
+
 Fabric transmit
 ---------------
 
@@ -159,6 +186,16 @@ Offset   Name                    Type  Reset          Fields
 =======  ======================  ====  =============  ==============================================
 
 Counters are 32 bits and saturate.
+They count codewords of the data phase only.
+An uncorrectable codeword is counted as a CRC error too, since its bytes
+are left as received, and a codeword whose correction fails the CRC counts
+as corrected and as a CRC error.
+``CNT_REWIND`` counts every rewind that resends at least one flit,
+including the one at the start of a data phase after a training that kept
+the replay state.
+``CNT_STATE_LOSS`` counts the first training after every core reset, since
+the partner's training words then say kept = 0.
+Reserved bits read as zero and are not writable.
 A write of any value to a counter (type RC) clears it.
 Byte strobes select the bytes written in RW registers; a write to
 ``STATUS`` is ignored and answered OKAY.

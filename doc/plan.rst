@@ -541,6 +541,36 @@ A credit pulse counts in the cycle in which it is on the port.
 To keep full rate the fabric must hold at least two flits of credit and
 return each within 4 cycles of the flit's last beat.
 
+Latencies
+=========
+
+The latencies below are fixed by the design and hold at every channel
+latency.
+Cycle 0 is the cycle in which a signal is at the named pin.
+
+======================================================  =========
+Path                                                    Cycles
+======================================================  =========
+``lk_tx_first`` at a partition's pins to word 0 of the  3
+codeword on ``phy<m>_tx_data``
+``lk_rx_first`` at partition 0's pins to                2
+``fab_rx_first`` of the same flit at the top's port
+NAK header at partition 0's pins to the first replayed  6
+slice at partition 0's pins
+``lk_tx_rd_start`` at a partition's pins to the first   14 + 7 + 128 / ``SEARCH_WIDTH``
+``lk_rx_first`` at its pins
+======================================================  =========
+
+The NAK-to-replay bound of the requirements is counted from the cycle in
+which partition 0 presents the header of the flit that carries the NAK to
+the cycle in which the partitions register the first slice of the replayed
+flit, which is the cycle in which that slice is at their pins.
+Two of the eight cycles are kept for register stages on the nets round the
+keep-out.
+At the ports the bound is measured as the cycle of word 0 of the replayed
+codeword on ``phy0_tx_data``, less 3, minus the cycle of ``fab_rx_first``
+of the flit that carried the NAK, less 2.
+
 Link training
 =============
 
@@ -621,8 +651,16 @@ The data phase needs all 64 lanes enabled and locked.
 With any lane disabled the link stays in ``train``, ``fab_link_up`` is low,
 and ``STATUS.lanes_disabled`` gives the cause.
 
-A partition that sees ``LOCK.loss_limit`` bad codewords in a row declares
-loss of lock.
+A training codeword with locked = 0 that arrives while the transmit side
+is in ``data_next`` or ``data`` and the receive side is not yet in the data
+phase also returns the link to ``train``, since the partner has fallen back
+before its own data_next.
+A change of the lane enables while the link trains restarts the search and
+is not counted as a new entry to ``train``.
+
+A partition that sees ``LOCK.loss_limit`` bad codewords in a row of the
+data phase declares loss of lock, and a good codeword or a training
+codeword ends the run.
 
 When the partner's training words say kept = 0, the partner has lost its
 replay state.
