@@ -43,9 +43,9 @@ Reset                The ports are live
                      rises: ``fab_rx_credit`` pulses are counted and the
                      transmit credits are returned from then on; AXI ready
                      outputs rise no earlier
-``axi_rst_n``        AXI ready outputs rise no earlier than the 16th core
-                     cycle after the pin rises; an access offered earlier
-                     waits for them
+``axi_rst_n``        AXI ready outputs stay low until the AXI domain has left
+                     reset, about 14 core cycles after the pin rises; an
+                     access offered earlier waits for them
 ``phy<m>_rx_rst_n``  the receive side writes from the 8th rising edge of the
                      receive clock; the link retrains by itself
 ===================  ==========================================================
