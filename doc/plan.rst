@@ -741,8 +741,6 @@ stages, and the longest handshake that each reset must clear.
 Floorplan
 =========
 
-The sizes below are those of the first estimate in the plan, and are
-replaced by the figures of the trial synthesis as they come.
 The die is about twice as wide as tall.
 The four partitions sit in a row on the south edge with the same
 orientation, each over its PHY module and with its lanes in the PHY's order,
@@ -754,6 +752,186 @@ closed to cells and to M1 to M7.
 Every partition keeps its north pins out of the 20 um at each end of its
 north edge, since all four placements share one abstract.
 Partitions route on M1 to M6 and the top on M1 to M7; M8 and M9 carry power.
+
+The floorplan scripts derive every size below from the netlists when they
+run, so the figures follow the synthesis.
+The figures here come from a synthesis of the complete RTL (partition 32,196 cells
+with 8,500 registers, top 28,957 cells with 14,323 registers, both with the
+``RVT LVT`` libraries of the slow corner).
+Lengths are in um. Positions count from the lower left corner of the die.
+
+Grids
+-----
+
+Every size and position is rounded to a grid so that the rows, the routing tracks
+and the pins of the partition line up with those of the top.
+
+=====================  =======  =================================================
+Grid                   Value    Reason
+=====================  =======  =================================================
+across                 0.432    8 sites (0.054) and 9 M5 tracks (0.048)
+up                     2.16     8 rows (0.27) and 45 M4 tracks (0.048)
+core margin            1.08     4 rows, so that the die is also on the grid
+=====================  =======  =================================================
+
+Partition
+---------
+
+The core is square and sized for 54 % utilization, counting standard cells and the
+four register files over the core area.
+The area includes what scan adds (the scan flops are larger than the plain ones),
+so the placed partition starts at the target.
+
+====================================  ===============  ==============================
+Figure                                Value            Derivation
+====================================  ===============  ==============================
+synthesized area, cells and macros    5,657.0 um2      sum of the LEF sizes
+area with scan                        6,276.8 um2      plus 620 um2 for 8,498 scan
+                                                       flops and 2 scan muxes
+core side                             108.000          sqrt(6,276.8 / 0.54) = 107.81,
+                                                       on the grids
+core                                  108.000 x        53.8 % at the floorplan
+                                      108.000
+die                                   110.160 x        core and two margins of 1.08
+                                      110.160
+quarter (four lanes)                  27.000           core width / 4
+register file k, lower left           x = 3.024 +      west side of quarter k plus
+                                      27 k (snapped),  2 um, pins facing east (MY);
+                                      y = 10.8         8.64 capture band above the
+                                                       core's south edge
+====================================  ===============  ==============================
+
+Pins are on M5.
+The south edge holds 514 pins from 1 um to 1 um short of each corner (pitch 0.211),
+lane *l* (16 transmit and 16 receive bits, alternating) west of lane *l* + 1, and
+``rx_clk`` and ``rx_rst_n`` between lanes 7 and 8.
+The north edge holds the 530 link, configuration, clock, reset and scan pins
+between 20.5 um from each end (pitch 0.131).
+Link data bits 0 to 119 come first from the west, transmit and receive alternating,
+then the control pins, then bits 120 to 239.
+
+Top
+---
+
+The partitions sit in one row, 2.16 um above the south edge so that the PHY pins
+below them have room for their wires.
+Rows exist only in the north strip, which is the core.
+
+====================================  ===============  ==============================
+Figure                                Value            Derivation
+====================================  ===============  ==============================
+partition pitch                       121.824          floor((110.160 + 12) / 0.432)
+                                                       x 0.432
+channel                               11.664           pitch - partition width,
+                                                       under the 12 um limit
+side margins, south gap               2.16
+die width                             479.952          2 x 2.16 + 3 x 121.824
+                                                       + 110.160
+die height                            239.760          width / 2 on the 2.16 grid
+                                                       (ratio 2.002)
+partition row top                     112.320          2.16 + 110.160
+north strip (core)                    112.320 to       127.44 high, core margin 1.08
+                                      238.680          on the north side
+partition m, lower left               x = 2.16 +
+                                      121.824 m,
+                                      y = 2.16
+====================================  ===============  ==============================
+
+Power keep-out
+~~~~~~~~~~~~~~
+
+The keep-out is 40 x 40, centred on the channel between partitions 0 and 1, with
+its south edge on the top of the partition row.
+It holds a hard placement blockage and routing blockages on M1 to M7, and the
+strip's rows are cut under it.
+
+====================================  ===============  ==============================
+Figure                                Value            Derivation
+====================================  ===============  ==============================
+centre                                x = 118.152      2.16 + 110.160 + 11.664 / 2
+keep-out                              98.152, 112.320
+                                      to 138.152,
+                                      152.320
+north edge of each neighbour covered  14.168           (40 - 11.664) / 2
+partition pin zone                    20 from each     covers the 14.168 with 5.8 to
+                                      end              spare, the same in all four
+                                                       placements
+====================================  ===============  ==============================
+
+Replay SRAMs
+~~~~~~~~~~~~
+
+The SRAMs of partition *m* form a pair centred over it, the one with the lower
+``lk_tx_data`` bits to the west and mirrored (MY) so that both pin edges face the
+channel between them.
+
+====================================  ===============  ==============================
+Figure                                Value            Derivation
+====================================  ===============  ==============================
+pair channel                          17.28 nominal,   room for the read and write
+                                      17.408 after     registers and hold buffers
+                                      snapping
+SRAM bottom                           144.720          die height - 10.8 - 84, on
+                                                       the 2.16 grid
+band above the SRAMs                  11.04            fabric pins to their registers
+band below the SRAMs                  32.40            registers between the SRAMs
+                                                       and the link pins
+pair 0                                31.968 to        clear of the keep-out
+                                      82.816           (98.152) by 15.3
+pair 1                                153.792 to       clear of the keep-out
+                                      204.640          (138.152) by 15.6
+====================================  ===============  ==============================
+
+Top pins
+~~~~~~~~
+
+All pins are on M5.
+PHY pins lie exactly below the partition pins that they connect to.
+On the north edge, slice *m* of ``fab_tx_data`` and ``fab_rx_data`` (bits 240m to
+240m+239, alternating) spans partition *m* less 4.32 at each end (pitch 0.212).
+The three gaps between slices are 19.3 wide and hold:
+
+===============  =========================================================  =====
+Gap              Pins                                                       Count
+===============  =========================================================  =====
+slices 0 and 1   ``scan_in`` and ``scan_out`` 0 to 7, ``test_mode``,          18
+                 ``scan_en``
+slices 1 and 2   ``core_clk``, the resets, ``axi_clk_phase``, the fabric      123
+                 valid, first, credit and ``fab_link_up`` pins, AXI4-Lite
+slices 2 and 3   ``scan_in`` and ``scan_out`` 8 to 19                          24
+===============  =========================================================  =====
+
+Power grid
+----------
+
+=========  ======================  =====================  ===========================
+Layer      Partition               Top, north strip       Top, over the partitions
+=========  ======================  =====================  ===========================
+M1, M2     rails, 0.018            rails, 0.018           (none)
+M5         0.12, pair every 4.32   0.12, pair every 4.32  (partition)
+M6         0.288, pair every       0.288, pair every      partition supply pins
+           8.64, supply pins       8.64
+M7         (not used)              0.544, pair every 25   0.544, pair every 8.64
+M8         (not used)              1.6, each rail every   1.6, each rail every 50
+                                   50
+M9         (not used)              1.6, each rail every   1.6, each rail every 50
+                                   50
+=========  ======================  =====================  ===========================
+
+Vias between M6 and M7 use a cut pitch of 0.078 and those between M8 and M9 a cut
+pitch of 0.114.
+The M9 straps of each rail are 50 apart, the pitch of the bumps.
+
+Scan
+----
+
+===========  ======  ===========================================================
+Level        Chains  Length
+===========  ======  ===========================================================
+partition    4       2,125 registers each; one lockup latch per chain where
+                     it passes from the receive domain to the core domain
+top          4       3,580 to 3,581 registers
+===========  ======  ===========================================================
 
 Verification
 ============
