@@ -59,7 +59,9 @@
       "+test=axi",
       "+test=resets",
       "+test=loopback",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=8",
+      "+test=random +seed=9"
     ]
   },
   "spec": "doc/plan.rst",

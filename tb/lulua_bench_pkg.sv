@@ -86,6 +86,7 @@ package lulua_bench_pkg;
     int start;
     int length;
     int after;
+    bit replay_only;
   } fault_t;
 
   typedef struct {
@@ -98,6 +99,8 @@ package lulua_bench_pkg;
     longint t_slice;
     bit have_hdr;
     bit have_slice;
+    byte_t outstanding;
+    bit fresh_before_replay;
   } nak_record_t;
 
   typedef enum int {LS_TRAIN, LS_ALIGNED, LS_DATA_NEXT, LS_DATA} link_state_e;
@@ -141,6 +144,8 @@ package lulua_bench_pkg;
     int unsigned predicted_crc = 0;
     int unsigned tx_data_flits = 0;
     int unsigned tx_replayed_flits = 0;
+    int unsigned tx_fault_id = 0;
+    longint tx_fault_cycle = 0;
 
     // receive
     bit rx_locked = 0;
@@ -165,6 +170,10 @@ package lulua_bench_pkg;
     int unsigned codewords_corrected = 0;
     int unsigned codewords_uncorrectable = 0;
     int unsigned codewords_crc = 0;
+    bit rx_seen = 0;
+    byte_t rx_highest = 0;
+    byte_t rx_fault_seq = 0;
+    bit rx_fault_replayed = 0;
 
     // measurement
     nak_record_t naks [$];
@@ -220,6 +229,7 @@ package lulua_bench_pkg;
       flits_lost += sent_q.size();
       sent_q.delete();
       link.clear();
+      rx_seen = 0;
       for (int i = 0; i < 256; i++)
         replay_buffer[i] = null;
       while (expect_q.size() != 0 && expect_q[0].epoch < current_epoch) begin
@@ -403,13 +413,19 @@ package lulua_bench_pkg;
       end
       if (h.nak)
         naks.push_back('{flit_id: f == null ? 0 : f.id, on_data: (what == SEND_NEW), n: h.ack_seq, hold: h.hold,
-                         sent_cycle: cycle, t_hdr: 0, t_slice: 0, have_hdr: 0, have_slice: 0});
+                         sent_cycle: cycle, t_hdr: 0, t_slice: 0, have_hdr: 0, have_slice: 0,
+                         outstanding: rx_seen ? byte_t'(rx_highest - h.ack_seq + 1) : 0,
+                         fresh_before_replay: 0});
 
       faulted = 0;
       if (what == SEND_NEW) begin
         foreach (tx_faults[i])
           if (tx_faults[i].after == 0)
             faulted = 1;
+      end
+      if (faulted) begin
+        tx_fault_id = f.id;
+        tx_fault_cycle = cycle;
       end
       if (f != null)
         beats = f.beat;
@@ -532,11 +548,16 @@ package lulua_bench_pkg;
         end
     endfunction
 
-    function void measure_replay(byte_t seq, longint port_cycle);
+    // a flit never seen before that comes ahead of the replay shows that the previous replay had ended
+    function void measure_replay(byte_t seq, longint port_cycle, bit fresh);
       foreach (naks[i])
-        if (!naks[i].have_slice && naks[i].n == seq && port_cycle > naks[i].sent_cycle + arrive_delay) begin
-          naks[i].have_slice = 1;
-          naks[i].t_slice = port_cycle;
+        if (!naks[i].have_slice && port_cycle > naks[i].sent_cycle + arrive_delay) begin
+          if (naks[i].n == seq) begin
+            naks[i].have_slice = 1;
+            naks[i].t_slice = port_cycle;
+          end else if (fresh) begin
+            naks[i].fresh_before_replay = 1;
+          end
         end
     endfunction
 
@@ -551,6 +572,8 @@ package lulua_bench_pkg;
       rx_action_e action;
       beat_t beats [4];
       flit f;
+      bit replayed;
+      bit fresh;
 
       if (marker_lanes(0) >= 32) begin
         if (training_fields(slot, flags) && slot == rx_slot) begin
@@ -596,11 +619,22 @@ package lulua_bench_pkg;
           good = 0;
       end
 
-      // armed receive fault: the next good data flit is spoilt on the way
+      // armed receive fault: the next good data flit is spoilt on the way, or the next replayed copy that
+      // this end would deliver
       h = unpack_header({cw[0][3], cw[0][2], cw[0][1], cw[0][0]});
-      if (good && h.kind == KIND_DATA && rx_faults.size() != 0) begin
+      replayed = good && h.kind == KIND_DATA && rx_seen && !seq_ahead(h.seq, rx_highest);
+      fresh = good && h.kind == KIND_DATA && !replayed;
+      if (fresh)
+        rx_highest = h.seq;
+      if (good && h.kind == KIND_DATA)
+        rx_seen = 1;
+      if (good && h.kind == KIND_DATA && rx_faults.size() != 0
+          && (!rx_faults[0].replay_only || (replayed && link.gap == GAP_OPEN && h.seq == link.expected))) begin
         fault_t f0;
         f0 = rx_faults.pop_front();
+        rx_fault_seq = h.seq;
+        rx_fault_replayed = replayed;
+        measure_replay(h.seq, rx_port_cycle, fresh);
         for (int i = 0; i < 3; i++)
           cw[f0.module_index][30 * f0.beat + 9 * i + 1] = cw[f0.module_index][30 * f0.beat + 9 * i + 1] ^ byte_t'(8'h11 << i);
         if (f0.kind == FAULT_UNCORRECTABLE)
@@ -647,7 +681,7 @@ package lulua_bench_pkg;
         rx_hold_headers++;
 
       if (h.kind == KIND_DATA) begin
-        measure_replay(h.seq, rx_port_cycle);
+        measure_replay(h.seq, rx_port_cycle, fresh);
         if (seq_ahead(h.seq, link.expected) && byte_t'(h.seq - link.expected) >= WINDOW)
           check(0, $sformatf("dut sent seq %0d with %0d acknowledged, beyond its window of 64", h.seq,
                              link.expected));

@@ -4,9 +4,10 @@ module lulua_tb;
   import lulua_ref_pkg::*;
   import lulua_bench_pkg::*;
 
-  // fixed latencies of the design, placeholders until they are known
+  // port latencies of the nak-to-replay bound
   localparam int L_FAB = 2;
-  localparam int L_TX = 6;
+  localparam int L_TX = 3;
+  localparam int NAK_BOUND = 8;
 
   localparam int HISTORY = 64;
   localparam bit [31:0] TAG_PARTNER = 32'h5041_5254;
@@ -196,6 +197,12 @@ module lulua_tb;
   int rx_beat = 0;
   flit rx_expected;
   int unsigned sink_flits = 0;
+  bit early_credit = 0;
+  int unsigned release_flits = 0;
+  int unsigned rx_last_id = 0;
+  longint rx_last_at = 0;
+  int unsigned watch_id = 0;
+  longint watch_at = 0;
   bit nx_rx_credit = 0;
 
   // throughput windows
@@ -230,6 +237,7 @@ module lulua_tb;
   bit [31:0] ax_rdata = 0;
   int unsigned axi_ready_percent = 100;
   int unsigned axi_accesses = 0;
+  longint write_taken_at = 0;
 
   // register values expected back
   bit [31:0] expected_replay = 32'h0200_0008;
@@ -250,6 +258,8 @@ module lulua_tb;
   int unsigned axi_resets = 0;
   longint core_reset_at = -100;
   longint core_release_at = -100;
+  longint live_from = 0;
+  bit release_checks = 0;
   longint axi_reset_at = -100;
   longint axi_release_at = -100;
 
@@ -353,7 +363,7 @@ module lulua_tb;
       nx_tx_data = tx_flit.beat[tx_beat];
       tx_beat = (tx_beat + 1) % 4;
     end else if (driver_enable && !driver_hold && fab_credits > 0 && credit_ready[0] <= cycle
-                 && (driver_percent >= 100 || rng.chance(driver_percent))) begin
+                 && cycle + 1 >= live_from && (driver_percent >= 100 || rng.chance(driver_percent))) begin
       tx_flit = new(driver_next_id, TAG_FABRIC, {32'(seed), 32'd1});
       tx_flit.epoch = partner.current_epoch;
       driver_next_id++;
@@ -401,8 +411,14 @@ module lulua_tb;
       f = partner.sent_q.pop_front();
     end
     rx_expected = f;
-    if (f == null)
+    if (f == null) begin
       check(0, $sformatf("fab_rx flit id %0d delivered, nothing more was sent", fab_rx_data[63:32]));
+    end else begin
+      rx_last_id = f.id;
+      rx_last_at = cycle;
+      if (f.id == watch_id)
+        watch_at = cycle;
+    end
   endfunction
 
   function automatic void fabric_rx_step();
@@ -420,8 +436,11 @@ module lulua_tb;
       if (fab_rx_first === 1'b1) begin
         if (rx_beat != 0)
           check(0, "fab_rx_first inside a flit");
-        if (sink_held <= 0)
-          check(0, "flit delivered without receive credit");
+        if (sink_held <= 0 && early_credit && sink_flits - release_flits == 1)
+          check(0, "second flit after a core reset delivered, paid by the credit at the 7th edge, which is dropped");
+        else if (sink_held <= 0)
+          check(0, $sformatf("flit delivered without receive credit, %0d cycles after core_rst_n rose",
+                             cycle - core_release_at));
         if (sink_held > 0)
           sink_held--;
         rx_beat = 0;
@@ -466,23 +485,31 @@ module lulua_tb;
       rx_beat = 0;
     end
 
-    if (fab_rx_credit === 1'b1)
+    if (fab_rx_credit === 1'b1 && cycle >= live_from)
       sink_held++;
     nx_rx_credit = 0;
-    if (!sink_stall && credit_return.size() != 0 && credit_return[0] <= cycle) begin
+
+    // a pulse at the 7th edge after a core reset must be dropped
+    if (sink_first_only && early_credit && cycle == live_from - 2)
+      nx_rx_credit = 1;
+    if (cycle == live_from - 1)
+      sink_release();
+    if (!nx_rx_credit && !sink_stall && credit_return.size() != 0 && credit_return[0] <= cycle) begin
       nx_rx_credit = 1;
       void'(credit_return.pop_front());
     end
   endfunction
 
-  // credit given in the first cycle after the core reset ends
+  // credits from the first edge at which the bridge counts them
   function automatic void sink_release();
     sink_held = 0;
+    release_flits = sink_flits;
     credit_return.delete();
     if (sink_first_only) begin
       sink_topup = sink_capacity - 1;
+      credit_return.push_back(cycle);
     end else begin
-      for (int i = 1; i < sink_capacity; i++)
+      for (int i = 0; i < sink_capacity; i++)
         credit_return.push_back(cycle);
     end
   endfunction
@@ -501,6 +528,7 @@ module lulua_tb;
   endfunction
 
   function automatic void axi_step();
+    bit write_open;
     if (axi_rst_n !== 1'b1) begin
       if (ax_busy || (ax_req && !axi_rst_n_next)) begin
         ax_busy = 0;
@@ -526,10 +554,13 @@ module lulua_tb;
       check(0, "bvalid before the write was taken");
     if (r_wait && s_axi_rvalid === 1'b1 && ar_pending)
       check(0, "rvalid before the read was taken");
+    write_open = aw_pending || w_pending;
     if (aw_pending && s_axi_awready === 1'b1)
       aw_pending = 0;
     if (w_pending && s_axi_wready === 1'b1)
       w_pending = 0;
+    if (write_open && !aw_pending && !w_pending)
+      write_taken_at = cycle;
     if (ar_pending && s_axi_arready === 1'b1)
       ar_pending = 0;
     if (b_wait && s_axi_bvalid === 1'b1) begin
@@ -575,6 +606,17 @@ module lulua_tb;
         check(0, "fabric outputs active during a core reset");
       if (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1)
         check(0, "axi ready during a core reset");
+    end
+
+    // released pin, ports not yet live
+    if (release_checks && core_rst_n === 1'b1 && cycle < live_from) begin
+      if (fab_tx_credit === 1'b1)
+        check(0, $sformatf("fab_tx_credit at edge %0d after core_rst_n rose", cycle - core_release_at));
+      if (fab_rx_valid === 1'b1 || fab_link_up === 1'b1)
+        check(0, $sformatf("fab_rx_valid or fab_link_up at edge %0d after core_rst_n rose", cycle - core_release_at));
+      if (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1)
+        check(0, $sformatf("axi ready (aw %0d, w %0d, ar %0d) at edge %0d after core_rst_n rose", s_axi_awready,
+                           s_axi_wready, s_axi_arready, cycle - core_release_at));
     end
     if (axi_rst_n === 1'b0 && cycle > axi_reset_at + 8 && (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1))
       check(0, "axi valid 8 cycles into an axi reset");
@@ -651,6 +693,7 @@ module lulua_tb;
     end
     if (core_rst_n === 1'b0 && core_rst_n_next) begin
       core_release_at = cycle;
+      live_from = cycle + 8;
       started = 1;
     end
     if (axi_rst_n === 1'b1 && !axi_rst_n_next) begin
@@ -672,10 +715,6 @@ module lulua_tb;
       fab_tx_first = nx_tx_first;
       fab_tx_data = nx_tx_data;
       fab_rx_credit = nx_rx_credit;
-      if (core_rst_n === 1'b0) begin
-        sink_release();
-        fab_rx_credit = 1;
-      end
     end
     core_rst_n = core_rst_n_next;
 
@@ -798,10 +837,11 @@ module lulua_tb;
     axi_traffic_running = 0;
   endtask
 
-  // axi reset alone in mid-traffic, with a read presented in the cycle it ends
-  task automatic axi_reset_pulse(input string what, input int delay);
+  // axi reset alone in mid-traffic, with a read, or a write and a read of LOCK, presented in the cycle it ends
+  task automatic axi_reset_pulse(input string what, input int delay, input bit write_first = 0);
     bit traffic;
     int waited;
+    bit [31:0] lock_value;
     traffic = axi_traffic_on;
     wait_cycles(delay);
     axi_traffic_on = 0;
@@ -809,9 +849,13 @@ module lulua_tb;
     wait_cycles(16);
     while (axi_traffic_running)
       @(posedge core_clk);
-    ax_req_write = 0;
+    lock_value = expected_lock == 32'h6 ? 32'h5 : 32'h6;
+    ax_req_write = write_first;
     ax_req_read = 1;
-    ax_req_raddr = REG_REPLAY;
+    ax_req_addr = REG_LOCK;
+    ax_req_data = lock_value;
+    ax_req_strb = 4'hF;
+    ax_req_raddr = write_first ? REG_LOCK : REG_REPLAY;
     ax_done = 0;
     ax_dropped = 0;
     ax_req = 1;
@@ -821,12 +865,23 @@ module lulua_tb;
       @(posedge core_clk);
       waited++;
     end
-    check(ax_done && !ax_dropped && ax_rresp == RESP_OKAY && ax_rdata == expected_replay,
-          $sformatf("%s: first access after the axi reset gave done %0d, %0d %h", what, ax_done, ax_rresp, ax_rdata));
+    if (write_first) begin
+      check(ax_done && !ax_dropped && ax_bresp == RESP_OKAY && ax_rresp == RESP_OKAY && ax_rdata == lock_value,
+            $sformatf("%s: write and read of LOCK in the first cycle after the axi reset gave done %0d, %0d %0d %h",
+                      what, ax_done, ax_bresp, ax_rresp, ax_rdata));
+      expected_lock = lock_value;
+    end else begin
+      check(ax_done && !ax_dropped && ax_rresp == RESP_OKAY && ax_rdata == expected_replay,
+            $sformatf("%s: first access after the axi reset gave done %0d, %0d %h", what, ax_done, ax_rresp,
+                      ax_rdata));
+    end
     if (!ax_done) begin
       ax_req = 0;
       ax_busy = 0;
+      aw_pending = 0;
+      w_pending = 0;
       ar_pending = 0;
+      b_wait = 0;
       r_wait = 0;
     end
     if (traffic)
@@ -1012,12 +1067,39 @@ module lulua_tb;
   task automatic arm_tx(fault_e kind, int module_index, int beat, int lane = 0, int start = 0, int length = 0,
                         int after = 0);
     partner.tx_faults.push_back('{kind: kind, module_index: module_index, beat: beat, lane: lane, start: start,
-                                   length: length, after: after});
+                                   length: length, after: after, replay_only: 0});
   endtask
 
-  task automatic arm_rx(fault_e kind, int module_index, int beat);
+  task automatic arm_rx(fault_e kind, int module_index, int beat, bit replay_only = 0);
     partner.rx_faults.push_back('{kind: kind, module_index: module_index, beat: beat, lane: 0, start: 0,
-                                   length: 0, after: 0});
+                                   length: 0, after: 0, replay_only: replay_only});
+  endtask
+
+  // the bridge's receiver is open again once the spoilt flit has reached fab_rx
+  task automatic wait_tx_fault_closed(input string what, input int timeout = 1500);
+    int waited;
+    waited = 0;
+    while (waited < timeout && (partner.tx_faults.size() != 0 || rx_last_id < partner.tx_fault_id)) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    check(partner.tx_faults.size() == 0 && rx_last_id >= partner.tx_fault_id,
+          $sformatf("%s: spoilt flit id %0d not delivered after %0d cycles", what, partner.tx_fault_id, timeout));
+  endtask
+
+  // the far end is open again once it has delivered the flit it spoilt
+  task automatic wait_rx_fault_closed(input string what, input int timeout = 1500);
+    int waited;
+    waited = 0;
+    while (waited < timeout && (partner.rx_faults.size() != 0 || partner.link.gap != GAP_OPEN
+                                || !seq_ahead(partner.link.expected, partner.rx_fault_seq))) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    check(partner.rx_faults.size() == 0 && partner.link.gap == GAP_OPEN
+          && seq_ahead(partner.link.expected, partner.rx_fault_seq),
+          $sformatf("%s: far end has not delivered spoilt seq %0d after %0d cycles", what, partner.rx_fault_seq,
+                    timeout));
   endtask
 
   task automatic finish_run();
@@ -1106,6 +1188,8 @@ module lulua_tb;
         if (partner.naks[i].have_hdr && partner.naks[i].have_slice) begin
           value = int'((partner.naks[i].t_slice - L_TX) - (partner.naks[i].t_hdr - L_FAB));
           note($sformatf("nak phase %0d: NAK for %0d, nak_to_replay %0d", phase, partner.naks[i].n, value));
+          check(value <= NAK_BOUND, $sformatf("nak phase %0d: NAK for %0d took %0d cycles to replay, bound %0d",
+                                              phase, partner.naks[i].n, value, NAK_BOUND));
           measured++;
           if (value > worst)
             worst = value;
@@ -1145,7 +1229,7 @@ module lulua_tb;
         for (int kind = 0; kind < 2; kind++) begin
           arm_tx(kind == 0 ? FAULT_UNCORRECTABLE : FAULT_CRC, m, b);
           events++;
-          wait_cycles(140);
+          wait_tx_fault_closed($sformatf("DR-3 module %0d beat %0d kind %0d", m, b, kind));
         end
     wait_cycles(200);
     check_counters("DR-3", 1, events, 0, 0, -1);
@@ -1188,7 +1272,7 @@ module lulua_tb;
       start = 8 * (1 + rng.below(6)) - 1;
       arm_tx(FAULT_BURST, i % 4, 0, lane, start, 10 + rng.below(7));
       events++;
-      wait_cycles(150);
+      wait_tx_fault_closed($sformatf("DR-10 burst %0d", i));
     end
     wait_cycles(200);
     check_counters("DR-10 detected", 1, events, 0, 0, -1);
@@ -1291,10 +1375,30 @@ module lulua_tb;
     check_counters("DR-15", 1, 0, -1, 1, 0);
   endtask
 
+  // the far end's second NAK names another number and is answered as fast as its first
+  task automatic second_nak_check(input string what);
+    longint first_trip, second_trip;
+    check(partner.naks.size() == 2, $sformatf("%s: far end sent %0d NAKs, 2 expected", what, partner.naks.size()));
+    if (partner.naks.size() != 2)
+      return;
+    check(!partner.naks[1].hold && partner.naks[1].n != partner.naks[0].n,
+          $sformatf("%s: second NAK for %0d hold %0d after the first for %0d", what, partner.naks[1].n,
+                    partner.naks[1].hold, partner.naks[0].n));
+    check(partner.naks[0].have_slice && partner.naks[1].have_slice, $sformatf("%s: a NAK was not answered", what));
+    first_trip = partner.naks[0].t_slice - partner.naks[0].sent_cycle;
+    second_trip = partner.naks[1].t_slice - partner.naks[1].sent_cycle;
+    note($sformatf("%s: NAKs for %0d and %0d answered after %0d and %0d cycles, %0d flits outstanding, %s", what,
+                   partner.naks[0].n, partner.naks[1].n, first_trip, second_trip, partner.naks[1].outstanding,
+                   partner.naks[1].fresh_before_replay ? "first replay had ended" : "during the first replay"));
+    check(second_trip <= first_trip + 4, $sformatf("%s: second NAK answered after %0d cycles, the first after %0d",
+                                                   what, second_trip, first_trip));
+  endtask
+
   task automatic test_stall();
     real rx_interval;
     int unsigned falls, timer_rewinds, holds, hold_naks;
     longint refused_at;
+    int waited;
     power_on();
     set_replay(150, 2);
     wait_cycles(200);
@@ -1340,23 +1444,62 @@ module lulua_tb;
     for (int i = 0; i < 3; i++) begin
       arm_tx(FAULT_UNCORRECTABLE, i, 3 - i);
       arm_rx(FAULT_UNCORRECTABLE, 3 - i, i);
-      wait_cycles(250);
+      wait_tx_fault_closed($sformatf("DR-13 pair %0d", i));
+      wait_rx_fault_closed($sformatf("DR-13 pair %0d", i));
     end
+    wait_cycles(100);
     check_counters("DR-13", 1, 3, 3, 0, -1);
     drain("DR-13");
 
-    // a second NAK during a replay rewinds again, a repeated one is ignored
+    // a NAK for the next replayed copy, once the far end is open again
     clear_counters();
+    partner.naks.delete();
     arm_rx(FAULT_UNCORRECTABLE, 0, 1);
-    wait_cycles(44);
-    arm_rx(FAULT_UNCORRECTABLE, 2, 2);
-    wait_cycles(300);
+    wait_rx_fault_closed("second NAK, first fault");
+    arm_rx(FAULT_UNCORRECTABLE, 2, 2, 1);
+    wait_rx_fault_closed("second NAK, second fault");
+    check(partner.rx_fault_replayed, "second NAK: the fault did not hit a replayed copy");
+    second_nak_check("second NAK");
+    wait_cycles(100);
     check_counters("second NAK", 1, 0, 2, 0, -1);
+
+    // the same during a replay of a full window, which outlasts the round trip
     clear_counters();
+    partner.naks.delete();
+    partner.sink_stall = 1;
+    wait_cycles(400);
+    partner.sink_stall = 0;
+    waited = 0;
+    while (waited < 1000 && !(partner.naks.size() != 0 && partner.link.gap == GAP_OPEN
+                              && seq_ahead(partner.link.expected, partner.naks[0].n))) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    check(partner.naks.size() == 1 && partner.naks[0].hold,
+          $sformatf("NAK in a long replay: far end sent %0d NAKs after its stall, one with hold = 1 expected",
+                    partner.naks.size()));
+    arm_rx(FAULT_UNCORRECTABLE, 1, 3, 1);
+    wait_rx_fault_closed("NAK in a long replay");
+    second_nak_check("NAK in a long replay");
+    if (partner.naks.size() == 2)
+      check(partner.naks[1].have_slice && !partner.naks[1].fresh_before_replay,
+            "NAK in a long replay: the replay had ended before the bridge rewound");
+    wait_cycles(100);
+    check_counters("NAK in a long replay", 1, 0, 2, 0, -1);
+
+    // a repeated NAK for the start of the running replay is ignored
+    clear_counters();
+    partner.naks.delete();
     partner.nak_twice = 1;
     arm_rx(FAULT_UNCORRECTABLE, 3, 0);
-    wait_cycles(300);
+    wait_rx_fault_closed("repeated NAK");
     check(!partner.nak_twice, "repeated NAK was never sent");
+    check(partner.naks.size() == 2 && partner.naks[1].n == partner.naks[0].n && !partner.naks[1].hold,
+          $sformatf("repeated NAK: far end sent %0d NAKs", partner.naks.size()));
+    if (partner.naks.size() != 0)
+      check(partner.naks[0].outstanding >= 2, $sformatf("repeated NAK: replay of %0d flits ends before the repeat",
+                                                         partner.naks[0].outstanding));
+    wait_cycles(100);
     check_counters("repeated NAK", 1, 0, 1, 0, -1);
     drain("NAK during replay");
 
@@ -1374,6 +1517,77 @@ module lulua_tb;
     drain("replay limit");
     check_counters("replay limit", 1, 0, -1, 1, 0);
     check(counters[4] >= 2, $sformatf("replay limit: CNT_REWIND %0d, at least 2 expected", counters[4]));
+  endtask
+
+  // a clear of CNT_CORRECTED swept across the cycle in which a flit's two corrected codewords count
+  int unsigned race_parity [2] = '{0, 0};
+  longint race_last_high = -1000;
+  longint race_first_low = 1000;
+
+  task automatic clear_race(input string what);
+    longint delay, probe_at, target, offset, last_high, first_low;
+    bit [31:0] value;
+    int waited;
+    bit bad_value;
+    bit in_time;
+    arm_tx(FAULT_LANE_WORD, 1, 0, 3);
+    wait_tx_fault_closed({what, ": clear race calibration"});
+    check(rx_last_id == partner.tx_fault_id, $sformatf("%s: clear race calibration flit missed", what));
+    delay = rx_last_at - partner.tx_fault_cycle;
+    last_high = -1000;
+    first_low = 1000;
+    bad_value = 0;
+    in_time = 1;
+    for (int step = 0; step < 20; step++) begin
+      // three corrected codewords twelve flits ahead of the probe, so that a clear that is lost shows
+      reg_write(REG_CNT_CORRECTED, 32'h0);
+      arm_tx(FAULT_LANE_WORD, 0, 0, 3);
+      arm_tx(FAULT_LANE_WORD, 1, 1, 7);
+      arm_tx(FAULT_LANE_WORD, 2, 2, 11);
+      arm_tx(FAULT_LANE_WORD, 0, 3, 5, 0, 0, 12);
+      arm_tx(FAULT_LANE_WORD, 3, 1, 9, 0, 0, 12);
+      waited = 0;
+      while (partner.tx_faults.size() != 0 && waited < 500) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      probe_at = partner.tx_fault_cycle + delay;
+      watch_id = partner.tx_fault_id;
+      target = probe_at - 14 + step;
+      if (cycle >= target)
+        in_time = 0;
+      while (cycle < target)
+        @(posedge core_clk);
+      reg_write(REG_CNT_CORRECTED, 32'h0);
+      offset = write_taken_at - probe_at;
+      wait_tx_fault_closed({what, ": clear race"});
+      check(watch_at == probe_at, $sformatf("%s: clear race probe at fab_rx %0d cycles off the calibration", what,
+                                            watch_at - probe_at));
+      wait_cycles(20);
+      reg_read(REG_CNT_CORRECTED, value);
+      note($sformatf("%s: clear %0d cycles from the probe's fab_rx_first leaves CNT_CORRECTED %0d", what, offset,
+                     value));
+      race_parity[offset & 1]++;
+      if (value == 2) begin
+        if (offset > last_high)
+          last_high = offset;
+      end else if (value == 0) begin
+        if (offset < first_low)
+          first_low = offset;
+      end else begin
+        bad_value = 1;
+      end
+    end
+    check(in_time, $sformatf("%s: clear race could not place every clear", what));
+    check(!bad_value, $sformatf("%s: a clear next to an increment of 2 left a value other than 0 or 2", what));
+    check(last_high < first_low && last_high > -1000 && first_low < 1000,
+          $sformatf("%s: clear race not a single step, last 2 at %0d, first 0 at %0d", what, last_high, first_low));
+    if (last_high > race_last_high)
+      race_last_high = last_high;
+    if (first_low < race_first_low)
+      race_first_low = first_low;
+    reg_write(REG_CNT_CORRECTED, 32'h0);
+    base_corrected = partner.predicted_corrected;
   endtask
 
   task automatic test_axi();
@@ -1444,11 +1658,11 @@ module lulua_tb;
     axi_ready_percent = 50;
     start_axi_traffic();
     for (int offset = 0; offset < 2; offset++)
-      axi_reset_pulse("DR-7", 37 + offset);
+      axi_reset_pulse("DR-7", 37 + offset, 1'(offset));
     stop_axi_traffic();
     axi_ready_percent = 100;
     reg_expect(REG_REPLAY, expected_replay, "DR-7: REPLAY after the axi reset");
-    reg_expect(REG_LOCK, 32'h5, "DR-7: LOCK after the axi reset");
+    reg_expect(REG_LOCK, expected_lock, "DR-7: LOCK after the axi reset");
     reg_expect(REG_LANE_EN_LO, 32'hFFFF_FFFF, "DR-7: LANE_EN_LO after the axi reset");
     for (int i = 0; i < 7; i++)
       reg_expect(REG_CNT_CORRECTED + 12'(4 * i), saved[i], "DR-7: counter after the axi reset");
@@ -1466,7 +1680,16 @@ module lulua_tb;
       wait_link_up($sformatf("DR-5 core reset %0d", offset));
       check_reset_values($sformatf("DR-5 core reset %0d", offset));
       check_status_up($sformatf("DR-5 core reset %0d", offset), 0);
+      clear_race($sformatf("DR-5 core reset %0d", offset));
     end
+    check(race_parity[0] != 0 && race_parity[1] != 0,
+          $sformatf("counter clears fell on %0d even and %0d odd cycles from the increment, both are needed",
+                    race_parity[0], race_parity[1]));
+    check(race_last_high < race_first_low,
+          $sformatf("clear race differs between the two core resets, last 2 at %0d, first 0 at %0d", race_last_high,
+                    race_first_low));
+    note($sformatf("clear race: increment kept by a clear up to %0d cycles from fab_rx_first, lost from %0d on",
+                   race_last_high, race_first_low));
     note($sformatf("%0d background accesses completed", axi_traffic_done));
     drain("axi");
     clear_counters();
@@ -1477,19 +1700,21 @@ module lulua_tb;
     int unsigned falls;
     int unsigned losses;
     bit [31:0] retrains;
+    release_checks = 1;
     power_on();
     wait_cycles(200);
     start_axi_traffic();
 
-    // core reset alone, released at either axi phase, one fab_rx credit in the first cycle after it
+    // core reset alone at either axi phase, one fab_rx credit at the 8th edge, and a first one at the 7th edge that
+    // must be dropped
     for (int offset = 0; offset < 2; offset++) begin
       losses = partner.state_losses;
       wait_cycles(29 + 7 * offset);
+      early_credit = (offset == 0);
       core_reset_pulse(0, 1'(offset), 1);
       wait_link_up($sformatf("core reset %0d", offset));
       wait_cycles(300);
-      check(!sink_first_only, $sformatf("core reset %0d: no flit delivered on the credit given right after it",
-                                        offset));
+      check(!sink_first_only, $sformatf("core reset %0d: no flit delivered on the credit at the 8th edge", offset));
       check(partner.state_losses == losses + 1, "core reset: far end did not restart its sequence numbers");
       check(core_release_at - core_reset_at == 16, $sformatf("core reset lasted %0d cycles, 16 intended",
                                                           core_release_at - core_reset_at));
@@ -1498,7 +1723,7 @@ module lulua_tb;
     // axi reset alone
     falls = link_falls;
     for (int offset = 0; offset < 2; offset++) begin
-      axi_reset_pulse("axi reset", 41 + offset);
+      axi_reset_pulse("axi reset", 41 + offset, 1'(offset));
       wait_cycles(100);
     end
     check(link_falls == falls, "axi reset dropped the link");
