@@ -9,6 +9,8 @@ module d2d_clkrst (
   output logic axi_rst_sync_n
 );
 
+  logic core_rst_timed_n;
+  logic [2:0] core_release_q;
   logic axi_rst_core_n;
   logic axi_rst_core_last;
   logic phase_set;
@@ -21,8 +23,16 @@ module d2d_clkrst (
     .clk(core_clk),
     .rst_n_async(core_rst_n),
     .test_mode(test_mode),
-    .rst_n(core_rst_sync_n)
+    .rst_n(core_rst_timed_n)
   );
+
+  // three more stages put the release of the core domain on the 8th core edge after
+  // core_rst_n rises, the cycle from which the fabric ports are specified to be live
+  always_ff @(posedge core_clk) begin
+    core_release_q <= {core_release_q[1:0], core_rst_timed_n};
+  end
+
+  assign core_rst_sync_n = core_release_q[2];
 
   reset_sync u_axi_reset_core (
     .clk(core_clk),
