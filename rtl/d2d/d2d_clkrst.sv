@@ -27,12 +27,13 @@ module d2d_clkrst (
   );
 
   // three more stages put the release of the core domain on the 8th core edge after
-  // core_rst_n rises, the cycle from which the fabric ports are specified to be live
+  // core_rst_n rises, the cycle from which the fabric ports are specified to be live;
+  // the assertion keeps the synchronizer's timing
   always_ff @(posedge core_clk) begin
     core_release_q <= {core_release_q[1:0], core_rst_timed_n};
   end
 
-  assign core_rst_sync_n = core_release_q[2];
+  assign core_rst_sync_n = core_release_q[2] & core_rst_timed_n;
 
   reset_sync u_axi_reset_core (
     .clk(core_clk),
