@@ -127,13 +127,11 @@ unit:
 	    BUILD_DIR=$(BUILD)/unit/$$(basename $$(dirname $$bench)) $$bench || status=1; \
 	done; exit $$status
 
-# protocol model, checked outside CI
+# protocol models, checked outside CI: both models, then every property on
+# its broken rule
 model:
-	@mkdir -p $(BUILD)/protocol
-	$(MODEL_CHECK) model/link_messages.m -o $(BUILD)/protocol/link_messages.c > /dev/null
-	cc -O2 -mcx16 -o $(BUILD)/protocol/link_messages $(BUILD)/protocol/link_messages.c -lpthread
-	$(BUILD)/protocol/link_messages > $(BUILD)/protocol/link_messages.log 2>&1 || { tail -30 $(BUILD)/protocol/link_messages.log; false; }
-	@grep -q "No error found" $(BUILD)/protocol/link_messages.log
+	@command -v rumur > /dev/null || { apt-get update -q && apt-get install -y -q rumur; }
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
 
 # sign-off
 SIGNOFF_FUNCTION := lock,design,bench
