@@ -28,4 +28,3 @@ prove = mkdir -p $(4) && SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" \
 SIM := poppy sim
 SIM_HOOK := poppy
 
-MODEL_CHECK := rumur --threads 4
