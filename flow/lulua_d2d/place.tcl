@@ -44,6 +44,11 @@ report_line $report "scan: top chain lengths $lengths, $lockups lockup latches" 
 set_max_fanout 24 [current_design]
 repair_design
 
+# the scan-enable tree spans the strip and the slice nets run to the partitions,
+# so they are sized for timing here and not first at the clock tree
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -max_passes 50
+
 # judged here, at global placement after repair
 estimate_parasitics -placement
 report_line $report [format "global placement: utilization %.1f %% of the strip, cells %s" [utilization] [master_counts]]
