@@ -134,10 +134,13 @@ model:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
 
 # sign-off
-SIGNOFF_FUNCTION := lock,design,bench
+# mutants run the bench once for each drawn mutant, so they take most of the
+# cores; each level's run gets its own folder
+SIGNOFF_FUNCTION := lock,design,bench,mutants
+SIGNOFF_JOBS := 12
 
 signoff-function-%:
-	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION)
+	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.function
 
 early-lulua_fec: place-fec
 	signoff run signoff/lulua_fec.toml --early $(BUILD)/lulua_fec/place.def

@@ -1,6 +1,6 @@
-==================
+===================
 Lulua-D2D: the plan
-==================
+===================
 
 Lulua-D2D is the link layer of one die-to-die port of the compute chiplet.
 It takes 480-byte flits from the on-die fabric, protects each one with a
@@ -673,16 +673,16 @@ rewinds to *A*, and the receiver still expects *E*.
 Clocks and modes
 ================
 
-=============  ==============================  ========  ========  ===============================================
-SDC clock      Source                          ``func``  ``shift`` Reaches
-=============  ==============================  ========  ========  ===============================================
-``core_clk``   port ``core_clk``               1.0 ns    10 ns     all core flops of both levels, every SRAM
-                                                                   ``clk`` and ``rclk`` pin
-``axi_clk``    core_clk / 2, output of the     2.0 ns    (core     AXI4-Lite slave and its registers
+=============  ==============================  ========  =========  ===============================================
+SDC clock      Source                          ``func``  ``shift``  Reaches
+=============  ==============================  ========  =========  ===============================================
+``core_clk``   port ``core_clk``               1.0 ns    10 ns      all core flops of both levels, every SRAM
+                                                                    ``clk`` and ``rclk`` pin
+``axi_clk``    core_clk / 2, output of the     2.0 ns    (core      AXI4-Lite slave and its registers
                clock gate in ``d2d_clkrst``              clock)
-``rx_clk0-3``  port ``phy<m>_rx_clk``          1.0 ns    (core     capture flops and the four SRAM ``wclk`` pins
-               (``rx_clk`` at the partition)             clock)    of partition *m*
-=============  ==============================  ========  ========  ===============================================
+``rx_clk0-3``  port ``phy<m>_rx_clk``          1.0 ns    (core      capture flops and the four SRAM ``wclk`` pins
+               (``rx_clk`` at the partition)             clock)     of partition *m*
+=============  ==============================  ========  =========  ===============================================
 
 The receive clocks share the core clock's reference frequency but have an
 unknown phase, so every path between a receive clock and the core clock is
@@ -711,32 +711,38 @@ whose output is released synchronously.
 That output is registered twice more by ordinary flops of the domain, and
 only the second of them drives the domain's synchronous resets, so the
 reset is also asserted on a clock edge and is timed.
+The core domain waits three more edges before its release, so that it
+leaves reset on the 8th rising edge of ``core_clk`` after ``core_rst_n``
+rises, the edge from which the interface makes the fabric ports live.
 
-==================  ============  ===========  ================================================
-Reset               Domain        Minimum      Reset alone
-==================  ============  ===========  ================================================
-``core_rst_n``      core          16 core      the link drops to ``train``; sequence numbers
-                                  cycles       and the replay buffer are cleared; no fabric beat
-                                               is taken and no credit is returned;
-                                               ``fab_link_up`` falls; the AXI slave holds its
-                                               ready outputs low and ends an access that it
-                                               already accepted with SLVERR
-``axi_rst_n``       AXI           16 core      the AXI channels go idle and accepted accesses are
-                                  cycles       dropped; the registers that drive the link and the
-                                               error counters keep their values, so the link runs
-                                               on unchanged
-``phy<m>_rx_rst_n`` receive *m*   16 cycles    FIFO write side of partition *m* cleared; the core
-                                  of rx_clk    side sees the module unlocked and the link retrains
-                                               keeping its replay state
-==================  ============  ===========  ================================================
+===================  ============  ===========  ================================================
+Reset                Domain        Minimum      Reset alone
+===================  ============  ===========  ================================================
+``core_rst_n``       core          16 core      the link drops to ``train``; sequence numbers
+                                   cycles       and the replay buffer are cleared; no fabric beat
+                                                is taken and no credit is returned;
+                                                ``fab_link_up`` falls; the AXI slave holds its
+                                                ready outputs low and ends an access that it
+                                                already accepted with SLVERR
+``axi_rst_n``        AXI           16 core      the AXI channels go idle and accepted accesses are
+                                   cycles       dropped; the registers that drive the link and the
+                                                error counters keep their values, so the link runs
+                                                on unchanged
+``phy<m>_rx_rst_n``  receive *m*   16 cycles    FIFO write side of partition *m* cleared; the core
+                                   of rx_clk    side sees the module unlocked and the link retrains
+                                                keeping its replay state
+===================  ============  ===========  ================================================
 
 The AXI clock divider is not reset by ``core_rst_n``, so ``axi_clk`` runs
 through a core reset.
-``axi_rst_n`` does not stop it either: the divider's phase is set by one
-core-clock pulse at the start of the AXI reset, and it keeps running, so the
-AXI flops see clock edges throughout their synchronous reset.
-The minimum lengths cover the asynchronous synchronizer, the two timed
-stages, and the longest handshake that each reset must clear.
+``axi_rst_n`` does not stop it either.
+The divider's phase is set by one core-clock pulse at each edge of the AXI
+reset as seen in the core domain, and it keeps running, so the AXI flops
+see clock edges throughout their synchronous reset.
+The AXI domain leaves reset only after the pulse at the release, which also
+gives the divider a known phase when the reset was low from power-up.
+The minimum lengths cover the asynchronous synchronizer, the timed stages,
+and the longest handshake that each reset must clear.
 
 Floorplan
 =========

@@ -1,0 +1,161 @@
+=======================
+Lulua-D2D: verification
+=======================
+
+The design is verified at three levels: unit testbenches for each group of
+units, the Murphi models of the replay rules (see the plan, section Replay
+and acknowledgement), and the self-checking top-level testbench that the
+sign-off command runs on the RTL and on the netlists.
+The own checks of the project (four-state reset simulation, scan shift,
+floorplan and scan targets) are listed in the README.
+
+Top-level testbench
+===================
+
+The testbench ``lulua_tb`` drives ``lulua_d2d`` at its ports only.
+Its far end is a behavioural link partner built from the reference model in
+``tb/lulua_ref_pkg.sv`` (CRC, RS(128,124) encoder and decoder, lane
+interleave, training codeword, header and the replay rules).
+It was written from the Lulua-D2D plan and the Lulua-D2D interface, with the
+replay rules as refined by the model check, and not from the RTL.
+
+Structure
+---------
+
+============================  ================================================================
+Part                          Behaviour
+============================  ================================================================
+Clocks                        ``core_clk`` at ``+period_ns``; four receive clocks at the same
+                              frequency, each with a phase drawn from the seed (2 % to 98 % of
+                              the period)
+AXI master                    runs on the bench's own divided clock, realigned to
+                              ``axi_clk_phase``; one access at a time, optional random
+                              ``bready``/``rready`` back-pressure
+Fabric transmit driver        counts ``fab_tx_credit`` pulses and sends a flit 4 cycles after
+                              the credit that pays for it (``credit_delay``)
+Fabric receive sink           gives 2 credits and returns each 4 cycles after the flit's last
+                              beat; can stall, and can give a single credit after a core reset
+Far end                       a complete link end: training, slot counter, CRC seeded with its
+                              slot, RS encoding, go-back-N sender, gap-state receiver, loss of
+                              lock after 4 bad codewords in a row
+Channel to the bridge         per-lane delay (channel latency, module skew, lane skew of up to
+                              3 words within a group of four, at most 16 words over all 64
+                              lanes), driven on each receive clock
+Channel to the far end        latency and slips; the far end undoes the skew it knows
+Loopback                      the bridge's ``phy<m>_tx_data`` fed back to its own
+                              ``phy<m>_rx_data`` through the channel model
+============================  ================================================================
+
+Inputs change half a core cycle after the sampling edge, so that derived
+clocks inside the design cannot race the bench.
+Every flit carries its number and a tag in beat 0 (bits 63:32 and 95:64)
+and random data elsewhere.
+
+Every flit that reaches ``fab_rx`` is compared with the next one the far end
+took from its source, so each is delivered once, in order and intact.
+Every flit the far end delivers is compared in the same way with what the
+fabric driver sent.
+Both queues are drained at the end of each phase.
+The far end checks each header it receives (reserved bits, idle payload,
+acknowledgements inside its window, at most 64 flits outstanding) and
+counts NAKs and headers with hold = 1.
+Faults injected on the way to the bridge are decoded by the reference
+model, which predicts ``CNT_CORRECTED``, ``CNT_UNCORRECTABLE`` and ``CNT_CRC``
+exactly.
+
+A core reset is granted only at a fabric flit boundary, since a cut flit is
+a fabric error.
+Flits that were not acknowledged when the bridge lost its replay state are
+removed from the expected queues, and their number is printed.
+
+Runs
+----
+
+Each run prints ``FIGURE cycles``, a line ``N passed, M failed`` and then
+``BENCH PASS`` or ``BENCH FAIL``.
+A watchdog ends a run after 20,000 cycles (workload) or 40,000 cycles.
+
+=========================  ============  ============================================================
+Plusargs                   Review cases  Checks
+=========================  ============  ============================================================
+``+test=workload``         DR-11         register reset values and STATUS after link-up; full rate
+                                         in both directions for 4,000 cycles with the fabric's
+                                         credit-to-beat delay of 4 and two receive credits;
+                                         counters zero, one state loss (far end's first training)
+``+test=nak``              DR-1          four channel latencies, one of each value modulo 4 (link
+                                         retrained between them); six uncorrectable codewords on
+                                         the way to the far end in each; every NAK answered by one
+                                         rewind, nak_to_replay measured for all 24
+``+test=errors``           DR-1, DR-3,   one uncorrectable codeword in each direction (one NAK,
+                           DR-10         one rewind); an uncorrectable and a CRC-only codeword in
+                                         each module at each beat (32 flits, none delivered, each
+                                         replayed); a lane's 16-bit word and 9-bit bursts
+                                         (corrected, no NAK); 10 to 16-bit bursts over three bytes
+                                         (detected); corrections at bytes 0, 119-120, 123-124,
+                                         126-127, and in all four modules of one flit; junk in
+                                         bits 31:0 of beat 0 at ``fab_tx``
+``+test=skew``             DR-4, DR-15   five skew configurations with modules on both sides of a
+                                         slot boundary (spread up to 16 words); a one-slot slip of
+                                         one module in each direction in the data phase; LOCK = 2
+                                         and LOCK = 0 against one and two bad codewords in a row;
+                                         a disabled lane holds the link in ``train``, sends zeros,
+                                         and STATUS shows ``lanes_disabled``
+``+test=stall``            DR-11, DR-13  full rate at the minimum receive credit; ``fab_rx`` credit
+                                         withheld for six replay-timer periods (timer 150): no
+                                         retraining, hold = 1 headers, one NAK with hold = 1; the
+                                         same at the far end; replays in both directions at once;
+                                         a second NAK during a replay; a repeated NAK ignored;
+                                         REPLAY.limit = 2 reached by a refusing far end
+``+test=axi``              DR-5, DR-7    byte strobes, read-only STATUS, SLVERR for unmapped and
+                                         misaligned addresses (read data zero), a write and a read
+                                         offered together, counter clear, CTRL.retrain; AXI reset
+                                         in mid-traffic at two offsets with a read in the first
+                                         cycle after it, settings and counters unchanged; core
+                                         reset during AXI traffic at both AXI phases, every access
+                                         completes (SLVERR allowed)
+``+test=resets``           DR-5, DR-7,   each reset alone at 16 cycles of its clock in mid-traffic:
+                           DR-17         core (at both AXI phases, the first receive credit at the
+                                         8th edge after it and one at the 7th that must be
+                                         dropped, nothing live before the 8th edge), AXI (a write
+                                         and a read in the first cycle after it), each receive
+                                         reset at each offset in the far end's slot; then all
+                                         resets together
+``+test=loopback``         \-            the bridge talks to itself through the channel model; one
+                                         spoilt codeword gives one NAK and one rewind
+``+test=random +seed=N``   DR-13         60 random events: faults of every kind in both
+                                         directions, stalls at either end, rates, credit timing;
+                                         seeds 2, 8 and 9
+=========================  ============  ============================================================
+
+The seed (``+seed``, default 1) also draws the receive-clock phases and the
+lane skews of every run.
+
+Fault spacing and NAK measurement
+---------------------------------
+
+Each fault of DR-3 and DR-13 is armed only after the replay of the
+previous spoilt flit has reached ``fab_rx``, so that every fault opens a
+gap of its own.
+The NAK-to-replay figure is measured at the ports with the fixed latencies
+of the plan, section Latencies, and every NAK is held to the bound of 8.
+
+Unit testbenches
+================
+
+===========================  ============================================================
+Folder                       Checks
+===========================  ============================================================
+``tests/unit/fec_tx``        every transmit word against byte-serial CRC and RS reference
+                             functions, training words, disabled lanes
+``tests/unit/fec_rx``        lock, ready slot and the aligned stream over random
+                             receive-clock phases and lane skews, loss of lock, receive
+                             reset
+``tests/unit/fec_decoder``   syndromes, locator, search, correction and CRC against a
+                             textbook decoder at search widths 32 and 64, with 0 to 4 byte
+                             errors
+``tests/unit/d2d``           the top with a loopback model of the partitions: sustained
+                             rate, NAK at the four read-start phases, AXI registers
+===========================  ============================================================
+
+Each prints a line of passed and failed checks, and ``make unit`` runs them
+all.
