@@ -36,7 +36,7 @@ scan-shift:
 
 # every case must make its check find the fault: exit 1 with the fault named,
 # since exit 2 means the check could not run at all
-CHECK_CASES := $(wildcard tests/cases/xcheck_*.sv tests/cases/scan_*.py)
+CHECK_CASES := $(wildcard tests/cases/xcheck_*.patch tests/cases/scan_*.py)
 case_level = $(if $(findstring _fec_,$(notdir $(1))),lulua_fec,lulua_d2d)
 case_script = $(if $(filter xcheck_%,$(notdir $(1))),reset_xcheck.py,scan_shift.py)
 case_sign = $(if $(filter xcheck_%,$(notdir $(1))),: unknown ,FAILED)

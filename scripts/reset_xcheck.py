@@ -94,11 +94,27 @@ def write_ports(path, ports, classes):
     path.write_text("\n".join(lines) + "\n")
 
 
-def design_files(level, case):
+def patched_module(case, build):
+    # a case is a patch of one RTL file; the copy it makes stands in for the original
+    text = case.read_text()
+    target = re.search(r"^\+\+\+ b/(\S+)", text, re.M)
+    if target is None:
+        raise CannotRun(f"{case.name} names no file")
+    build.mkdir(parents=True, exist_ok=True)
+    copy = build / Path(target.group(1)).name
+    result = subprocess.run(["patch", "-s", "-o", str(copy), str(ROOT / target.group(1)), str(case)],
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        raise CannotRun(f"{case.name} does not apply: {result.stdout}{result.stderr}")
+    return copy
+
+
+def design_files(level, case, build):
     description = json.loads((ROOT / "designs" / f"{level}.json").read_text())
     files = [ROOT / name for name in description["files"] if not name.startswith("models/")]
     if case is None:
         return description["top"], files
+    case = patched_module(case, build)
     replaced = set(module_names(case))
     if not replaced:
         raise CannotRun(f"no module in {case}")
@@ -109,7 +125,7 @@ def design_files(level, case):
 
 
 def run(level, build, hook, case):
-    top, files = design_files(level, case)
+    top, files = design_files(level, case, build)
     top_file = next((path for path in files if top in module_names(path)), None)
     if top_file is None:
         raise CannotRun(f"no source defines {top}")
@@ -158,7 +174,7 @@ def main():
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "checks")
     parser.add_argument("--hook", default=os.environ.get("SIM_CHECK_HOOK"),
                         help="simulator hook in tools/sim, taking FILELIST TOP")
-    parser.add_argument("--case", type=Path, help="patched copy of a module, in place of the original")
+    parser.add_argument("--case", type=Path, help="patch of one RTL file, applied to a copy that stands in for the original")
     args = parser.parse_args()
 
     name = f"reset_{args.level}" + (f"_{args.case.stem}" if args.case else "")
