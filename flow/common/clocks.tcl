@@ -1,0 +1,121 @@
+proc buffer_cell {inst} {
+  return [regexp {^(BUF|CKINV|INV|HB)} [[$inst getMaster] getName]]
+}
+
+# nets of a clock tree below a root net, through buffers and inverters, that drive
+# register clock pins: {net driver_x driver_y ...}
+proc clock_leaf_nets {root} {
+  set leaves {}
+  set front [list $root]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      set registers 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[buffer_cell $inst]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        } elseif {[clock_pin $iterm] && ![[$inst getMaster] isBlock]} {
+          incr registers
+        }
+      }
+      if {$registers > 0} {
+        lassign [net_driver $net] kind driver
+        if {$kind eq "pin"} {
+          set box [[$driver getInst] getBBox]
+          lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] \
+                            [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+      }
+    }
+    set front $next
+  }
+  return $leaves
+}
+
+# macro clock pins leave the net before the tree is built and join the nearest leaf
+# of the register tree afterwards: {iterm root_net ...}
+proc detach_clock_pins {masters pins} {
+  set detached {}
+  foreach master $masters {
+    foreach inst [macros_of $master] {
+      foreach pin $pins {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        lappend detached [list $iterm [$iterm getNet]]
+        $iterm disconnect
+      }
+    }
+  }
+  return $detached
+}
+
+# each detached pin gets a buffer of its own beside it, fed from the net above the
+# nearest leaf, so that it sits at leaf level and its load slows no register
+proc attach_clock_pins {detached buffer_master} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set dbu [$block getDbUnitsPerMicron]
+  set joined {}
+  foreach entry $detached {
+    lassign $entry iterm root
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set distance 0
+    foreach leaf [clock_leaf_nets $root] {
+      set length [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}]
+      if {$best eq "" || $length < $distance} {
+        set best [lindex $leaf 0]
+        set distance $length
+      }
+    }
+    set feed $root
+    if {$best ne ""} {
+      set leaf_driver [[lindex [net_driver $best] 1] getInst]
+      set feed [[$leaf_driver findITerm A] getNet]
+    }
+    set name "clkbuf_[[$iterm getInst] getName]_[pin_name $iterm]"
+    set buffer [odb::dbInst_create $block $master [string map {. _ / _} $name]]
+    set net [odb::dbNet_create $block "[$buffer getName]_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {$x + $dbu}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend joined "[[$iterm getInst] getName]/[pin_name $iterm] from [$feed getName]"
+  }
+  return $joined
+}
+
+# least, mean and largest arrival of a clock's rising edge at register clock pins in one
+# scene, midway between early and late, in ps; macros are left out
+proc clock_spread {clock scene} {
+  set times {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[get_property [$pin instance] is_macro]} {
+      continue
+    }
+    set text [with_output_to_variable report [list report_arrival -scene $scene $pin]]
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $report -> early late]} {
+      lappend times [expr {($early + $late) / 2}]
+    }
+  }
+  if {[llength $times] == 0} {
+    return "$clock $scene none"
+  }
+  set sorted [lsort -real $times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [format "%s %s %.0f/%.0f/%.0f" $clock $scene [lindex $sorted 0] $mean [lindex $sorted end]]
+}

@@ -1,0 +1,44 @@
+===========
+Layout runs
+===========
+
+Each row is one run of the layout flow after placement.
+Slack is in ps at the slow corner (setup) and the worst scene (hold), from
+the flow's own timing unless the row names sign-off.
+Overflow counts gcell edges over the adjusted capacity after the repairs on
+global routes, and markers are those of the router's checker.
+Area is the standard cell area without taps and fill.
+The flow scripts of every run were not yet committed; the commit is the one
+that the netlist and constraints came from.
+
+====  =========  ===========  ==========  ===  ===============  ========  =======  ============  =======
+Run   Level      Reached      WNS         TNS  Worst hold       Overflow  Markers  Area (um2)    Commit
+====  =========  ===========  ==========  ===  ===============  ========  =======  ============  =======
+F1    lulua_fec  cts          37.1        0    15.0 (FF)        \-        \-       6,046.5       0d21547
+F2    lulua_fec  global       39.5        0    10.9 (FF)        18        \-       6,126.0       0d21547
+                 route
+F3    lulua_fec  final, GDS   92.7        0    0.9 (shift FF)   0         0        6,205.1       0d21547
+                 (sign-off)
+F4    lulua_fec  final, GDS   77.9        0    -4.1 (shift FF)  0         0        6,146.2       ca19074
+                 (sign-off)
+F5    lulua_fec  final, GDS   14.0        0    12.0 (FF)        0         0        6,294.4       ca19074
+F6    lulua_fec  final, GDS,  104.1       0    3.7 (FF)         0         0        6,112.6       cc78064
+                 views
+                 (sign-off)
+====  =========  ===========  ==========  ===  ===============  ========  =======  ============  =======
+
+Notes on the runs:
+
+* F1: register file clock pins on leaf nets; the leaf slew reached 210 ps
+  (see the register file clock record).
+* F2: stock 25 % routing reserve; overflow in the transmit checksum logic
+  under the M5 straps (see the global route record).
+* F3: first layout to GDS; sign-off failed for 264 ports without a buffer
+  (see the port buffer record).
+* F4: port buffers and a smaller routing reserve; sign-off failed on hold in
+  the shift mode and on ``rx_rst_n``, whose buffer setup repair had removed (see
+  the shift mode record).
+* F5: shift mode present while the tree was built; rejected for setup and
+  for hold buffers at 8.1 % of the area.
+* F6: shift mode added after the tree, port buffers kept; the partition's
+  views were written from this layout (see the sign-off record).
