@@ -81,3 +81,8 @@ reason = "raw receive reset, asserted asynchronously and released through reset_
 scheme = "static"
 from = ["test_mode"]
 reason = "set before a test starts and held for all of it"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the receive domain to the core domain, added by the stitch step; they are transparent on the low clock phase and hold the shifted bit for half a cycle"
