@@ -22,6 +22,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # and the reset synchronizers follow their inputs
 set_case_analysis 0 [get_ports test_mode]
 
+# scan_en is 0 in operation, so every scan flop takes its functional input;
+# the scan paths and the scan-enable tree are timed in the shift mode
+set_case_analysis 0 [get_ports scan_en]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

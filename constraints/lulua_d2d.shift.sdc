@@ -19,6 +19,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports test_mode]
 # every register loads its scan input
 set_case_analysis 1 [get_ports scan_en]
+# the test clock muxes pass the core clock, so the receive clock pins reach
+# nothing in shift and are held low
+set_case_analysis 0 [get_ports phy*_rx_clk]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
