@@ -65,7 +65,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/link_messages.m",
+  "model": "tb/lulua_ref_pkg.sv",
   "macros": ["fakeram_256x128", "fakeregfile_64x64", "lulua_fec"],
   "platform": "asap7",
   "flow": {"config": null, "sdc": ["constraints/lulua_d2d.func.sdc"]},

@@ -61,7 +61,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": null,
+  "model": "tb/lulua_ref_pkg.sv",
   "macros": ["fakeregfile_64x64"],
   "platform": "asap7",
   "flow": {"config": null, "sdc": ["constraints/lulua_fec.func.sdc"]},
