@@ -328,6 +328,12 @@ module tb_fec_rx;
     end
     check(!lk_rx_lock, {what, ": lock dropped"});
     cycles(2);
+    // a codeword cut by the stop is finished with filler words, and no new one starts
+    waited = 0;
+    while (rd_valid && !rd_first && waited < 4) begin
+      cycles(1);
+      waited++;
+    end
     check(!rd_valid, {what, ": reading stopped"});
   endtask
 
