@@ -69,7 +69,10 @@ Port                     Clock       func ps  shift ps  Counts from
 ``scan_en``              core_clk    500      \-        mean clock arrival
 =======================  ==========  =======  ========  ====================
 
-In shift mode ``scan_en`` and ``test_mode`` are held by case analysis, and
+``scan_en`` is held by case analysis in both modes (0 in func, 1 in
+shift), so its budget bounds no path and is kept only so that every port
+has one.
+In shift mode ``test_mode`` is held at 1 as well, and
 the receive domain runs on ``core_clk`` through the test clock mux, so
 ``phy_rx_data`` is timed against ``core_clk`` there.
 Every minimum delay is 0 ps.
