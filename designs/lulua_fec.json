@@ -57,7 +57,10 @@
       "+test=axi",
       "+test=resets",
       "+test=loopback",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=8",
+      "+test=random +seed=9",
+      "+test=corners"
     ]
   },
   "spec": "doc/plan.rst",

@@ -122,6 +122,13 @@ Plusargs                   Review cases  Checks
                                          resets together
 ``+test=loopback``         \-            the bridge talks to itself through the channel model; one
                                          spoilt codeword gives one NAK and one rewind
+``+test=corners``          \-            acknowledgements that move the oldest unacknowledged flit
+                                         past the replay pointer (REPLAY.timer 20, runs of 6, 8 and
+                                         10 spoilt headers): no flit is resent behind an
+                                         acknowledgement taken; every lane of every module disabled
+                                         in turn sends zeros; a core reset swept over ten offsets
+                                         around the count of a corrected and an uncorrectable
+                                         codeword, with every counter zero after it
 ``+test=random +seed=N``   DR-13         60 random events: faults of every kind in both
                                          directions, stalls at either end, rates, credit timing;
                                          seeds 2, 8 and 9

@@ -180,6 +180,15 @@ package lulua_bench_pkg;
     longint arrive_delay = 0;
     longint cycle = 0;
 
+    // acknowledgements the dut has surely taken, by the cycle this end sent them
+    bit ack_check = 0;
+    longint ack_delay = 0;
+    longint ack_sent_at [$];
+    byte_t ack_sent [$];
+    bit ack_floor_valid = 0;
+    byte_t ack_floor = 0;
+    int unsigned acks_passed = 0;
+
     function new(bit [63:0] seed, bit [31:0] tag);
       this.seed = seed;
       this.tag = tag;
@@ -214,6 +223,30 @@ package lulua_bench_pkg;
       link.retrain_request = 0;
       link.rewinds = 0;
       link.leave_data();
+      forget_acks();
+    endfunction
+
+    // headers sent near a training may never be read, so the floor starts again
+    function void forget_acks();
+      ack_sent_at.delete();
+      ack_sent.delete();
+      ack_floor_valid = 0;
+    endfunction
+
+    // a data flit from the dut never lies behind an acknowledgement that it took at least ack_delay earlier
+    function void check_ack_floor(byte_t seq, longint port_cycle);
+      while (ack_sent_at.size() != 0 && port_cycle > ack_sent_at[0] + ack_delay) begin
+        ack_floor = ack_sent[0];
+        ack_floor_valid = 1;
+        void'(ack_sent_at.pop_front());
+        void'(ack_sent.pop_front());
+      end
+      if (!ack_floor_valid)
+        return;
+      if (seq_ahead(ack_floor, seq))
+        check(0, $sformatf("dut sent seq %0d after it had taken the acknowledgement up to %0d", seq, ack_floor));
+      else
+        acks_passed++;
     endfunction
 
     // the dut sent kept = 0
@@ -229,6 +262,7 @@ package lulua_bench_pkg;
       flits_lost += sent_q.size();
       sent_q.delete();
       link.clear();
+      forget_acks();
       rx_seen = 0;
       for (int i = 0; i < 256; i++)
         replay_buffer[i] = null;
@@ -330,7 +364,7 @@ package lulua_bench_pkg;
       words = trial;
     endfunction
 
-    function void predict(input word_t words [4], input byte_t slot);
+    function bit predict(input word_t words [4], input byte_t slot);
       codeword_t probe;
       status_t st;
       from_words(words, probe);
@@ -341,6 +375,7 @@ package lulua_bench_pkg;
         predicted_uncorrectable++;
       if (st.crc_error)
         predicted_crc++;
+      return status_good(st);
     endfunction
 
     function void build_slot();
@@ -353,6 +388,7 @@ package lulua_bench_pkg;
       flit f;
       beat_t beats [4];
       bit faulted;
+      bit spoilt;
       bit repeat_nak;
 
       case (state)
@@ -418,6 +454,7 @@ package lulua_bench_pkg;
                          fresh_before_replay: 0});
 
       faulted = 0;
+      spoilt = 0;
       if (what == SEND_NEW) begin
         foreach (tx_faults[i])
           if (tx_faults[i].after == 0)
@@ -450,12 +487,17 @@ package lulua_bench_pkg;
               apply_lane_fault(tx_faults[i], words, tx_slot);
           foreach (tx_faults[i])
             if (tx_faults[i].module_index == m && tx_faults[i].after == 0) begin
-              predict(words, tx_slot);
+              if (!predict(words, tx_slot))
+                spoilt = 1;
               break;
             end
         end
         for (int c = 0; c < 4; c++)
           tx_words[m][c] = words[c];
+      end
+      if (ack_check && !spoilt) begin
+        ack_sent_at.push_back(cycle);
+        ack_sent.push_back(h.ack_seq);
       end
       if (what == SEND_NEW) begin
         for (int i = tx_faults.size() - 1; i >= 0; i--) begin
@@ -622,6 +664,8 @@ package lulua_bench_pkg;
       // armed receive fault: the next good data flit is spoilt on the way, or the next replayed copy that
       // this end would deliver
       h = unpack_header({cw[0][3], cw[0][2], cw[0][1], cw[0][0]});
+      if (ack_check && good && h.kind == KIND_DATA)
+        check_ack_floor(h.seq, rx_port_cycle);
       replayed = good && h.kind == KIND_DATA && rx_seen && !seq_ahead(h.seq, rx_highest);
       fresh = good && h.kind == KIND_DATA && !replayed;
       if (fresh)

@@ -172,6 +172,7 @@ module lulua_tb;
   bit driver_enable = 1;
   bit driver_hold = 0;
   bit core_reset_request = 0;
+  longint core_reset_cycle = -1;
   bit reset_all = 0;
   bit reset_phase = 0;
   longint reset_release = 0;
@@ -388,8 +389,9 @@ module lulua_tb;
       end
     end
 
-    if (core_reset_request && !nx_tx_valid && axi_edge == reset_phase) begin
+    if (!nx_tx_valid && ((core_reset_request && axi_edge == reset_phase) || cycle == core_reset_cycle)) begin
       core_reset_request = 0;
+      core_reset_cycle = -1;
       reset_release = cycle + 16;
       core_rst_n_next = 0;
       if (reset_all) begin
@@ -1813,6 +1815,149 @@ module lulua_tb;
     check(link_falls == 0, "random: link dropped");
   endtask
 
+  // the far end's NAK round trip, which an acknowledgement in the same header takes as well
+  task automatic measure_ack_delay(input string what);
+    partner.naks.delete();
+    arm_rx(FAULT_UNCORRECTABLE, 2, 1);
+    wait_rx_fault_closed(what);
+    check(partner.naks.size() == 1 && partner.naks[0].have_slice,
+          $sformatf("%s: far end sent %0d NAKs, one answered NAK expected", what, partner.naks.size()));
+    if (partner.naks.size() == 0 || !partner.naks[0].have_slice)
+      return;
+    // one slot of margin, because the read start of a later training can present headers up to three cycles later
+    partner.ack_delay = partner.naks[0].t_slice - partner.naks[0].sent_cycle + 4;
+    partner.ack_check = 1;
+    note($sformatf("%s: NAK answered after %0d cycles, acknowledgements checked from %0d cycles", what,
+                   partner.naks[0].t_slice - partner.naks[0].sent_cycle, partner.ack_delay));
+  endtask
+
+  // the far end's headers are lost for a few slots, the dut's timer rewinds to its stale A, and the next
+  // header acknowledges flits beyond the replay pointer
+  task automatic ack_past_replay(input string what);
+    bit [31:0] rewinds_before, rewinds_after;
+    int unsigned passed;
+    passed = partner.acks_passed;
+    expected_replay = {16'd20, 8'd0, 8'd16};
+    reg_write(REG_REPLAY, expected_replay);
+    for (int lost = 6; lost <= 10; lost += 2) begin
+      reg_read(REG_CNT_REWIND, rewinds_before);
+      for (int i = 0; i < lost; i++)
+        arm_tx(FAULT_CRC, i % 4, i % 4, 0, 0, 0, i);
+      wait_cycles(400);
+      check(partner.tx_faults.size() == 0, $sformatf("%s: %0d lost headers never sent", what, lost));
+      reg_read(REG_CNT_REWIND, rewinds_after);
+      check(rewinds_after > rewinds_before,
+            $sformatf("%s: no rewind after %0d lost headers with REPLAY.timer 20", what, lost));
+      note($sformatf("%s: %0d lost headers, %0d rewinds", what, lost, rewinds_after - rewinds_before));
+    end
+    expected_replay = 32'h0200_0008;
+    reg_write(REG_REPLAY, expected_replay);
+    wait_cycles(200);
+    check(partner.acks_passed > passed, $sformatf("%s: no data flit checked against the acknowledgements", what));
+    drain(what);
+  endtask
+
+  // every disabled lane of every module sends zeros while its neighbours train
+  task automatic disabled_lanes(input string what);
+    bit [15:0] enable;
+    bit zero;
+    bit [63:0] marker_seen;
+    bit [31:0] status;
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      enable = pattern == 0 ? 16'h5555 : 16'hAAAA;
+      reg_write(REG_LANE_EN_LO, {enable, enable});
+      reg_write(REG_LANE_EN_HI, {enable, enable});
+      wait_cycles(60);
+      zero = 1;
+      marker_seen = 0;
+      for (int i = 0; i < 40; i++) begin
+        @(posedge core_clk);
+        for (int m = 0; m < 4; m++)
+          for (int l = 0; l < 16; l++) begin
+            if (!enable[l] && phy_tx_data[m][16 * l +: 16] !== 16'h0)
+              zero = 0;
+            if (enable[l] && phy_tx_data[m][16 * l +: 16] === MARKER)
+              marker_seen[16 * m + l] = 1;
+          end
+      end
+      for (int m = 0; m < 4; m++)
+        for (int l = 0; l < 16; l++)
+          if (enable[l] && !marker_seen[16 * m + l])
+            check(0, $sformatf("%s: enabled lane %0d of module %0d sent no marker", what, l, m));
+      check(zero, $sformatf("%s: a disabled lane sent a nonzero word with LANE_EN %h in every module", what,
+                            enable));
+      reg_read(REG_STATUS, status);
+      check(status[3] == 0 && status[9] == 1, $sformatf("%s: STATUS %h with half the lanes disabled", what, status));
+    end
+    reg_write(REG_LANE_EN_LO, 32'hFFFF_FFFF);
+    reg_write(REG_LANE_EN_HI, 32'hFFFF_FFFF);
+    wait_link_up(what);
+    wait_cycles(100);
+    drain(what);
+  endtask
+
+  // a core reset swept across the cycle in which a flit's corrected and uncorrectable codewords count
+  task automatic reset_race(input string what);
+    bit [11:0] counter_regs [5] = '{REG_CNT_CORRECTED, REG_CNT_UNCORRECTABLE, REG_CNT_CRC, REG_CNT_NAK,
+                                    REG_CNT_RETRAIN};
+    longint delay;
+    bit [31:0] value;
+    int waited;
+    for (int offset = -8; offset <= 1; offset++) begin
+      // calibrated again after every training, because the read start moves the decode by up to three cycles
+      arm_tx(FAULT_LANE_WORD, 0, 0, 3);
+      wait_tx_fault_closed($sformatf("%s, offset %0d: calibration", what, offset));
+      check(rx_last_id == partner.tx_fault_id, $sformatf("%s, offset %0d: calibration flit missed", what, offset));
+      delay = rx_last_at - partner.tx_fault_cycle;
+
+      driver_enable = 0;
+      arm_tx(FAULT_LANE_WORD, 0, 1, 4);
+      arm_tx(FAULT_UNCORRECTABLE, 1, 2);
+      waited = 0;
+      while (partner.tx_faults.size() != 0 && waited < 500) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      core_reset_cycle = partner.tx_fault_cycle + delay + offset;
+      check(core_reset_cycle > cycle + 8, $sformatf("%s: reset at offset %0d could not be placed", what, offset));
+      waited = 0;
+      while (core_reset_cycle != -1 && waited < 500) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      check(core_reset_cycle == -1, $sformatf("%s: reset at offset %0d not granted", what, offset));
+      core_reset_cycle = -1;
+      while (reset_release != 0)
+        @(posedge core_clk);
+      driver_enable = 1;
+      wait_link_up($sformatf("%s, offset %0d", what, offset));
+
+      foreach (counter_regs[i]) begin
+        reg_read(counter_regs[i], value);
+        check(value == 0, $sformatf("%s: counter at %h reads %0d after a core reset at offset %0d", what,
+                                    counter_regs[i], value, offset));
+      end
+      base_corrected = partner.predicted_corrected;
+      base_uncorrectable = partner.predicted_uncorrectable;
+      base_crc = partner.predicted_crc;
+      base_naks = partner.rx_naks;
+    end
+    wait_cycles(100);
+    drain(what);
+  endtask
+
+  task automatic test_corners();
+    power_on();
+    wait_cycles(200);
+    clear_counters();
+    measure_ack_delay("acknowledgement delay");
+    ack_past_replay("acknowledgement past the replay pointer");
+    disabled_lanes("disabled lanes");
+    reset_race("counters at a core reset");
+    check_counters("corners", 1, -1, -1, -1, -1);
+    note($sformatf("%0d data flits checked against the acknowledgements", partner.acks_passed));
+  endtask
+
   int unsigned watchdog_cycles = 0;
 
   initial begin
@@ -1881,6 +2026,7 @@ module lulua_tb;
       "resets": test_resets();
       "loopback": test_loopback();
       "random": test_random();
+      "corners": test_corners();
       default: check(0, {"unknown test ", test_name});
     endcase
     finish_run();
