@@ -23,11 +23,12 @@ View                                Content
                                     included
 ``lulua_d2d.v``                     final netlist of the top, with the partitions
                                     as instances of ``lulua_fec``
-``lulua_d2d.<corner>.spef``         parasitics of the top's own nets
+``lulua_d2d.spef``                   parasitics of the top's own nets
 ``lulua_fec.v``                     final netlist of the partition
 ``lulua_fec.lef``                   abstract of the partition
 ``lulua_fec.<corner>.lib``          timing model of the partition for each corner
-``lulua_fec.<corner>.spef``         parasitics of the partition
+``lulua_fec.<corner>.spef``         parasitics of the partition, for each corner's
+                                    view
 ``<level>.<mode>.sdc``              constraints of each level and mode
 ``lulua_fec.budgets.rst``           the partition's port budgets
 ==================================  ===============================================
