@@ -239,8 +239,9 @@ N - A is below 64.
 The header of every good received flit is used in this order:
 
 #. An ack_seq outside the window (behind *A* or beyond *N*) cannot occur on
-   a working link. The whole header is then ignored, NAK included, and an
-   assertion flags it in simulation.
+   a working link. The whole header is then ignored, NAK included. The
+   testbench's far end checks every header it receives against its own
+   window.
 #. An ack_seq ahead of *A* moves *A* to it and frees the entries before
    it. It clears the rewind count and the replay timer. If *R* is now
    behind *A*, *R* is set to *A*, so freed entries are never read.

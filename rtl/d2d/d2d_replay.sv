@@ -222,12 +222,6 @@ module d2d_replay (
       flit_seq <= take_replay ? replay_now : next_new;
   end
 
-  // a header outside the window cannot come from a working partner
-  always @(posedge clk) begin
-    if (rst_n && event_valid)
-      assert (in_window);
-  end
-
   // srams, two per slice, with registered inputs and outputs beside them
   for (genvar m = 0; m < 4; m++) begin : g_slice
     logic [7:0]   address;

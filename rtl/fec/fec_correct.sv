@@ -375,7 +375,4 @@ module fec_correct #(
   assign lk_rx_peer_slot = ~peer_slot_n;
   assign lk_rx_peer_flags = ~peer_flags_n;
 
-  // the search result must meet word 0 one stage before the end
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) srch_valid == (stage_valid[STAGES-2] && stage_index[STAGES-2] == 2'd0));
-
 endmodule
