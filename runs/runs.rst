@@ -25,6 +25,16 @@ F5    lulua_fec  final, GDS   14.0        0    12.0 (FF)        0         0     
 F6    lulua_fec  final, GDS,  104.1       0    3.7 (FF)         0         0        6,112.6       cc78064
                  views
                  (sign-off)
+F7    lulua_fec  final, GDS,  109.4       0    2.7 (FF)         0         0        6,155.6       562f8b5
+                 views
+F8    lulua_fec  final, GDS,  109.4       0    2.7 (FF)         0         0        6,155.6       562f8b5
+                 views
+                 (sign-off)
+D1    lulua_d2d  cts          -96.8       \-   -39.8 (FF)       \-        \-       8,240.9       562f8b5
+D2    lulua_d2d  cts          1.7         0    -41.0 (FF)       \-        \-       7,775.7       562f8b5
+D3    lulua_d2d  final, GDS   32.4        0    8.1 (FF)         0         0        8,021.8       562f8b5
+D4    lulua_d2d  final, GDS   66.7        0    4.0 (FF)         0         0        8,101.7       562f8b5
+                 (sign-off)
 ====  =========  ===========  ==========  ===  ===============  ========  =======  ============  =======
 
 Notes on the runs:
@@ -42,3 +52,21 @@ Notes on the runs:
   for hold buffers at 8.1 % of the area.
 * F6: shift mode added after the tree, port buffers kept; the partition's
   views were written from this layout (see the sign-off record).
+* F7: M5 straps of their own over the register files (see the partition grid
+  record); the drop could not be computed, because a cell and a net of the
+  scan step had the same name.
+* F8: F7 with the net renamed; sign-off's drop, grid, routing, DRC, LVS and
+  slack checks passed on it, with a drop of 0.61 % at most (see the partition
+  grid record); the top's views and GDS are from this layout.
+* D1: first clock tree of the top; the PHY ports had buffers in the strip,
+  110 um from their pins, and the receive clocks a tree each (see the top
+  clock tree record); setup TNS -4,823 ps.
+* D2: PHY ports bare and receive clocks off the tree; hold repair ran out of
+  buffers on the fabric inputs.
+* D3: one delay chain for each fabric input and scan chains kept together
+  behind each beat clock gate (see the scan order record); the first top
+  layout to GDS, on the F7 partition.
+* D4: D3 on the F8 partition, with each chain's first and last register
+  next to its pins; hold buffers 7.6 % of the cell area and SLVT 1.8 % of
+  the cells; sign-off passed slack and failed structure, crossings, gatesim
+  and electrical before it was stopped (see the top sign-off record).

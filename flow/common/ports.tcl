@@ -1,14 +1,23 @@
 # a buffer between each signal port and its logic, where the port does not already meet
-# exactly one buffer or inverter; clock ports are left to the tree; returns the count added
-proc buffer_bare_ports {buffer_master clock_ports} {
+# exactly one buffer or inverter; ports that match a pattern in skip_ports (the clocks, for
+# one) are left alone; returns the count added
+proc buffer_bare_ports {buffer_master skip_ports} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
   set core [$block getCoreArea]
   set added 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}
-        || [lsearch -glob -nocase $clock_ports [$bterm getName]] >= 0} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set skipped 0
+    foreach pattern $skip_ports {
+      if {[string match -nocase $pattern [$bterm getName]]} {
+        set skipped 1
+      }
+    }
+    if {$skipped} {
       continue
     }
     set iterms [$net getITerms]

@@ -119,7 +119,7 @@ proc scan_swap {enable_port} {
         $d_pin disconnect
         set mux [add_cell $scan "${name}_scan_mux"]
         set gate [add_cell $inverter "${name}_scan_en_n"]
-        set enable_n [add_net "${name}_scan_en_n"]
+        set enable_n [add_net "${name}_scan_enable_n"]
         set mux_out [add_net "${name}_scan_d"]
         [$gate findITerm A] connect $enable
         [$gate findITerm Y] connect $enable_n
@@ -204,22 +204,66 @@ proc scan_elements {} {
   return $elements
 }
 
-# rows of the given height, taken from south to north or back, each row in the other
-# direction from the one before
-proc serpentine {elements row_height northward} {
-  set rows {}
+# centre of the pins of some ports, in database units
+proc port_centre {ports} {
+  set x 0.0
+  set y 0.0
+  foreach port $ports {
+    set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  return [list [expr {$x / [llength $ports]}] [expr {$y / [llength $ports]}]]
+}
+
+proc bearing {element centre} {
+  return [expr {atan2([lindex $element 6] - [lindex $centre 1], [lindex $element 5] - [lindex $centre 0])}]
+}
+
+# rings of the given width around a centre, taken outwards or inwards, each ring swept
+# by bearing in the other direction from the one before
+proc rings {elements centre width outward} {
+  set rings {}
   foreach element $elements {
-    dict lappend rows [expr {int([lindex $element 6] / $row_height)}] $element
+    set distance [expr {hypot([lindex $element 5] - [lindex $centre 0], [lindex $element 6] - [lindex $centre 1])}]
+    dict lappend rings [expr {int($distance / $width)}] [list [bearing $element $centre] $element]
   }
   set order {}
-  set eastward 1
-  foreach row [lsort -integer [expr {$northward ? "-increasing" : "-decreasing"}] [dict keys $rows]] {
-    set sorted [lsort -integer -index 5 [dict get $rows $row]]
-    if {!$eastward} {
+  set forward 1
+  foreach ring [lsort -integer [expr {$outward ? "-increasing" : "-decreasing"}] [dict keys $rings]] {
+    set sorted [lsort -real -index 0 [dict get $rings $ring]]
+    if {!$forward} {
       set sorted [lreverse $sorted]
     }
-    lappend order {*}$sorted
-    set eastward [expr {!$eastward}]
+    foreach entry $sorted {
+      lappend order [lindex $entry 1]
+    }
+    set forward [expr {!$forward}]
+  }
+  return $order
+}
+
+# rings for each clock net in turn, so that a chain changes between gated trees only a
+# few times; the net with the register nearest the centre comes first outwards and last
+# inwards, and a sparse net gets rings as wide as the spacing of its registers
+proc gated_rings {elements centre width outward} {
+  set groups {}
+  foreach element $elements {
+    dict lappend groups [[[lindex $element 3] getNet] getName] $element
+  }
+  set ranked {}
+  dict for {net members} $groups {
+    set xs [lmap element $members {lindex $element 5}]
+    set ys [lmap element $members {lindex $element 6}]
+    set area [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + 1)
+                    * ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1)}]
+    set nearest [tcl::mathfunc::min {*}[lmap element $members {
+      expr {hypot([lindex $element 5] - [lindex $centre 0], [lindex $element 6] - [lindex $centre 1])}}]]
+    lappend ranked [list $nearest [expr {max($width, sqrt($area / [llength $members]))}] $members]
+  }
+  set order {}
+  foreach entry [lsort -real [expr {$outward ? "-increasing" : "-decreasing"}] -index 0 $ranked] {
+    lappend order {*}[rings [lindex $entry 2] $centre [lindex $entry 1] $outward]
   }
   return $order
 }
@@ -229,12 +273,15 @@ proc place_near {inst element} {
   $inst setPlacementStatus PLACED
 }
 
-# chains by location: every clock domain is cut into equal column bands, one a chain; each
-# chain runs through its share of the smaller domains first and ends in the largest one,
-# from the south upwards, so that it ends near the scan outputs on the north edge
-proc scan_stitch {in_ports out_ports row_height} {
+# chains by location around the scan pins: every clock domain is cut by bearing from the
+# pins into equal sectors, one a chain; each chain runs out from the pins through its share
+# of the smaller domains and back in through the largest one, so that it starts and ends
+# near its pins with one change of clock at most; with by_gate, the registers behind each
+# clock gate stay together
+proc scan_stitch {in_ports out_ports row_height {by_gate 0}} {
   set block [ord::get_db_block]
-  set row_height [expr {round($row_height * [$block getDbUnitsPerMicron])}]
+  set width [expr {$row_height * [$block getDbUnitsPerMicron]}]
+  set centre [port_centre [concat $in_ports $out_ports]]
   set count [llength $in_ports]
   set domains {}
   foreach element [scan_elements] {
@@ -248,12 +295,24 @@ proc scan_stitch {in_ports out_ports row_height} {
 
   set chains [lrepeat $count {}]
   foreach domain $order {
-    set members [lsort -integer -index 5 [dict get $domains $domain]]
+    set bearings [lmap element [dict get $domains $domain] {list [bearing $element $centre] $element}]
+    set members [lmap entry [lsort -real -index 0 $bearings] {lindex $entry 1}]
     set total [llength $members]
-    set northward [expr {$domain eq [lindex $order end]}]
+    set last [expr {$domain eq [lindex $order end]}]
     for {set chain 0} {$chain < $count} {incr chain} {
-      set band [lrange $members [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
-      lset chains $chain [concat [lindex $chains $chain] [serpentine $band $row_height $northward]]
+      set sector [lrange $members [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+      set sweep [expr {$by_gate ? "gated_rings" : "rings"}]
+      if {!$last} {
+        set part [$sweep $sector $centre $width 1]
+      } elseif {[llength [lindex $chains $chain]] > 0} {
+        set part [$sweep $sector $centre $width 0]
+      } else {
+        # a chain in one domain goes out on one half of its sector and back on the other
+        set half [expr {[llength $sector] / 2}]
+        set part [concat [$sweep [lrange $sector 0 [expr {$half - 1}]] $centre $width 1] \
+                    [$sweep [lrange $sector $half end] $centre $width 0]]
+      }
+      lset chains $chain [concat [lindex $chains $chain] $part]
     }
   }
 

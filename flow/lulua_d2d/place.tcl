@@ -35,9 +35,10 @@ dict for {module inst} [find_partitions] {
   }
 }
 
-# the top's own chains, stitched by location
+# the top's own chains, stitched by location; the registers behind each beat clock gate
+# stay together, since a scan path from one gated tree to another needs hold buffers
 set report $build/reports/place.rpt
-lassign [scan_stitch [bus_bits scan_in 16 19] [bus_bits scan_out 16 19] 2.16] lengths lockups
+lassign [scan_stitch [bus_bits scan_in 16 19] [bus_bits scan_out 16 19] 2.16 1] lengths lockups
 report_line $report "scan: top chain lengths $lengths, $lockups lockup latches" new
 
 # scan_en gets its tree here, with the rest of the electrical repair
@@ -48,6 +49,39 @@ repair_design
 # so they are sized for timing here and not first at the clock tree
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -max_passes 50
+
+# the repair can leave pairs of its buffers that drive only each other, with an open
+# input, which sign-off takes for undriven nets; they are removed until none is left
+set removed 0
+while 1 {
+  set dead {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![buffer_cell $inst] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+          lappend dead $inst
+        }
+      }
+    }
+  }
+  if {[llength $dead] == 0} {
+    break
+  }
+  foreach inst $dead {
+    odb::dbInst_destroy $inst
+  }
+  incr removed [llength $dead]
+}
+foreach net [[ord::get_db_block] getNets] {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0 && ![$net isSpecial]} {
+    odb::dbNet_destroy $net
+  }
+}
+report_line $report "buffers without loads removed: $removed"
 
 # judged here, at global placement after repair
 estimate_parasitics -placement

@@ -62,3 +62,21 @@ proc find_partitions {} {
   }
   return [lsort -stride 2 -integer -index 0 $partitions]
 }
+
+# arrival of core_clk at macro clock pins in one scene, midway between early and late, in
+# ps: {master pin ...} gives "instance/pin arrival" lines
+proc macro_clock_arrivals {pairs scene} {
+  set lines {}
+  foreach {master pin} $pairs {
+    foreach inst [macros_of $master] {
+      set name "[$inst getName]/$pin"
+      set text [with_output_to_variable report [list report_arrival -scene $scene [get_pins $name]]]
+      if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
+        lappend lines [format "%s %.0f" $name [expr {($early + $late) / 2}]]
+      } else {
+        lappend lines "$name none"
+      }
+    }
+  }
+  return $lines
+}

@@ -18,9 +18,13 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# the srams' supply pins are M4 bars, reached by the core's M5 straps
+# register files: their supply pins are M4 bars across the whole width, which the core's
+# straps cross in two places only, so each file gets dense M5 straps of its own, joined to
+# the core's M6 straps that pass over it
 define_pdn_grid -name sram -voltage_domains Core -macro -cells fakeregfile_64x64 -halo {2 2 2 2}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 0.864 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 

@@ -1,0 +1,66 @@
+=======================
+Top sign-off, first run
+=======================
+
+Run D4 of ``lulua_d2d`` was given to ``signoff run signoff/lulua_d2d.toml``
+in full.
+The layout is the routed top with fill (``final.def``), its GDS merged with
+the kit's cells and the partition's GDS of run F8, and the top's synthesized
+netlist.
+The run had not ended when this record was written: the checks below are
+those that had reported, and the rest (among them drc, ir, clocks, routing,
+macros, levels and mutants) are unchecked.
+
+Results
+=======
+
+==============  ======  ===================================================
+Check           Result  Items that failed
+==============  ======  ===================================================
+lock, size      pass
+design, bench   pass
+equiv, rtl      pass
+coverage        pass
+placement       pass
+power           pass
+parasitics      pass
+slack           pass    (42 of 42)
+corners         pass
+lvs             pass
+structure       fail    unread inputs, undriven pins
+crossings       fail    unlisted crossings, reset
+gatesim         fail    every test of the synthesized netlist
+electrical      fail    port buffers
+==============  ======  ===================================================
+
+Failures
+========
+
+.. code-block:: text
+
+   fail unread_input: 6 unread inputs not listed under [[allow]] what = "unread_input": s_axi_arprot[0], ...
+   fail undriven: 16 undriven nets and pins not listed under [[allow]] what = "undriven": rebuffer1450.A, ...
+   fail unlisted/func: 12 crossings with no [[crossing]] entry: scan_in[11] (core_clk) to u_fec2.scan_in[3] (rx_clk2), ...
+   fail reset/core_rst_n: phy0_rx_rst_n reaches u_fec0.rx_rst_n, which is no flip-flop, ...
+   fail synth/test=workload: ... fec_correct.sv:379: Assertion failed in lulua_tb.dut.u_u_fec3.u_correct
+   fail port_buffers: 2052 ports meet logic with no buffer or pad between: phy0_rx_data[0], ...
+
+The undriven pins belong to pairs of buffers that the setup repair of the
+placement stage left driving only each other.
+The placement stage now removes buffers without loads after its repair (42
+in this netlist, after which no cell input is left without a driver), but
+D4 was built before that, and the top has not been laid out again since.
+
+The port buffers are missing on the PHY ports, which the flow leaves bare
+on purpose (see the top clock tree record): there are no rows between the
+partitions and the south edge, and a buffer in the strip cost a transmit
+output 210 ps.
+Sign-off reads the partitions as their views and does not count their own
+port buffers.
+Either the check accepts the partitions' port buffers for these ports, or
+the floorplan needs rows in the 2.16 um gap under the partitions.
+
+The unread AXI protection inputs, the crossings from the top's scan inputs
+into the partitions' receive-domain chain heads, the receive resets that
+end at a partition pin and the failing assertion in the partition's RTL are
+matters of the design and of the sign-off configuration, not of the layout.
