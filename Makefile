@@ -11,6 +11,7 @@ all: place-fec
 
 # reset and scan checks
 include scripts/checks.mk
+include scripts/targets.mk
 
 # sources, in the order of each level's design description
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -24,6 +25,22 @@ define stamp
 @mkdir -p $(@D)
 @{ sha256sum $(1); echo '$(2)'; } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call run_steps,STEPS): every step is tried, and the count of those that
+# passed and failed ends the output
+define run_steps
+@passed=0; failed=0; \
+for step in $(1); do \
+  echo "== $$step"; \
+  if $(MAKE) --no-print-directory $$step; then \
+    passed=$$((passed + 1)); echo "PASS $$step"; \
+  else \
+    failed=$$((failed + 1)); echo "FAIL $$step"; \
+  fi; \
+done; \
+echo "$$passed passed, $$failed failed"; \
+test $$failed -eq 0
 endef
 
 FORCE:
@@ -80,6 +97,13 @@ $(eval $(call layout_stage,lulua_fec,cts,$(BUILD)/lulua_fec/place.odb,cts-fec,))
 $(eval $(call layout_stage,lulua_fec,route,$(BUILD)/lulua_fec/cts.odb,route-fec,))
 $(eval $(call layout_stage,lulua_fec,eco,$(BUILD)/lulua_fec/route.odb,eco-fec,))
 $(eval $(call layout_stage,lulua_fec,final,$(BUILD)/lulua_fec/eco.odb,final-fec,))
+
+# the top's clock tree, routing, last repairs and final layout
+.PHONY: cts-top route-top eco-top final-top handoff
+$(eval $(call layout_stage,lulua_d2d,cts,$(BUILD)/lulua_d2d/place.odb,cts-top,$(TOP_LAYOUT_SETTINGS)))
+$(eval $(call layout_stage,lulua_d2d,route,$(BUILD)/lulua_d2d/cts.odb,route-top,$(TOP_LAYOUT_SETTINGS)))
+$(eval $(call layout_stage,lulua_d2d,eco,$(BUILD)/lulua_d2d/route.odb,eco-top,$(TOP_LAYOUT_SETTINGS)))
+$(eval $(call layout_stage,lulua_d2d,final,$(BUILD)/lulua_d2d/eco.odb,final-top,$(TOP_LAYOUT_SETTINGS)))
 
 # the partition's abstract and timing views, one corner a session
 FEC_VIEWS := $(BUILD)/lulua_fec/views
@@ -151,9 +175,21 @@ early-lulua_d2d: synth-top
 early: early-lulua_fec early-lulua_d2d
 
 # whole runs, one at a time
+# the whole sign-off: both levels rebuilt to GDS, the command on each level,
+# then the project's own checks on the final layouts; every step runs, and the
+# count of those that passed and failed ends the output
+SIGNOFF_STEPS := views-fec final-top signoff-level-lulua_fec signoff-level-lulua_d2d reset-xcheck \
+  scan-shift-final flat-timing clock-report area-checks ir-tsv-only
+
+signoff-level-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS)
+
+scan-shift-final:
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST_FEC=$(BUILD)/lulua_fec/final.v \
+	  SCAN_NETLIST_TOP=$(BUILD)/lulua_d2d/final.v
+
 signoff:
-	signoff run signoff/lulua_fec.toml
-	signoff run signoff/lulua_d2d.toml
+	$(call run_steps,$(SIGNOFF_STEPS))
 
 # what CI runs: every step is tried, and the count of those that passed and
 # failed ends the output
@@ -161,14 +197,21 @@ TEST_STEPS := unit reset-xcheck signoff-function-lulua_fec signoff-function-lulu
   equiv-fec early-lulua_fec early-lulua_d2d check-fec scan-shift-fec
 
 test:
-	@passed=0; failed=0; \
-	for step in $(TEST_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "PASS $$step"; \
-	  else \
-	    failed=$$((failed + 1)); echo "FAIL $$step"; \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call run_steps,$(TEST_STEPS))
+
+# hand-off views of the last build, collected in one folder
+HANDOFF := $(BUILD)/handoff
+
+handoff: final-top views-fec
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/lulua_d2d/final.gds $(HANDOFF)/lulua_d2d.gds
+	cp $(BUILD)/lulua_d2d/final.v $(HANDOFF)/lulua_d2d.v
+	cp $(BUILD)/lulua_d2d/parasitics/final.spef $(HANDOFF)/lulua_d2d.spef
+	cp $(BUILD)/lulua_fec/final.v $(HANDOFF)/lulua_fec.v
+	cp $(FEC_VIEWS)/lulua_fec.lef $(HANDOFF)/lulua_fec.lef
+	for corner in $(FEC_CORNERS); do \
+	  cp $(FEC_VIEWS)/lulua_fec.$$corner.lib $(FEC_VIEWS)/lulua_fec.$$corner.spef $(HANDOFF)/ || exit 1; \
+	done
+	cp constraints/*.sdc $(HANDOFF)/
+	cp doc/budgets.rst $(HANDOFF)/lulua_fec.budgets.rst
+	@ls $(HANDOFF)

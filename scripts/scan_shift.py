@@ -99,6 +99,22 @@ class Netlist:
                 if cell.startswith("SDF") or cell.startswith("DFFASR") and f"{name}_scan_mux" in self.cells]
 
 
+# a net and every net that plain buffers (hold buffers too) drive from it
+def buffered(netlist, net):
+    nets = {net}
+    frontier = [net]
+    while frontier:
+        current = frontier.pop()
+        for instance, pin, bit in netlist.loads.get(current, []):
+            cell = netlist.cells[instance][0]
+            if re.match(r"(BUF|HB)", cell) and pin == "A":
+                output = netlist.pin(instance, "Y")
+                if output and output not in nets:
+                    nets.add(output)
+                    frontier.append(output)
+    return nets
+
+
 # the steps that a chain can take from a net, through any plain buffers and
 # inverters on the way: a scan cell (its output is QN, so it inverts), a lockup
 # latch, the partition's chain, or the scan output port
@@ -116,7 +132,7 @@ def next_steps(netlist, net, scan_outputs):
                 found.append(("cell", instance, netlist.pin(instance, "QN"), flips, None))
             elif cell.startswith("AO22") and instance.endswith("_scan_mux") and pin == "B1":
                 flop = instance[:-len("_scan_mux")]
-                if flop in netlist.cells and netlist.pin(flop, "D") == netlist.pin(instance, "Y"):
+                if flop in netlist.cells and netlist.pin(flop, "D") in buffered(netlist, netlist.pin(instance, "Y")):
                     found.append(("cell", flop, netlist.pin(flop, "QN"), flips, None))
             elif re.match(r"D[HL]L", cell) and pin == "D":
                 found.append(("latch", instance, netlist.pin(instance, "Q"), flips, None))
