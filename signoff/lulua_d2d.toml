@@ -37,9 +37,24 @@ reason = "scan flops are swapped in and the chains stitched by the layout flow"
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "axi_rst_n", "phy*_rx_rst_n"]
+from = ["core_rst_n", "axi_rst_n"]
 modes = ["func"]
-reason = "raw resets, asserted asynchronously and released through reset_sync (the receive resets inside the partitions)"
+reason = "raw resets, asserted asynchronously and released through reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["phy*_rx_rst_n"]
+reason = "raw receive resets that go straight to the rx_rst_n pins of the partitions, whose own reset synchronizers the partition's sign-off checks"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+reason = "scan inputs: in operation scan_en holds every scan flop on its functional input, and in shift the receive domains run on core_clk"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot"]
+reason = "AXI4-Lite protection attributes; every register answers whatever the access type, as the interface document states"
 
 [[crossing]]
 scheme = "static"
