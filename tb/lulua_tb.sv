@@ -1346,6 +1346,17 @@ module lulua_tb;
     check_counters("loss limit", 0, -1, -1, 2, 0);
     falls = link_falls;
 
+    // lanes 4 to 7 of module 0 spread over the full 3 words, so that DR-15 disables a lane in a group at its limit
+    draw_channel(8, 6, '{0, 0, 0, 0}, 0);
+    for (int l = 0; l < 16; l++)
+      pending_lane_skew[0][l] = 1;
+    pending_lane_skew[0][4] = 3;
+    pending_lane_skew[0][5] = 2;
+    pending_lane_skew[0][6] = 0;
+    retrain_channel("group limit");
+    wait_cycles(200);
+    drain("group limit");
+
     // DR-15
     clear_counters();
     reg_write(REG_LANE_EN_LO, 32'hFFFF_FFDF);
@@ -1360,7 +1371,7 @@ module lulua_tb;
     end
     check(zero_lane, "DR-15: disabled lane 5 of module 0 does not send zeros");
     reg_read(REG_STATUS, status);
-    check(status[1:0] == 0 && status[3] == 0 && status[9] == 1,
+    check(status[1:0] == 0 && status[3] == 0 && status[7:4] == 4'hF && status[9] == 1,
           $sformatf("DR-15: STATUS %h with a lane disabled", status));
     reg_write(REG_LANE_EN_HI, 32'h7FFF_FFFF);
     reg_write(REG_LANE_EN_LO, 32'hFFFF_FFFF);
@@ -1946,6 +1957,25 @@ module lulua_tb;
     drain(what);
   endtask
 
+  // every new flit carries a correctable pair in each codeword, so that each byte column is
+  // corrected as the lower and as the higher byte of a pair
+  task automatic correction_sweep(input string what);
+    int events;
+    clear_counters();
+    events = 0;
+    for (int round = 0; round < 2; round++)
+      for (int p = 0; p < 128; p++)
+        for (int m = 0; m < 4; m++) begin
+          arm_tx(FAULT_BYTES, m, 0, 0, p, (p + (round == 0 ? 1 + 32 * m : 16 + 32 * m)) % 128, 128 * round + p);
+          events++;
+        end
+    wait_tx_fault_closed(what, 6000);
+    wait_cycles(200);
+    check_counters(what, 1, 0, 0, 0, -1);
+    check(counters[0] == events, $sformatf("%s: CNT_CORRECTED %0d, expected %0d", what, counters[0], events));
+    drain(what);
+  endtask
+
   task automatic test_corners();
     power_on();
     wait_cycles(200);
@@ -1955,6 +1985,7 @@ module lulua_tb;
     disabled_lanes("disabled lanes");
     reset_race("counters at a core reset");
     check_counters("corners", 1, -1, -1, -1, -1);
+    correction_sweep("two-byte sweep");
     note($sformatf("%0d data flits checked against the acknowledgements", partner.acks_passed));
   endtask
 
