@@ -99,7 +99,8 @@ Plusargs                   Review cases  Checks
                                          one module in each direction in the data phase; LOCK = 2
                                          and LOCK = 0 against one and two bad codewords in a row;
                                          a disabled lane holds the link in ``train``, sends zeros,
-                                         and STATUS shows ``lanes_disabled``
+                                         and STATUS shows ``lanes_disabled`` with every module
+                                         locked while one lane group spans the full 3 words
 ``+test=stall``            DR-11, DR-13  full rate at the minimum receive credit; ``fab_rx`` credit
                                          withheld for six replay-timer periods (timer 150): no
                                          retraining, hold = 1 headers, one NAK with hold = 1; the
@@ -128,7 +129,9 @@ Plusargs                   Review cases  Checks
                                          acknowledgement taken; every lane of every module disabled
                                          in turn sends zeros; a core reset swept over ten offsets
                                          around the count of a corrected and an uncorrectable
-                                         codeword, with every counter zero after it
+                                         codeword, with every counter zero after it; 256 flits
+                                         whose codewords each carry two byte errors, pairing every
+                                         byte position as first and second error in every module
 ``+test=random +seed=N``   DR-13         60 random events: faults of every kind in both
                                          directions, stalls at either end, rates, credit timing;
                                          seeds 2, 8 and 9
