@@ -17,22 +17,27 @@ proc macros_of {master_name} {
 }
 
 # standard cells and macros in the core over its area, as the utilization target counts it;
-# taps and other physical cells are left out, and so are blocks outside the core
-proc utilization {} {
+# taps and other physical cells are left out, and so are blocks outside the core; a box
+# {x0 y0 x1 y1} in database units narrows the count to a part of the core
+proc utilization {{area ""}} {
   set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set area 0.0
+  if {$area eq ""} {
+    set core [$block getCoreArea]
+    set area [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+  }
+  lassign $area x0 y0 x1 y1
+  set used 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set box [$inst getBBox]
     if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER}
-        || [$inst isPlaced] && ([$box yMin] >= [$core yMax] || [$box yMax] <= [$core yMin]
-        || [$box xMin] >= [$core xMax] || [$box xMax] <= [$core xMin])} {
+        || [$inst isPlaced] && ([$box yMin] >= $y1 || [$box yMax] <= $y0
+        || [$box xMin] >= $x1 || [$box xMax] <= $x0)} {
       continue
     }
-    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
-  return [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
+  return [expr {100.0 * $used / ([um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]])}]
 }
 
 proc master_counts {} {

@@ -12,9 +12,9 @@ set_dont_use $dont_use
 set report $build/reports/cts.rpt
 
 # port buffers
-# the phy ports sit right under the partition pins that they serve, with no rows
-# between, so they stay bare and the partitions' own port buffers take them
-set port_buffers [buffer_bare_ports BUFx4_ASAP7_75t_R {core_clk phy*}]
+# each phy port's buffer lands in the rows of the gap, between the port and the
+# partition pin right above it; the receive clocks are left to the tree step below
+set port_buffers [buffer_bare_ports BUFx4_ASAP7_75t_R {core_clk phy*_rx_clk}]
 set_dont_touch [get_cells port_buffer_*]
 
 # the replay rams join the register tree after it is built, so that the tree builder
@@ -94,7 +94,7 @@ check_placement
 global_connect
 
 estimate_parasitics -placement
-report_line $report [format "repaired: %s, utilization %.1f %%" [scene_slacks] [utilization]]
+report_line $report [format "repaired: %s, utilization %.1f %%" [scene_slacks] [utilization [strip_area]]]
 report_line $report [cell_figures]
 report_tns -digits 1 >> $report
 

@@ -13,7 +13,7 @@ set report $build/reports/final.rpt
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 check_placement
 global_connect
-report_line $report [format "fill: %s, utilization %.1f %%" [master_counts] [utilization]] new
+report_line $report [format "fill: %s, utilization %.1f %%" [master_counts] [utilization [strip_area]]] new
 
 # the database and DEF are written before extraction, which drops the router's patches
 save_stage $build final

@@ -12,7 +12,7 @@ set dbu [$block getDbUnitsPerMicron]
 set partitions [find_partitions]
 
 # die: the partition row on the south edge with channels of at most 12 um, twice as wide as tall;
-# the rest is the north strip, which alone has rows
+# the rest is the north strip
 set master [[dict get $partitions 0] getMaster]
 set partition_width [um [$master getWidth]]
 set partition_height [um [$master getHeight]]
@@ -27,12 +27,20 @@ set row_top [expr {$south_gap + $partition_height}]
 set core_bottom [expr {ceil($row_top / 2.16) * 2.16}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $side_margin $core_bottom [expr {$die_width - $side_margin}] [expr {$die_height - 1.08}]]
+  -core_area [list $side_margin 0 [expr {$die_width - $side_margin}] [expr {$die_height - 1.08}]]
 source $platform/openRoad/make_tracks.tcl
 puts [format "floorplan: die %.3f x %.3f um, partitions %.3f x %.3f um at a pitch of %.3f um, channels %.3f um, strip %.3f um" \
         $die_width $die_height $partition_width $partition_height $pitch $channel [expr {$die_height - $row_top}]]
 
-# partitions, placed in the database because they lie below the core
+# the core reaches down to the die edge so that the grid's rails cover the gap under the
+# partitions; rows come back there after the taps, so that the partitions' halo spares them
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] <= round($core_bottom * $dbu)} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# partitions
 set partition_x {}
 dict for {module inst} $partitions {
   set x [expr {$side_margin + $module * $pitch}]
@@ -120,6 +128,36 @@ dict for {module members} $pairs {
 # rows and taps
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x 2 -halo_width_y 2 -row_min_width 3
+
+# rows in the gap under each partition for the phy port buffers, with a tap at each end and
+# at most 25 um apart; the grid's straps stop about 0.5 um short of a partition, so the
+# row next to it is left out, as its upper rail would have no strap
+set site_object [[lindex [$block getRows] 0] getSite]
+set site_width [$site_object getWidth]
+set row_height [$site_object getHeight]
+set tap_master [[ord::get_db] findMaster $tap_cell]
+set tap_width [$tap_master getWidth]
+set gap_rows [expr {int(round($south_gap * $dbu) / $row_height) - 1}]
+dict for {module x} $partition_x {
+  set x0 [expr {round($x * $dbu)}]
+  set sites [expr {round($partition_width * $dbu) / $site_width}]
+  set x1 [expr {$x0 + $sites * $site_width}]
+  set tap_sites [expr {$tap_width / $site_width}]
+  set steps [expr {int(ceil(double($x1 - $x0 - $tap_width) / (25.0 * $dbu)))}]
+  for {set row 0} {$row < $gap_rows} {incr row} {
+    set y [expr {$row * $row_height}]
+    set orient [expr {$row % 2 == 0 ? "R0" : "MX"}]
+    odb::dbRow_create $block GAP_ROW_${module}_$row $site_object $x0 $y $orient HORIZONTAL $sites $site_width
+    for {set step 0} {$step <= $steps} {incr step} {
+      set site_index [expr {($sites - $tap_sites) * $step / $steps}]
+      set tap [odb::dbInst_create $block $tap_master GAP_TAP_${module}_${row}_$step]
+      $tap setOrient $orient
+      $tap setLocation [expr {$x0 + $site_index * $site_width}] $y
+      $tap setPlacementStatus FIRM
+    }
+  }
+}
+puts "floorplan: $gap_rows rows under each partition"
 
 # phy pins straight under the partition pins that they connect to
 dict for {module inst} $partitions {

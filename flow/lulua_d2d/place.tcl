@@ -85,7 +85,7 @@ report_line $report "buffers without loads removed: $removed"
 
 # judged here, at global placement after repair
 estimate_parasitics -placement
-report_line $report [format "global placement: utilization %.1f %% of the strip, cells %s" [utilization] [master_counts]]
+report_line $report [format "global placement: utilization %.1f %% of the strip, cells %s" [utilization [strip_area]] [master_counts]]
 report_worst_slack -max -digits 1 >> $report
 report_tns -digits 1 >> $report
 
@@ -93,7 +93,7 @@ detailed_placement
 check_placement
 global_connect
 estimate_parasitics -placement
-report_line $report [format "detailed placement: utilization %.1f %%" [utilization]]
+report_line $report [format "detailed placement: utilization %.1f %%" [utilization [strip_area]]]
 report_worst_slack -max -digits 1 >> $report
 report_tns -digits 1 >> $report
 

@@ -63,6 +63,16 @@ proc find_partitions {} {
   return [lsort -stride 2 -integer -index 0 $partitions]
 }
 
+# the north strip, from the partitions' north edge to the top of the core, in database units
+proc strip_area {} {
+  set core [[ord::get_db_block] getCoreArea]
+  set bottom [$core yMin]
+  foreach inst [macros_of lulua_fec] {
+    set bottom [expr {max($bottom, [[$inst getBBox] yMax])}]
+  }
+  return [list [$core xMin] $bottom [$core xMax] [$core yMax]]
+}
+
 # arrival of core_clk at macro clock pins in one scene, midway between early and late, in
 # ps: {master pin ...} gives "instance/pin arrival" lines
 proc macro_clock_arrivals {pairs scene} {
