@@ -786,30 +786,34 @@ Partition
 
 The core is square and sized for 54 % utilization, counting standard cells and the
 four register files over the core area.
-The area includes what scan adds (the scan flops are larger than the plain ones),
-so the placed partition starts at the target.
+The area includes what scan adds (the scan flops are larger than the plain ones) and
+what the repairs, the clock tree and the hold buffers add later.
+Those added 4.5 % to the area with scan by placement and 13 % by the final layout in
+run F8, so the core is sized for the mean, 8.7 %, and utilization stays within
+54 +/- 4 % from placement to the final layout.
 
 ====================================  ===============  ==============================
 Figure                                Value            Derivation
 ====================================  ===============  ==============================
-synthesized area, cells and macros    5,657.0 um2      sum of the LEF sizes
-area with scan                        6,276.8 um2      plus 620 um2 for 8,498 scan
+synthesized area, cells and macros    5,655.2 um2      sum of the LEF sizes
+area with scan                        6,275.2 um2      plus 620 um2 for 8,500 scan
                                                        flops and 2 scan muxes
-core side                             108.000          sqrt(6,276.8 / 0.54) = 107.81,
+area to size for                      6,821.1 um2      area with scan x 1.087
+core side                             112.320          sqrt(6,821.1 / 0.54) = 112.39,
                                                        on the grids
-core                                  108.000 x        53.8 % at the floorplan
-                                      108.000
-die                                   110.160 x        core and two margins of 1.08
-                                      110.160
-quarter (four lanes)                  27.000           core width / 4
+core                                  112.320 x        49.7 % at the floorplan
+                                      112.320
+die                                   114.480 x        core and two margins of 1.08
+                                      114.480
+quarter (four lanes)                  28.080           core width / 4
 register file k, lower left           x = 3.024 +      west side of quarter k plus
-                                      27 k (snapped),  2 um, pins facing east (MY);
+                                      28.08 k          2 um, pins facing east (MY);
                                       y = 10.8         8.64 capture band above the
                                                        core's south edge
 ====================================  ===============  ==============================
 
 Pins are on M5.
-The south edge holds 514 pins from 1 um to 1 um short of each corner (pitch 0.211),
+The south edge holds 514 pins from 1 um to 1 um short of each corner (pitch 0.219),
 lane *l* (16 transmit and 16 receive bits, alternating) west of lane *l* + 1, and
 ``rx_clk`` and ``rx_rst_n`` between lanes 7 and 8.
 The north edge holds the 530 link, configuration, clock, reset and scan pins
@@ -820,27 +824,32 @@ then the control pins, then bits 120 to 239.
 Top
 ---
 
-The partitions sit in one row, 2.16 um above the south edge so that the PHY pins
-below them have room for their wires.
-Rows exist only in the north strip, which is the core.
+The partitions sit in one row, 2.16 um above the south edge.
+The gap below them holds seven rows under each partition for the PHY port buffers,
+each between its port and the partition pin straight above it, with a tap at
+each row end and at most 25 um apart.
+The eighth row, next to the partition, is left out, because the grid's M5 straps
+stop about 0.5 um short of the partition and its upper rail would have none.
+The core reaches from the south edge to the north strip, and the partition band
+between has no rows, so the channels stay free of cells.
 
 ====================================  ===============  ==============================
 Figure                                Value            Derivation
 ====================================  ===============  ==============================
-partition pitch                       121.824          floor((110.160 + 12) / 0.432)
+partition pitch                       126.144          floor((114.480 + 12) / 0.432)
                                                        x 0.432
 channel                               11.664           pitch - partition width,
                                                        under the 12 um limit
 side margins, south gap               2.16
-die width                             479.952          2 x 2.16 + 3 x 121.824
-                                                       + 110.160
-die height                            239.760          width / 2 on the 2.16 grid
+die width                             497.232          2 x 2.16 + 3 x 126.144
+                                                       + 114.480
+die height                            248.400          width / 2 on the 2.16 grid
                                                        (ratio 2.002)
-partition row top                     112.320          2.16 + 110.160
-north strip (core)                    112.320 to       127.44 high, core margin 1.08
-                                      238.680          on the north side
+partition row top                     116.640          2.16 + 114.480
+north strip                           116.640 to       131.76 high, core margin 1.08
+                                      247.320          on the north side
 partition m, lower left               x = 2.16 +
-                                      121.824 m,
+                                      126.144 m,
                                       y = 2.16
 ====================================  ===============  ==============================
 
@@ -855,10 +864,10 @@ strip's rows are cut under it.
 ====================================  ===============  ==============================
 Figure                                Value            Derivation
 ====================================  ===============  ==============================
-centre                                x = 118.152      2.16 + 110.160 + 11.664 / 2
-keep-out                              98.152, 112.320
-                                      to 138.152,
-                                      152.320
+centre                                x = 122.472      2.16 + 114.480 + 11.664 / 2
+keep-out                              102.472, 116.640
+                                      to 142.472,
+                                      156.640
 north edge of each neighbour covered  14.168           (40 - 11.664) / 2
 partition pin zone                    20 from each     covers the 14.168 with 5.8 to
                                       end              spare, the same in all four
@@ -878,15 +887,15 @@ Figure                                Value            Derivation
 pair channel                          17.28 nominal,   room for the read and write
                                       17.408 after     registers and hold buffers
                                       snapping
-SRAM bottom                           144.720          die height - 10.8 - 84, on
+SRAM bottom                           153.360          die height - 10.8 - 84, on
                                                        the 2.16 grid
 band above the SRAMs                  11.04            fabric pins to their registers
-band below the SRAMs                  32.40            registers between the SRAMs
+band below the SRAMs                  36.72            registers between the SRAMs
                                                        and the link pins
-pair 0                                31.968 to        clear of the keep-out
-                                      82.816           (98.152) by 15.3
-pair 1                                153.792 to       clear of the keep-out
-                                      204.640          (138.152) by 15.6
+pair 0                                34.128 to        clear of the keep-out
+                                      84.976           (102.472) by 17.5
+pair 1                                160.272 to       clear of the keep-out
+                                      211.120          (142.472) by 17.8
 ====================================  ===============  ==============================
 
 Top pins
@@ -895,8 +904,8 @@ Top pins
 All pins are on M5.
 PHY pins lie exactly below the partition pins that they connect to.
 On the north edge, slice *m* of ``fab_tx_data`` and ``fab_rx_data`` (bits 240m to
-240m+239, alternating) spans partition *m* less 4.32 at each end (pitch 0.212).
-The three gaps between slices are 19.3 wide and hold:
+240m+239, alternating) spans partition *m* less 4.32 at each end (pitch 0.221).
+The three gaps between slices are 20.3 wide and hold:
 
 ===============  =========================================================  =====
 Gap              Pins                                                       Count

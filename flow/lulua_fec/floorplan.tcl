@@ -9,14 +9,17 @@ read_sdc $sdc
 suppress_message PPL 70
 
 # size from the synthesized area and what scan will add, at 54 % utilization, square, on a
-# grid of whole sites and tracks across and of rows and tracks up
+# grid of whole sites and tracks across and of rows and tracks up; the repairs, the clock
+# tree and the hold buffers add 4.5 % of area by placement and 13 % by the final layout,
+# so the target holds halfway, at 8.7 % over the area with scan
 set target_utilization 0.54
+set repair_growth 0.087
 set synthesized 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set synthesized [expr {$synthesized + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set area [expr {$synthesized + [scan_area_growth]}]
+set area [expr {($synthesized + [scan_area_growth]) * (1 + $repair_growth)}]
 set side [expr {sqrt($area / $target_utilization)}]
 set core_width [snap $side 0.432]
 set core_height [snap [expr {$area / $target_utilization / $core_width}] 2.16]
@@ -27,7 +30,7 @@ initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
-puts [format "floorplan: %.1f um2 synthesized, %.1f um2 with scan, core %.3f x %.3f um, die %.3f x %.3f um" \
+puts [format "floorplan: %.1f um2 synthesized, %.1f um2 with scan and repair, core %.3f x %.3f um, die %.3f x %.3f um" \
         $synthesized $area $core_width $core_height $die_width $die_height]
 
 # deskew srams

@@ -1,0 +1,21 @@
+name,figure,value
+lulua_fec,bench_codeword_interval,4
+lulua_fec,bench_cycles,4788
+lulua_fec,bench_flit_interval_rx,4
+lulua_fec,bench_flit_interval_tx,4
+lulua_fec,bench_nak_to_replay,6
+lulua_fec,bench_power_from_ns,651
+lulua_fec,bench_power_to_ns,4651
+lulua_fec,cell_area_um2,6151.3
+lulua_fec,core_area_um2,12615.8
+lulua_fec,die_area_um2,13105.7
+lulua_fec,excepted_endpoints,28
+lulua_fec,exceptions,10
+lulua_fec,hold_slack_ns,0.004914
+lulua_fec,max_delays_ns,1
+lulua_fec,period_ns,1
+lulua_fec,power_mw,65.4101
+lulua_fec,setup_slack_ns,0.123606
+lulua_fec,synth_cells,32159
+lulua_fec,timed_endpoints,35693
+lulua_fec,wire_length_um,260336
