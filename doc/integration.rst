@@ -84,6 +84,11 @@ so the bump array is this design's assumption.
 Static IR drop is held to 2% from the bumps to the partitions' supply pins
 and to 1% inside a partition, with 6 mW for each replay SRAM and 3 mW for
 each register file.
+The top's analysis feeds each rail at one point on its M9 strap in every
+50 x 50 um cell outside the keep-out, and every 4 um along its M9 straps
+inside it, where the TSV field lands.
+``make supply-sources`` writes these points from the final layout into the
+top's sign-off configuration, and must be rerun when the M9 straps move.
 
 Conditions of the figures
 =========================

@@ -4,7 +4,7 @@ STA ?= sta
 OPENROAD ?= openroad
 LAYOUT_CHECKS_THREADS ?= 4
 
-.PHONY: flat-timing clock-report clock-report-fec clock-report-flat area-checks ir-tsv-only layout-check-cases
+.PHONY: flat-timing clock-report clock-report-fec clock-report-flat area-checks ir-tsv-only layout-check-cases supply-sources
 
 # the partition as its sign-off run exported and extracted it
 FEC_SIGNOFF = $(BUILD)/signoff/lulua_fec
@@ -96,3 +96,7 @@ layout-check-cases:
 	    echo "FAIL $(case): exit $$result, the fault went unseen"; status=1; \
 	  fi;) \
 	exit $$status
+
+# the top's supply feed points for sign-off, from its final layout; commit the result
+supply-sources:
+	python3 scripts/supply_sources.py --def $(BUILD)/lulua_d2d/final.def --out signoff/lulua_d2d.sources.toml

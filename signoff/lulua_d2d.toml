@@ -1,4 +1,4 @@
-include = "signoff/lulua_d2d.limits.toml"
+include = ["signoff/lulua_d2d.limits.toml", "signoff/lulua_d2d.sources.toml"]
 design = "designs/lulua_d2d.json"
 
 [files]
