@@ -5,6 +5,7 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 
 
 def main():
@@ -19,7 +20,9 @@ def main():
     parser.add_argument("--case", default="")
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--no-reference", action="store_true", help="skip the run fed on every strap")
+    parser.add_argument("--sources", default="signoff/lulua_d2d.sources.toml",
+                        help="sign-off's feed points of the top, for the reference run")
+    parser.add_argument("--no-reference", action="store_true", help="skip the run fed at the bumps")
     parser.add_argument("--timeout", type=int, default=1800)
     options = parser.parse_args()
 
@@ -35,6 +38,15 @@ def main():
         return 2
     table = options.power_table if options.power_table and os.path.isfile(options.power_table) else ""
 
+    reference = {}
+    if not options.no_reference:
+        try:
+            with open(options.sources, "rb") as stream:
+                reference = tomllib.load(stream)["power"]["sources"]
+        except (OSError, KeyError, tomllib.TOMLDecodeError):
+            print(f"ir_tsv_only: cannot run, no feed points in {options.sources}")
+            return 2
+
     tag = os.path.splitext(os.path.basename(options.case))[0] if options.case else "ir_tsv_only"
     work = os.path.join(options.build, tag)
     os.makedirs(work, exist_ok=True)
@@ -42,6 +54,11 @@ def main():
     print(f"ir_tsv_only: {options.layout}, power "
           + (f"from {table}" if table else "from the timer's default activity (no sign-off power table of the top)")
           + f", each partition {partition_power * 1000:.2f} mW from its sign-off run")
+
+    for net, voltage in (("VDD", 0.7), ("VSS", 0.0)):
+        with open(os.path.join(work, f"reference_{net}.vsrc"), "w") as stream:
+            for layer, x, y in reference.get(net, []):
+                stream.write(f"{x:.3f}, {y:.3f}, 1.600, {voltage}\n")
 
     environment = dict(os.environ, WORK=work, DEF=options.layout, FEC_LEF=options.fec_lef, FEC_LIB=options.fec_lib,
                        SDC=options.sdc, POWER_TABLE=table, PARTITION_POWER_W=str(partition_power), CASE=options.case,
@@ -69,14 +86,14 @@ def main():
         print(f"top's own cells (timer): {float(total.group(4)) * 1000:.2f} mW")
     pattern = (r"Net\s+: (\S+).*?Total power\s+: (\S+) W.*?Supply voltage\s+: (\S+) V.*?"
                r"Worstcase IR drop: (\S+) V.*?Percentage drop\s+: (\S+) %")
-    tsv_text, _, reference_text = text.partition("reference: every strap")
+    tsv_text, _, reference_text = text.partition("reference: bumps and tsv field")
     reports = re.findall(pattern, tsv_text, re.S)
     if len(reports) != 2:
         print("ir_tsv_only: cannot run, the drop reports were not found")
         return 2
-    reference = re.findall(pattern, reference_text, re.S)
+    reference_rows = re.findall(pattern, reference_text, re.S)
     print(f"\n{'sources':24} {'net':5} {'power (mW)':>11} {'worst drop (mV)':>16} {'of supply':>10}")
-    for label, rows in (("keep-out straps only", reports), ("every top strap", reference)):
+    for label, rows in (("keep-out straps only", reports), ("bumps and tsv field", reference_rows)):
         for net, power, supply, drop, percent in rows:
             print(f"{label:24} {net:5} {float(power) * 1000:11.1f} {float(drop) * 1000:16.1f} "
                   + (f"{percent:>8} %" if float(supply) > 0 else f"{'-':>10}"))

@@ -20,11 +20,32 @@ read_liberty $::env(FEC_LIB)
 read_def $::env(DEF)
 read_sdc $::env(SDC)
 
-source $platform/setRC.tcl
-# the kit leaves M8 and M9 without resistance, so they take the values of the top's
-# place stage
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+# the technology LEF has no resistances, and the solver reads only those, so each
+# layer gets the kit's wire resistance (kohm/um, at minimum width) as ohms a square and
+# each cut layer its via resistance in ohms; M8 and M9, which the kit leaves out, take
+# the top's place-stage values
+set tech [ord::get_db_tech]
+set per_um {M8 8.4e-3 M9 8.9e-3}
+set per_cut {}
+set channel [open $platform/setRC.tcl]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+)} $line -> layer value]} {
+    dict set per_um $layer $value
+  } elseif {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> layer value]} {
+    dict set per_cut $layer $value
+  }
+}
+close $channel
+dict for {layer value} $per_um {
+  set object [$tech findLayer $layer]
+  set width [expr {double([$object getWidth]) / [$tech getDbUnitsPerMicron]}]
+  $object setResistance [expr {$value * 1000.0 * $width}]
+  puts [format "resistance %s %.3f ohm/sq" $layer [expr {$value * 1000.0 * $width}]]
+}
+dict for {layer value} $per_cut {
+  [$tech findLayer $layer] setResistance [expr {$value * 1000.0}]
+  puts [format "resistance %s %.1f ohm/cut" $layer [expr {$value * 1000.0}]]
+}
 
 if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
   puts "case: $::env(CASE)"
@@ -128,9 +149,11 @@ foreach {net voltage} {VDD 0.7 VSS 0.0} {
   analyze_power_grid -net $net -vsrc $work/$net.vsrc -voltage_file $work/$net.voltage.csv
 }
 
-# for comparison, the same grid fed on every top strap
-puts "reference: every strap"
-if {$::env(REFERENCE) && [catch {analyze_power_grid -net VDD -source_type STRAPS} message]} {
-  puts "reference failed: $message"
+# for comparison, the grid fed as sign-off feeds it: the bumps and the TSV landings
+puts "reference: bumps and tsv field"
+if {$::env(REFERENCE)} {
+  foreach {net voltage} {VDD 0.7 VSS 0.0} {
+    analyze_power_grid -net $net -vsrc $work/reference_$net.vsrc -voltage_file $work/reference_$net.voltage.csv
+  }
 }
 puts "ir_tsv_only: done"
