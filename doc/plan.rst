@@ -825,11 +825,12 @@ Top
 ---
 
 The partitions sit in one row, 2.16 um above the south edge.
-The gap below them holds seven rows under each partition for the PHY port buffers,
+The gap below them holds six rows under each partition for the PHY port buffers,
 each between its port and the partition pin straight above it, with a tap at
 each row end and at most 25 um apart.
-The eighth row, next to the partition, is left out, because the grid's M5 straps
-stop about 0.5 um short of the partition and its upper rail would have none.
+The rows at the die's edge and next to the partition are left out, because the
+grid's M5 straps stop about 0.25 um short of the one and 0.5 um short of the
+other, and their outer rails would have none.
 The core reaches from the south edge to the north strip, and the partition band
 between has no rows, so the channels stay free of cells.
 
@@ -927,16 +928,27 @@ M1, M2     rails, 0.018            rails, 0.018           (none)
 M5         0.12, pair every 4.32   0.12, pair every 4.32  (partition)
 M6         0.288, pair every       0.288, pair every      partition supply pins
            8.64, supply pins       8.64
-M7         (not used)              0.544, pair every 25   0.544, pair every 8.64
-M8         (not used)              1.6, each rail every   1.6, each rail every 50
-                                   50
-M9         (not used)              1.6, each rail every   1.6, each rail every 50
-                                   50
+M7         (not used)              0.544, pair every      0.544, pair every 4.32
+                                   12.5
+M8         (not used)              1.6, each rail every   1.6, each rail every 5.28
+                                   5.28
+M9         (not used)              1.6, each rail every   1.6, each rail every 5.28
+                                   5.28
 =========  ======================  =====================  ===========================
 
 Vias between M6 and M7 use a cut pitch of 0.078 and those between M8 and M9 a cut
 pitch of 0.114.
-The M9 straps of each rail are 50 apart, the pitch of the bumps.
+Each rail's bump in a 50 x 50 um cell sits where its M9 and M8 straps cross,
+nearest the cell's centre, and the drop analysis feeds it over a 16 um pad on
+the rail's M9 straps under it; inside the keep-out the TSV field feeds every
+4 um along the M9 straps.
+M8 and M9 are thin (about 0.35 ohm a square) and no strap may be wider than
+2 um, so the current that spreads from the bumps needs many parallel straps
+at the 1.04 um spacing of wide metal.
+The analysis draws each partition's current from one of its M6 pins, so the
+M7 straps over the partitions stand at half the partition's M6 pitch.
+The gap under the partitions holds only the rows whose rails both meet the
+gap's M5 straps.
 
 Scan
 ----

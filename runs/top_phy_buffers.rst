@@ -22,8 +22,10 @@ taps, with a tap at each row end and at most 25 um apart.
 An eighth row was tried first: the grid's M5 straps stop about 0.5 um short
 of the partition, its upper rail had no strap, and the grid builder stopped
 (PDN-0179, channels it could not repair).
-With seven rows the followpins, M5 straps and a M6 strap reach every rail in
-the gap, joined up through the partitions' M7 straps.
+With seven rows the followpins, M5 straps and a M6 strap reached the rails in
+the gap, joined up through the partitions' M7 straps; the drop analysis later
+showed that the rail on the die's edge met a strap at one point only, so the
+gap now keeps six rows (see the top grid record).
 
 The clock tree stage now buffers the PHY data ports and ``phy<m>_rx_rst_n``
 like the strip's ports; each buffer is placed at its port and legalized into

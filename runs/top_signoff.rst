@@ -1,6 +1,9 @@
-=======================
-Top sign-off, first run
-=======================
+============
+Top sign-off
+============
+
+First run (D4)
+==============
 
 Run D4 of ``lulua_d2d`` was given to ``signoff run signoff/lulua_d2d.toml``
 in full.
@@ -12,7 +15,7 @@ those that had reported, and the rest (among them drc, ir, clocks, routing,
 macros, levels and mutants) are unchecked.
 
 Results
-=======
+-------
 
 ==============  ======  ===================================================
 Check           Result  Items that failed
@@ -34,7 +37,7 @@ electrical      fail    port buffers
 ==============  ======  ===================================================
 
 Failures
-========
+--------
 
 .. code-block:: text
 
@@ -64,3 +67,36 @@ The unread AXI protection inputs, the crossings from the top's scan inputs
 into the partitions' receive-domain chain heads, the receive resets that
 end at a partition pin and the failing assertion in the partition's RTL are
 matters of the design and of the sign-off configuration, not of the layout.
+
+The failing assertion (``fec_correct.sv:379``, in the synthesized netlist
+of every test) fired before the first reset, when the netlist's registers
+are unknown; it and one like it were removed from the RTL (commit 71869a8),
+the last RTL change.
+The unread inputs and the crossings got entries with their reasons in the
+sign-off configuration.
+
+First whole run (D6)
+====================
+
+Run D6 is the top with the PHY port buffers in the gap rows, laid out on
+the resized partition of run F9, whose own whole run had passed.
+``signoff run signoff/lulua_d2d.toml --record`` ran to the end in 71
+minutes and failed only the drop:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 388 s
+   PASS  electrical   13 of 13 items passed, 1705 s
+   PASS  slack        42 of 42 items passed, 1713 s
+   PASS  drc          3 of 3 items passed, 2339 s
+   FAIL  ir           0 of 2 items passed, 3847 s
+           fail drop/VDD: 12.616 % (at most 2), 88.3 mV at u_fec0 (59.4, 56.464)
+           fail drop/VSS: 29.888 % (at most 2), 209 mV at port_buffer_phy3_rx_data_15_ (388.449, 0)
+   PASS  levels       1 of 1 items passed, 4229 s
+   SIGNOFF FAIL lulua_d2d (not signed off): 28 passed; failed: ir
+
+Every other check passed: structure, crossings, gatesim, electrical,
+levels, clocks, sdc, routing, DRC and LVS among them.
+Setup slack was 53.4 ps and hold slack 7.6 ps; power 367.9 mW, of which
+each partition 65.4 mW.
+The drop and its fix are in the top grid record.

@@ -130,8 +130,9 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x 2 -halo_width_y 2 -row_min_width 3
 
 # rows in the gap under each partition for the phy port buffers, with a tap at each end and
-# at most 25 um apart; the grid's straps stop about 0.5 um short of a partition, so the
-# row next to it is left out, as its upper rail would have no strap
+# at most 25 um apart; the grid's M5 straps stop about 0.25 um short of the die's edge and
+# 0.5 um short of a partition, so the rows at both ends are left out, as their outer rails
+# would have no strap
 set site_object [[lindex [$block getRows] 0] getSite]
 set site_width [$site_object getWidth]
 set row_height [$site_object getHeight]
@@ -144,7 +145,7 @@ dict for {module x} $partition_x {
   set x1 [expr {$x0 + $sites * $site_width}]
   set tap_sites [expr {$tap_width / $site_width}]
   set steps [expr {int(ceil(double($x1 - $x0 - $tap_width) / (25.0 * $dbu)))}]
-  for {set row 0} {$row < $gap_rows} {incr row} {
+  for {set row 1} {$row < $gap_rows} {incr row} {
     set y [expr {$row * $row_height}]
     set orient [expr {$row % 2 == 0 ? "R0" : "MX"}]
     odb::dbRow_create $block GAP_ROW_${module}_$row $site_object $x0 $y $orient HORIZONTAL $sites $site_width
@@ -157,7 +158,7 @@ dict for {module x} $partition_x {
     }
   }
 }
-puts "floorplan: $gap_rows rows under each partition"
+puts "floorplan: [expr {$gap_rows - 1}] rows under each partition"
 
 # phy pins straight under the partition pins that they connect to
 dict for {module inst} $partitions {
