@@ -4,7 +4,7 @@ STA ?= sta
 OPENROAD ?= openroad
 LAYOUT_CHECKS_THREADS ?= 4
 
-.PHONY: flat-timing clock-report clock-report-fec clock-report-flat area-checks ir-tsv-only layout-check-cases supply-sources
+.PHONY: flat-timing clock-report clock-report-fec clock-report-flat area-checks ir-tsv-only layout-check-cases supply-sources pictures
 
 # the partition as its sign-off run exported and extracted it
 FEC_SIGNOFF = $(BUILD)/signoff/lulua_fec
@@ -100,3 +100,9 @@ layout-check-cases:
 # the top's supply feed points for sign-off, from its final layout; commit the result
 supply-sources:
 	python3 scripts/supply_sources.py --def $(BUILD)/lulua_d2d/final.def --out signoff/lulua_d2d.sources.toml
+
+# layout pictures under runs/, drawn by openroad since the router draws none
+pictures:
+	for level in lulua_fec lulua_d2d; do \
+	  STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/$$level/picture.tcl || exit 1; \
+	done
