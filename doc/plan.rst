@@ -956,9 +956,9 @@ Scan
 ===========  ======  ===========================================================
 Level        Chains  Length
 ===========  ======  ===========================================================
-partition    4       2,125 registers each; one lockup latch per chain where
+partition    4       2,125 to 2,126 registers; one lockup latch per chain where
                      it passes from the receive domain to the core domain
-top          4       3,580 to 3,581 registers
+top          4       3,597 to 3,598 registers
 ===========  ======  ===========================================================
 
 Verification
@@ -970,3 +970,14 @@ The top-level testbench is self-checking and was written from this
 specification, not from the RTL.
 Its partner is a behavioural link end with a channel model in each
 direction, and a loopback run is kept as well.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 71869a8, the last change to ``rtl/`` and
+``models/``, which removed two assertions that fired before the first reset
+in the simulation of the synthesized partition.
+Both levels have since been laid out to GDS and through the whole sign-off
+from this RTL.
+A later change to the RTL needs a reason from a sign-off report, a review
+finding or a failing test, named in its commit and in the run records.

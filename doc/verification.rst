@@ -169,3 +169,40 @@ Folder                       Checks
 
 Each prints a line of passed and failed checks, and ``make unit`` runs them
 all.
+
+Surviving mutants
+=================
+
+Sign-off draws 30 mutants of each level and 20 more in control logic, and
+the testbench catches enough of them to meet both bars (partition 27 of 30
+and 15 of 20, top 26 of 30 and 14 of 20, in runs F9 and D10).
+The survivors are weaknesses of the testbench and are listed here.
+No test has been added for them yet, so they stay open.
+
+=====  ========================  =========================================================
+Level  Where                     Mutation
+=====  ========================  =========================================================
+fec    ``clock_mux.sv``          the receive clock mux select stuck at 0 (only the test
+                                 clock path differs, which the bench never selects)
+fec    ``sync_bit.sv``           the reset value of a pointer synchronizer stage stuck at 0
+fec    ``fec_deskew.sv:281``     a marker candidate flag stuck at 1
+fec    ``fec_tx_crc.sv:75``      ``start`` stuck at 1 for the training slot field
+fec    ``fec_search.sv:249``     the last-flags condition of the error count inverted
+fec    ``fec_deskew.sv:310``     the lane update in search stuck at 1
+fec    ``fec_correct.sv:261``    the search-valid condition of the CRC fix stuck at 1
+fec    ``fec_deskew.sv:606``     the partner slot capture condition stuck at 0
+top    ``fec_syndrome.sv:105``   one syndrome sum bit inverted in one partition
+top    ``fec_rx_capture.sv:48``  a bit of the write pointer's reset value inverted
+top    ``clock_gate.sv:8``       a beat clock gate's test enable stuck at 0
+top    ``fec_correct.sv:147``    a held partner flag stuck at 0
+top    ``fec_syndrome.sv:92``    the last-word flag stuck at 1
+top    ``fec_deskew.sv:494``     the restart term of the lock flag stuck at 0
+top    ``fec_tx_crc.sv:75``      ``start`` inverted for the slot flags
+top    ``d2d_link_tx.sv:93``     the slot choice enable stuck at 1
+top    ``fec_deskew.sv:605``     the streaming term of the partner slot capture inverted
+top    ``fec_correct.sv:152``    an entry index compare of the held partner flags inverted
+=====  ========================  =========================================================
+
+Several touch the training words' partner fields, reset values that the
+first cycles overwrite, or test-mode logic that the functional testbench
+does not drive; the reasons for the others were not worked out.

@@ -8,8 +8,11 @@ the flow's own timing unless the row names sign-off.
 Overflow counts gcell edges over the adjusted capacity after the repairs on
 global routes, and markers are those of the router's checker.
 Area is the standard cell area without taps and fill.
-The flow scripts of every run were not yet committed; the commit is the one
-that the netlist and constraints came from.
+Up to F8 and D4 the flow scripts of a run were not yet committed, and the
+commit is the one that the netlist and constraints came from.
+From F9 and D5 on, the netlist and constraints are those of the RTL freeze,
+and the commit is the one whose flow made the layout; D7 to D9 tried grid
+settings that no commit holds.
 
 ====  =========  ===========  ==========  ===  ===============  ========  =======  ============  =======
 Run   Level      Reached      WNS         TNS  Worst hold       Overflow  Markers  Area (um2)    Commit
@@ -34,6 +37,17 @@ D1    lulua_d2d  cts          -96.8       \-   -39.8 (FF)       \-        \-    
 D2    lulua_d2d  cts          1.7         0    -41.0 (FF)       \-        \-       7,775.7       562f8b5
 D3    lulua_d2d  final, GDS   32.4        0    8.1 (FF)         0         0        8,021.8       562f8b5
 D4    lulua_d2d  final, GDS   66.7        0    4.0 (FF)         0         0        8,101.7       562f8b5
+                 (sign-off)
+F9    lulua_fec  final, GDS,  107.4       0    2.1 (shift FF)   0         0        6,151.3       d4d0837
+                 views
+                 (sign-off)
+D5    lulua_d2d  final, GDS   49.0        0    0.6 (FF)         0         0        8,533.0       14cd659
+D6    lulua_d2d  final, GDS   59.7        0    7.9 (FF)         0         0        8,278.7       d4d0837
+                 (sign-off)
+D7    lulua_d2d  final, GDS   55.2        0    0.1 (shift FF)   0         0        8,242.5       \-
+D8    lulua_d2d  final, GDS   45.0        0    7.0 (FF)         0         0        8,325.1       \-
+D9    lulua_d2d  final, GDS   48.7        0    5.4 (FF)         0         0        8,247.8       \-
+D10   lulua_d2d  final, GDS   56.3        0    7.4 (FF)         0         0        8,255.7       e29feaf
                  (sign-off)
 ====  =========  ===========  ==========  ===  ===============  ========  =======  ============  =======
 
@@ -70,3 +84,14 @@ Notes on the runs:
   next to its pins; hold buffers 7.6 % of the cell area and SLVT 1.8 % of
   the cells; sign-off passed slack and failed structure, crossings, gatesim
   and electrical before it was stopped (see the top sign-off record).
+* F9: the partition sized for 54 % halfway between placement and the final
+  layout (see the partition utilization record); its whole sign-off
+  passed.
+* D5: rows under the partitions for the PHY port buffers, on the F8
+  partition; electrical and structure passed (see the PHY port buffer
+  record).
+* D6: D5 on the F9 partition; the whole sign-off failed only the drop, at
+  12.6 % and 29.9 % (see the top sign-off and top grid records).
+* D7 to D9: the top grid and the feed points (see the top grid record);
+  the drop was judged by the project's own script between runs.
+* D10: M7 in the strip every 12.5 um; the second whole sign-off of the top.

@@ -1,4 +1,24 @@
 name,figure,value
+lulua_d2d,bench_codeword_interval,4
+lulua_d2d,bench_cycles,4788
+lulua_d2d,bench_flit_interval_rx,4
+lulua_d2d,bench_flit_interval_tx,4
+lulua_d2d,bench_nak_to_replay,6
+lulua_d2d,bench_power_from_ns,651
+lulua_d2d,bench_power_to_ns,4651
+lulua_d2d,cell_area_um2,8255.69
+lulua_d2d,core_area_um2,121774
+lulua_d2d,die_area_um2,123512
+lulua_d2d,excepted_endpoints,26
+lulua_d2d,exceptions,9
+lulua_d2d,hold_slack_ns,0.005184
+lulua_d2d,max_delays_ns,1
+lulua_d2d,period_ns,1
+lulua_d2d,power_mw,367.785
+lulua_d2d,setup_slack_ns,0.072217
+lulua_d2d,synth_cells,29141
+lulua_d2d,timed_endpoints,67057
+lulua_d2d,wire_length_um,552172
 lulua_fec,bench_codeword_interval,4
 lulua_fec,bench_cycles,4788
 lulua_fec,bench_flit_interval_rx,4

@@ -52,15 +52,26 @@ On D6 its reference read 11.5 % (VDD) and 25.9 % (VSS) against sign-off's
 Steps
 =====
 
-Drop of the own script's reference run (bumps and TSV field), at 320 mW:
+Drop of the own script's reference run (bumps and TSV field), at 319 to
+320 mW, on each layout of the top:
 
-=====================================================  =======  =======
-Grid and feed points                                   VDD      VSS
-=====================================================  =======  =======
-each rail every 50 um, one point a bump (D6)           11.5 %   25.9 %
-every 10 um, bump at the crossing, one strap fed       3.3 %    3.7 %
-every 5.28 um, 16 um pad on every strap under it       2.13 %   2.97 %
-=====================================================  =======  =======
+====  =====================================================  =======  =======
+Run   Grid and feed points                                   VDD      VSS
+====  =====================================================  =======  =======
+D6    each rail every 50 um, one point a bump                11.5 %   25.9 %
+D7    every 10 um, bump at the crossing, one strap fed       3.30 %   3.74 %
+D8    every 5.28 um, 16 um pad on every strap under it       2.13 %   2.97 %
+D9    six gap rows, M7 over the partitions every 4.32 um     1.69 %   1.83 %
+D10   M7 in the strip every 12.5 um                          1.57 %   1.17 %
+====  =====================================================  =======  =======
 
-In the last of these, the worst VDD points were the partitions' pins (13 to
-15 mV) and the worst VSS points the cells on the gap's bottom row (20.8 mV).
+In D8 the worst VDD points were the partitions' pins (13 to 15 mV) and the
+worst VSS points the cells on the gap's bottom row (20.8 mV); in D9 the
+worst of both were cells in the band above the replay SRAMs of partitions 2
+and 3, 12 to 13 mV, which the denser M7 of D10 served.
+Each step kept the router's checker at 0 markers and the flow's setup and
+hold slack positive (D7 left 0.1 ps of hold in the shift mode, the others
+5 ps or more).
+With the TSV field as the only source, for information, the drop on D10 is
+56 % (VDD) and 51 % (VSS), so the field alone cannot feed this die, and the
+bump array that the plan assumes is needed.

@@ -100,3 +100,37 @@ levels, clocks, sdc, routing, DRC and LVS among them.
 Setup slack was 53.4 ps and hold slack 7.6 ps; power 367.9 mW, of which
 each partition 65.4 mW.
 The drop and its fix are in the top grid record.
+
+Second whole run (D10)
+======================
+
+Run D10 carries the grid of the top grid record.
+``signoff run signoff/lulua_d2d.toml --record`` passed every check in 78
+minutes:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed, 4639 s
+           note: static, with ideal supplies: VDD at the 1403 points of power.sources; VSS at the 1393 points of power.sources
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS lulua_d2d: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==========================  ==========  ==========
+Figure                      D6          D10
+==========================  ==========  ==========
+drop, VDD                   12.6 %      1.65 %
+drop, VSS                   29.9 %      1.24 %
+setup slack (ps)            53.4        72.2
+hold slack (ps)             7.6         5.2
+power (mW)                  367.9       367.8
+placed cells (top)          51,631      51,166
+==========================  ==========  ==========
+
+The worst drop of both rails is at a partition's supply pin, where the
+analysis draws the whole partition's current.
+Mutants: 26 of 30 caught (bar 85 %), 14 of 20 in control logic (bar 70 %),
+one more proved equivalent; the survivors are listed in the verification
+document.
