@@ -866,8 +866,9 @@ strip's rows are cut under it.
 Figure                                Value            Derivation
 ====================================  ===============  ==============================
 centre                                x = 122.472      2.16 + 114.480 + 11.664 / 2
-keep-out                              102.472, 116.640
-                                      to 142.472,
+keep-out                              102.472,
+                                      116.640 to
+                                      142.472,
                                       156.640
 north edge of each neighbour covered  14.168           (40 - 11.664) / 2
 partition pin zone                    20 from each     covers the 14.168 with 5.8 to

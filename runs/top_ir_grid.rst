@@ -72,6 +72,8 @@ and 3, 12 to 13 mV, which the denser M7 of D10 served.
 Each step kept the router's checker at 0 markers and the flow's setup and
 hold slack positive (D7 left 0.1 ps of hold in the shift mode, the others
 5 ps or more).
-With the TSV field as the only source, for information, the drop on D10 is
-56 % (VDD) and 51 % (VSS), so the field alone cannot feed this die, and the
+On D10 with sign-off's power table, ``make ir-tsv-only`` reads 1.57 % (VDD)
+and 1.44 % (VSS) in its reference run against sign-off's 1.65 % and 1.24 %.
+With the TSV field as the only source, for information, the drop is 65.0 %
+(VDD) and 58.7 % (VSS), so the field alone cannot feed this die, and the
 bump array that the plan assumes is needed.
