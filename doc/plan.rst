@@ -854,6 +854,27 @@ partition m, lower left               x = 2.16 +
                                       y = 2.16
 ====================================  ===============  ==============================
 
+Outline
+~~~~~~~
+
+The outline is fixed at RTL freeze and stands as a goal on the die area of
+each level in its sign-off limits.
+The partition's goal is the square die that 54 % utilization gives, and the
+top's is four such partitions in a row, channels of at most 12 um, the
+margins, and a height of half the width.
+
+====================================  ===============  ==============================
+Figure                                Value            Derivation
+====================================  ===============  ==============================
+partition die area                    13,105.7 um2     114.480 x 114.480
+partition goal                        13,250 um2       the die at 54 %, rounded up
+top die, widest allowed               498.240          4 x 114.480 + 3 x 12
+                                                       + 2 x 2.16
+top die area at that width            124,121 um2      498.240 x 249.120
+top goal                              125,000 um2      that area, rounded up
+top die area                          123,512.4 um2    497.232 x 248.400
+====================================  ===============  ==============================
+
 Power keep-out
 ~~~~~~~~~~~~~~
 

@@ -82,3 +82,9 @@ max = 4.0
 [[goal]]
 figure = "bench_nak_to_replay"
 max = 8
+
+# outline at RTL freeze: the partition row (four partitions at 54% utilization,
+# channels of at most 12 um) sets the width, and the die is twice as wide as tall
+[[goal]]
+figure = "die_area_um2"
+max = 125000

@@ -28,3 +28,8 @@ uncertainty_ns = [0.010, 0.030]
 [[goal]]
 figure = "bench_codeword_interval"
 max = 4.0
+
+# outline at RTL freeze: a square partition at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 13250
