@@ -23,22 +23,37 @@ TOP_FILES := $(call design_files,designs/lulua_d2d.json)
 # $(call stamp,FILES,SETTINGS)
 define stamp
 @mkdir -p $(@D)
-@{ sha256sum $(1); echo '$(2)'; } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@{ sha256sum $(1); echo '$(2)'; } > $@.new.$$$$; \
+if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
-# $(call run_steps,STEPS): every step is tried, and the count of those that
-# passed and failed ends the output
+# steps run side by side, as many at once as STEP_JOBS, each after the steps
+# that it needs; every step is tried, its output is printed whole when it
+# ends, and the count of those that passed and failed ends the output
+STEP_LOGS = $(BUILD)/steps
+STEP_JOBS ?= 4
+
+step-%: FORCE
+	@mkdir -p $(STEP_LOGS)
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory -j1 $* > $(STEP_LOGS)/$*.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	echo "== $*"; cat $(STEP_LOGS)/$*.log; \
+	echo "$$result $* ($$(( $$(date +%s) - start )) s)" | tee $(STEP_LOGS)/$*.result
+
+# $(call run_steps,STEPS)
 define run_steps
-@passed=0; failed=0; \
+@rm -rf $(STEP_LOGS); mkdir -p $(STEP_LOGS)
+@start=$$(date +%s); \
+$(MAKE) --no-print-directory -k -j $(STEP_JOBS) --output-sync=target $(addprefix step-,$(1)); \
+passed=0; failed=0; \
 for step in $(1); do \
-  echo "== $$step"; \
-  if $(MAKE) --no-print-directory $$step; then \
-    passed=$$((passed + 1)); echo "PASS $$step"; \
+  if grep -q '^PASS' $(STEP_LOGS)/$$step.result 2> /dev/null; then \
+    passed=$$((passed + 1)); \
   else \
     failed=$$((failed + 1)); echo "FAIL $$step"; \
   fi; \
 done; \
+echo "steps took $$(( $$(date +%s) - start )) s"; \
 echo "$$passed passed, $$failed failed"; \
 test $$failed -eq 0
 endef
@@ -160,11 +175,13 @@ model:
 # sign-off
 # mutants run the bench once for each drawn mutant, so they take most of the
 # cores; each level's run gets its own folder
-SIGNOFF_FUNCTION := lock,design,bench,mutants
-SIGNOFF_JOBS := 12
+SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
+# cores of each level's run, for runs side by side
+SIGNOFF_JOBS_lulua_fec := 4
+SIGNOFF_JOBS_lulua_d2d := 6
 
 signoff-function-%:
-	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.function
+	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS_$*) --out $(BUILD)/signoff/$*.function
 
 early-lulua_fec: place-fec
 	signoff run signoff/lulua_fec.toml --early $(BUILD)/lulua_fec/place.def
@@ -181,20 +198,28 @@ early: early-lulua_fec early-lulua_d2d
 SIGNOFF_STEPS := views-fec final-top signoff-level-lulua_fec signoff-level-lulua_d2d reset-xcheck \
   scan-shift-final flat-timing clock-report area-checks ir-tsv-only
 
+# RELEASE=1 applies the release bars
 signoff-level-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) --record $(if $(RELEASE),--release)
 
 scan-shift-final:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST_FEC=$(BUILD)/lulua_fec/final.v \
 	  SCAN_NETLIST_TOP=$(BUILD)/lulua_d2d/final.v
+
+step-final-top step-signoff-level-lulua_fec: step-views-fec
+step-signoff-level-lulua_d2d step-scan-shift-final: step-final-top
+step-flat-timing step-clock-report step-area-checks step-ir-tsv-only: step-signoff-level-lulua_fec \
+  step-signoff-level-lulua_d2d
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
 
 # what CI runs: every step is tried, and the count of those that passed and
 # failed ends the output
-TEST_STEPS := unit reset-xcheck signoff-function-lulua_fec signoff-function-lulua_d2d place-fec \
-  equiv-fec early-lulua_fec early-lulua_d2d check-fec scan-shift-fec
+TEST_STEPS := signoff-function-lulua_d2d signoff-function-lulua_fec place-fec early-lulua_d2d unit \
+  reset-xcheck equiv-fec early-lulua_fec check-fec scan-shift-fec
+
+step-equiv-fec step-early-lulua_fec step-check-fec step-scan-shift-fec: step-place-fec
 
 test:
 	$(call run_steps,$(TEST_STEPS))
