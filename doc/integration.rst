@@ -3,92 +3,492 @@ Lulua-D2D: integration notes
 ============================
 
 The bridge is delivered as one hard block, ``lulua_d2d``, with its four
-partitions already placed inside it.
-The chiplet places one bridge at each die-to-die port, with the south edge
-of the block on its PHY modules and the north edge towards the fabric.
-This document gives what the chip needs to know beyond the interface
-document: views, clocks, resets, test, power and the conditions under which
-the stated figures hold.
+partitions and eight replay SRAMs already placed and routed inside it.
+The chiplet places one bridge at each of its two die-to-die ports, with the
+south edge of the block on the port's four PHY modules and the north edge
+towards the fabric.
+These notes give what the chip needs beyond the interface document to
+place, supply, clock and time the block.
+Layout figures are those of the final layouts of runs F9 (partition) and
+D10 (top), as the layout runs table names them.
 
-Views
-=====
+Outline and layers
+==================
 
-``make handoff`` collects the views of the last build under
-``build/handoff/``.
+The block is 497.232 x 248.400 um (123,512.4 um2).
+Positions below are in um from its lower left corner, with the block in
+its own orientation (R0), and they turn with the block when the chip places
+it in another one.
 
-==================================  ===============================================
-View                                Content
-==================================  ===============================================
-``lulua_d2d.gds``                   the assembled bridge, partitions and SRAMs
-                                    included
-``lulua_d2d.v``                     final netlist of the top, with the partitions
-                                    as instances of ``lulua_fec``
-``lulua_d2d.spef``                   parasitics of the top's own nets
-``lulua_fec.v``                     final netlist of the partition
-``lulua_fec.lef``                   abstract of the partition
-``lulua_fec.<corner>.lib``          timing model of the partition for each corner
-``lulua_fec.<corner>.spef``         parasitics of the partition, for each corner's
-                                    view
-``<level>.<mode>.sdc``              constraints of each level and mode
-``lulua_fec.budgets.rst``           the partition's port budgets
-==================================  ===============================================
+The four partitions sit in a row 2.16 um above the south edge, partition
+*m* at x = 2.16 + 126.144 m, each 114.480 um square, with channels of
+11.664 um between them.
+The top logic and the replay SRAMs fill the north strip from y = 116.640 to
+the north edge.
+The derivation of these sizes is in the plan, section Floorplan.
 
-The SRAM macros have typical-only timing views, derated by 10% at every
-corner, so every timing figure that rests on them is an estimate.
+Signals route on M1 to M7 (the partitions on M1 to M6), and M8 and M9 carry
+the power mesh over the whole block.
+The block thus uses every layer up to M9 over its whole area, and chip
+routing must pass round it.
 
-Clocks
-======
-
-``core_clk`` enters on the north edge and is the only clock the chip must
-route to the block.
-The block divides it by two for its AXI4-Lite slave and gives the phase of
-the divided clock on ``axi_clk_phase``, which is high in the core cycle that
-ends with a rising edge of ``axi_clk``.
-The AXI master must divide its own clock from the same ``core_clk`` and
-align it to that output, and it must realign after every AXI reset, since
-the divider takes a new phase at both edges of that reset.
-Each ``phy<m>_rx_clk`` comes from PHY module *m* at the core clock's
-frequency and an unknown phase, and is taken as asynchronous.
-The bridge has no elastic buffer, so the receive clocks must have exactly
-the core clock's frequency.
-
-Resets
-======
-
-The three kinds of reset are asynchronous at the pins, synchronized inside,
-and may be asserted in any order.
-Their minimum lengths and what each does alone are in the plan, section
-Resets, and when the ports are live again in the interface document,
-section Reset release.
-The fabric must not give receive credit before the 8th rising edge of
-``core_clk`` after ``core_rst_n`` rises.
-
-Test
+Pins
 ====
 
-Scan shift runs at 100 MHz with ``test_mode`` and ``scan_en`` at 1.
-``scan_in`` and ``scan_out`` carry 20 chains: chains 4m to 4m+3 pass
-through partition *m*, and chains 16 to 19 are the top's own.
-The kit's scan flop has an inverted output, so a chain of odd length
-inverts the data.
-Only the shift mode is timed; there is no capture mode at speed.
+Every signal pin is on M5, on the north or the south edge, and none is on
+the east or west edge.
+Each pin is 0.024 um wide and reaches 0.084 um into the block.
+The map below was read from the final layout of run D10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 8 8 22
+
+   * - Interface
+     - Ports
+     - Edge
+     - Pins
+     - Span along the edge (x)
+   * - Fabric, slice 0
+     - ``fab_tx_data`` and ``fab_rx_data`` bits 0 to 239
+     - north
+     - 480
+     - 6.492 to 112.332
+   * - Scan, chains 0 to 7
+     - ``scan_in`` and ``scan_out`` 0 to 7, ``test_mode``, ``scan_en``
+     - north
+     - 18
+     - 112.812 to 132.108
+   * - Fabric, slice 1
+     - ``fab_tx_data`` and ``fab_rx_data`` bits 240 to 479
+     - north
+     - 480
+     - 132.636 to 238.476
+   * - Clock, resets, fabric control, AXI4-Lite
+     - ``core_clk``, ``core_rst_n``, ``axi_rst_n``, ``axi_clk_phase``,
+       the fabric valid, first and credit pins, ``fab_link_up``,
+       ``s_axi_*``
+     - north
+     - 123
+     - 238.956 to 258.252
+   * - Fabric, slice 2
+     - ``fab_tx_data`` and ``fab_rx_data`` bits 480 to 719
+     - north
+     - 480
+     - 258.780 to 364.620
+   * - Scan, chains 8 to 19
+     - ``scan_in`` and ``scan_out`` 8 to 19
+     - north
+     - 24
+     - 365.100 to 384.396
+   * - Fabric, slice 3
+     - ``fab_tx_data`` and ``fab_rx_data`` bits 720 to 959
+     - north
+     - 480
+     - 384.924 to 490.764
+   * - PHY module 0
+     - ``phy0_tx_data``, ``phy0_rx_data``, ``phy0_rx_clk``,
+       ``phy0_rx_rst_n``
+     - south
+     - 514
+     - 3.180 to 115.644
+   * - PHY module 1
+     - the same for module 1
+     - south
+     - 514
+     - 129.324 to 241.788
+   * - PHY module 2
+     - the same for module 2
+     - south
+     - 514
+     - 255.468 to 367.932
+   * - PHY module 3
+     - the same for module 3
+     - south
+     - 514
+     - 381.612 to 494.076
+
+Transmit and receive bits alternate from the west in both rows, bit *k* of
+transmit before bit *k* of receive.
+The fabric pins stand 0.221 um apart on average and never closer than
+0.192 um.
+On the south edge lane *l* lies west of lane *l* + 1, and the receive clock
+and reset of module *m* lie between lanes 7 and 8, at x = 59.292 + 126.144 m
+and x = 59.532 + 126.144 m.
+Each PHY pin is straight below the partition pin that it serves, and the
+PHY must present its lanes in this order.
+In the middle group the clock, the resets, ``axi_clk_phase`` and the seven
+fabric control pins come first from the west (``core_clk`` at x = 238.956),
+then the 112 AXI4-Lite pins.
 
 Power
 =====
 
-Supply enters on M9 and through the TSV field in the 40 x 40 um keep-out
-over the channel between partitions 0 and 1.
-The block expects one VDD and one VSS micro-bump in every 50 x 50 um cell
-of its area outside the keep-out; the requirements name only the TSV field,
-so the bump array is this design's assumption.
-Static IR drop is held to 2% from the bumps to the partitions' supply pins
-and to 1% inside a partition, with 6 mW for each replay SRAM and 3 mW for
-each register file.
-The top's analysis feeds each rail at one point on its M9 strap in every
-50 x 50 um cell outside the keep-out, and every 4 um along its M9 straps
-inside it, where the TSV field lands.
-``make supply-sources`` writes these points from the final layout into the
-top's sign-off configuration, and must be rerun when the M9 straps move.
+Mesh and supply pins
+--------------------
+
+M9 carries one 1.6 um strap of each rail every 5.28 um, running north to
+south over the full height, VDD at x = 8.80 + 5.28 k and VSS at
+x = 6.16 + 5.28 k (93 straps each).
+M8 carries the same straps from west to east.
+The supply pins of the layout are the ends of the M9 straps on the north
+and south edges and the ends of the M8 straps on the east and west edges of
+the north strip.
+The layer use below M8 is given in the plan, section Power grid.
+
+Bumps
+-----
+
+Supply enters through micro-bumps on M9 and through the power TSV field in
+the keep-out.
+The requirements name only the TSV field, so the bump array is this
+design's assumption, and the chip's bump plan must provide it.
+The block is cut into 50 x 50 um cells from its lower left corner, 10
+columns by 5 rows, the last of each a little narrower.
+Every cell holds one VDD and one VSS bump, except the cell at x = 100 to
+150 and y = 100 to 150, whose centre lies in the keep-out.
+That gives 49 bumps on each rail.
+Each bump sits where its rail's M9 and M8 straps cross nearest the centre
+of its cell, and the positions below were written from the final layout of
+run D10:
+
+======  ====  =======================================================================
+Rail    Axis  Positions
+======  ====  =======================================================================
+VDD     x     24.64, 77.44, 124.96, 172.48, 225.28, 272.80, 325.60, 373.12, 425.92,
+              473.44
+VDD     y     24.64, 75.28, 122.80, 175.60, 223.12
+VSS     x     27.28, 74.80, 127.60, 175.12, 222.64, 275.44, 322.96, 375.76, 423.28,
+              476.08
+VSS     y     25.12, 74.80, 125.44, 172.96, 225.76
+======  ====  =======================================================================
+
+The drop analysis feeds each bump over a 16 um pad on the three M9 straps
+of its rail under it.
+The VDD and VSS bumps of one cell are only about 3 um apart, which is a
+model of the feed and not a bump pitch.
+A bump plan with other positions needs the drop analysed again with its
+own points.
+
+Power keep-out and TSV field
+----------------------------
+
+The keep-out is the square from (102.472, 116.640) to (142.472, 156.640),
+40 x 40 um, centred on the channel between partitions 0 and 1 with its
+south edge on the partition row.
+It covers 14.168 um of the north edge of each of these two partitions.
+It holds no cells and no routing on M1 to M7, and the M8 and M9 mesh
+passes over it.
+The TSV field from the base die lands on the M9 straps inside it, which the
+analysis feeds every 4 um from y = 118.64 to y = 154.64: eight VDD straps
+(x = 103.84 to 140.80) and seven VSS straps (x = 106.48 to 138.16).
+
+Static drop
+-----------
+
+The static drop limit of 3% a rail is shared as 2% for the top, counted
+from the bumps and the TSV field to the partitions' supply pins, and 1%
+inside a partition.
+
+===========================================  ========================  ===================
+Figure                                       Value                     Run
+===========================================  ========================  ===================
+drop in the top, bumps and TSV field         1.65% VDD (11.5 mV),      D10, sign-off
+                                             1.24% VSS (8.7 mV)
+drop inside the partition                    0.79%                     F9, sign-off
+drop in the top, TSV field alone             65.0% VDD, 58.7% VSS      D10,
+                                                                       ``make ir-tsv-only``
+===========================================  ========================  ===================
+
+The worst point of both rails is a partition's supply pin, where the
+analysis draws the whole partition's current.
+The last row is for information only and shows that the TSV field cannot
+feed the block without the bumps.
+``make supply-sources`` writes the feed points from the final layout into
+the top's sign-off configuration, and must be run again whenever the M9
+straps move.
+
+Power figure
+------------
+
+Sign-off gives 367.8 mW for one bridge (run D10) at the typical corner and
+1.0 GHz in the functional mode.
+The activity is that of the testbench's workload run, full rate in both
+directions with the fabric sending each flit 4 cycles after its credit and
+holding two flits of receive credit, taken over the 4,000 ns from 651 ns
+to 4,651 ns.
+The simulation had no cell delays, so glitch power is left out.
+
+=========================================  ==========  =====================================
+Part                                       Power (mW)  Basis
+=========================================  ==========  =====================================
+four partitions                            261.6       65.41 mW each, sign-off of run F9
+eight replay SRAMs                         70.7        2.83 mW each from the Liberty view,
+                                                       plus the 6 mW each that the sign-off
+                                                       configuration states
+top cells                                  35.5        the top's own cells, clock tree
+                                                       included
+total                                      367.8       D10, sign-off
+=========================================  ==========  =====================================
+
+The chiplet's two bridges therefore draw about 736 mW in this workload.
+The drop figures above rest on this power.
+
+Clocks
+======
+
+``core_clk`` is the only clock that the chip routes to the block.
+One tree inside reaches the top's registers, the replay SRAMs and the
+``core_clk`` pins of the four partitions, and each partition pin is reached
+earlier by the partition's own insertion, so that its registers line up
+with the top's.
+The chip's clock tree must take the ``core_clk`` pin as a sink whose
+insertion delay is the mean arrival at the top's registers, 334.1 ps at the
+slow corner and 194.4 ps at the fast corner, because the port budgets count
+from that arrival.
+
+``make clock-report`` on runs F9 and D10 gives these arrivals from the pin,
+in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 22 10 22 8
+
+   * - Clock and sinks
+     - Sinks
+     - Slow: least / mean / largest
+     - Skew
+     - Fast: least / mean / largest
+     - Skew
+   * - ``core_clk``, top level
+     - 14,301
+     - 322.3 / 334.1 / 350.7
+     -
+     - 182.6 / 194.4 / 210.4
+     -
+   * - ``core_clk``, partition registers
+     - 4 x 8,230
+     - 331.8 / 338.0 to 353.7 / 370.7
+     -
+     - 193.4 / 198.2 to 212.9 / 225.5
+     -
+   * - ``core_clk``, all sinks
+     -
+     - 322.3 / \- / 370.7
+     - 48.4
+     - 182.6 / \- / 225.5
+     - 42.9
+   * - ``axi_clk``
+     - 105
+     - 341.2 / 353.5 / 357.8
+     - 16.6
+     - 197.2 / 204.6 / 207.8
+     - 10.6
+   * - ``phy<m>_rx_clk``, each placement
+     - 288
+     - 130.3 / 142.6 / 162.2
+     - 31.9
+     - 75.5 / 82.8 / 97.5
+     - 22.0
+   * - ``core_clk`` pins of the partitions
+     - 4
+     - 184.9 to 200.4
+     - 15.5
+     - 109.5 to 124.1
+     - 14.6
+
+The partition row gives the range of the four placements' means.
+The largest ``core_clk`` arrival is at a register file read clock in
+partition 0, and the largest receive clock arrival at a register file write
+clock.
+
+Each ``phy<m>_rx_clk`` comes from PHY module *m* and runs straight up to
+its partition, 2.16 um from the pin.
+It must have exactly the core clock's frequency, since the bridge has no
+elastic buffer, but its phase is free, and every path between it and the
+core clock is a synchronized crossing.
+Its receive data is timed against the clock at the pin, not against the
+internal arrival.
+
+AXI clock and its phase
+-----------------------
+
+``axi_clk`` is made inside by a clock gate on the core clock tree that
+passes every other high phase of ``core_clk``, so it runs at 500 MHz and is
+high for 500 ps of every 2,000 ps.
+The chip does not receive it.
+``axi_clk_phase`` is a registered output, high in the core cycle that ends
+with a rising edge of ``axi_clk``.
+The AXI master must divide its own clock from the same ``core_clk`` and put
+its rising edge on the core edge that ends a cycle in which
+``axi_clk_phase`` is high.
+The divider is not reset by ``core_rst_n``, so a core reset leaves the
+phase alone.
+An AXI reset may shift the phase once when it is asserted and once when it
+is released, and ``axi_clk_phase`` alternates again from the 8th core cycle
+after ``axi_rst_n`` rises.
+The master must therefore align again after every AXI reset.
+In the shift mode ``test_mode`` holds the gate open, and ``axi_clk`` is
+then ``core_clk``.
+
+Resets
+======
+
+Every reset is asserted asynchronously and released through a synchronizer
+of its own domain inside the block, so the chip need not synchronize the
+release.
+The resets may be asserted in any order.
+The path from each reset pin to its synchronizer is bounded to 1,000 ps and
+has no hold check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 14 54
+
+   * - Reset
+     - Domain
+     - Minimum low
+     - Effect of this reset alone
+   * - ``core_rst_n``
+     - core
+     - 16 core cycles
+     - The link drops to training, sequence numbers and the replay buffer
+       are cleared, ``fab_link_up`` falls, no fabric beat is taken and no
+       credit is returned. The AXI slave holds its ready outputs low and
+       ends an access that it had accepted with SLVERR. ``axi_clk`` keeps
+       running.
+   * - ``axi_rst_n``
+     - AXI
+     - 16 core cycles
+     - The AXI channels go idle and accepted accesses are dropped. The
+       registers keep their values, so the link runs on unchanged.
+   * - ``phy<m>_rx_rst_n``
+     - receive *m*
+     - 16 cycles of ``phy<m>_rx_clk``
+     - The FIFO write side of partition *m* is cleared. The core side sees
+       the module unlocked, and the link retrains and keeps its replay
+       state.
+
+Within 8 core cycles of ``core_rst_n`` falling, ``fab_tx_credit``,
+``fab_rx_valid``, ``fab_link_up`` and the AXI ready outputs are low.
+After ``core_rst_n`` rises the block leaves reset on the 8th rising edge of
+``core_clk``, and from that edge it counts ``fab_rx_credit`` pulses and
+returns transmit credits, so the fabric must give no receive credit
+earlier.
+The AXI ready outputs stay low for about 14 core cycles after ``axi_rst_n``
+rises, and the receive side of module *m* writes again from the 8th edge
+of its receive clock after ``phy<m>_rx_rst_n`` rises.
+The reasons and the release of each port are given in the plan, section
+Resets, and in the interface document, section Reset release.
+
+Scan
+====
+
+The block has 20 scan chains between ``scan_in`` and ``scan_out``.
+Chains 4m to 4m + 3 pass through partition *m* and chains 16 to 19 are the
+top's own.
+During shift ``test_mode`` and ``scan_en`` are both 1, and ``core_clk``
+runs at 100 MHz.
+``test_mode`` then gives every receive domain the core clock through a test
+clock mux in its partition, holds the AXI clock gate open, and holds every
+reset synchronizer's output released, so all chains shift on one clock and
+shifting never resets a domain.
+The receive clock pins are not used in shift and are taken as low in the
+shift constraints.
+In operation ``test_mode`` and ``scan_en`` are 0, and ``test_mode`` must be
+static.
+
+Each partition chain starts in the receive domain along the south edge and
+passes to the core domain once, through one lockup latch.
+The top's chains need no lockup latch, since the AXI clock is the core
+clock in shift.
+The kit's scan flop has an inverted output, so a chain of odd length
+inverts the data.
+The scan shift of the final netlists of runs F9 and D10 gives:
+
+==============================  ===========  ==============
+Chains                          Scan cells   Data
+==============================  ===========  ==============
+4m and 4m + 2 (partition *m*)   2,125        inverted
+4m + 1 and 4m + 3               2,126        not inverted
+16 and 18 (top)                 3,597        inverted
+17 and 19                       3,598        not inverted
+==============================  ===========  ==============
+
+A load therefore takes 3,598 shift cycles.
+Only the shift mode is timed, and there is no capture at speed.
+
+Port budgets
+============
+
+Each figure below is the share of the period that the chip's side of a path
+may take, as the input or output delay that the block's constraints set.
+It counts from the mean clock arrival at the block's registers of that
+clock (given under Clocks), except that receive data counts from the
+receive clock at its pin.
+Every minimum delay is 0 ps, which means that the chip's data must not
+change before the clock edge at that reference.
+The block was timed with a ``BUFx4_ASAP7_75t_R`` driving each input and
+5 fF on each output, with 30 ps of setup and 10 ps of hold uncertainty and
+derates of 5%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 14 14 22
+
+   * - Ports
+     - Clock
+     - Functional (ps)
+     - Shift (ps)
+     - Counts from
+   * - ``phy<m>_rx_data``
+     - ``phy<m>_rx_clk``
+     - 400
+     - 4,000 (``core_clk``)
+     - the ``phy<m>_rx_clk`` pin
+   * - ``phy<m>_tx_data``
+     - ``core_clk``
+     - 400
+     - 4,000
+     - mean arrival
+   * - ``fab_*``, inputs and outputs
+     - ``core_clk``
+     - 500
+     - 4,000
+     - mean arrival
+   * - ``s_axi_*``, inputs and outputs
+     - ``axi_clk`` (2,000)
+     - 900
+     - 4,000 (``core_clk``)
+     - mean arrival at the AXI registers
+   * - ``axi_clk_phase``, ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - 400
+     - 4,000
+     - mean arrival
+   * - ``scan_en``
+     - ``core_clk``
+     - 400
+     - held at 1
+     - mean arrival
+   * - ``core_rst_n``, ``axi_rst_n``, ``phy<m>_rx_rst_n``
+     - none
+     - at most 1,000 to the synchronizers
+     - the same
+     - the pin
+   * - ``test_mode``
+     - none
+     - held at 0
+     - held at 1
+     -
+
+``scan_en`` and ``test_mode`` are held by case analysis in each mode, so
+their budgets bound no path.
+The worst setup path of the block starts at ``fab_tx_valid`` and ends at a
+beat clock gate, with 72.2 ps of slack at the slow corner in the sign-off
+of run D10.
+The partition's own budgets concern the block's inside only and are given
+in the port budgets document.
 
 Conditions of the figures
 =========================
@@ -96,7 +496,91 @@ Conditions of the figures
 Full rate needs a fabric that sends the first beat of a flit at most 4
 cycles after a transmit credit, and that holds at least two flits of
 receive credit and returns each within 4 cycles of a flit's last beat.
-The NAK-to-replay bound of 8 cycles holds at every channel latency, because
-the read start of the receive FIFOs is placed at the phase it needs.
+The NAK-to-replay bound of 8 cycles holds at every channel latency,
+because the read start of the receive FIFOs is placed at the phase it
+needs.
 The lanes of one module may skew by up to 16 words, and the four lanes that
 share an SRAM by up to 3 words.
+
+Estimates
+---------
+
+The replay SRAMs at the top and the register files in the partitions have
+abstract timing views for the typical corner only.
+Both levels time them with their cell delays derated by 10% (late and
+early) at every corner.
+The figures below rest on them and are therefore estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - Figure
+     - Value
+     - Run
+     - Rests on the SRAM views through
+   * - Setup and hold slack, top
+     - +72.2 ps (slow), +5.2 ps (fast)
+     - D10, sign-off
+     - paths into and out of the SRAMs
+   * - Setup and hold slack, partition
+     - +123.6 ps (slow), +4.9 ps (fast)
+     - F9, sign-off
+     - paths into and out of the register files
+   * - Flat timing across both levels
+     - setup +62.6 ps (slow), hold +5.9 ps (fast)
+     - F9 and D10, ``make flat-timing``
+     - the same paths
+   * - Largest clock arrivals
+     - ``core_clk`` 370.7 ps, receive clocks 162.2 ps (slow)
+     - F9 and D10, ``make clock-report``
+     - the clock pin loads
+   * - Power
+     - 367.8 mW
+     - D10, sign-off
+     - the SRAM power
+   * - Static drop
+     - 1.65% VDD, 1.24% VSS
+     - D10, sign-off
+     - the SRAM power
+
+Hand-off views
+==============
+
+``make handoff`` collects the views of the last build under
+``build/handoff/`` and lists them in a manifest there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - View
+     - Content
+   * - ``lulua_d2d.gds``
+     - the assembled bridge, partitions and SRAMs included
+   * - ``lulua_d2d.lef``
+     - abstract of the bridge: outline, pins and blockages
+   * - ``lulua_d2d.<corner>.lib``
+     - timing model of the bridge at the slow, typical and fast corners
+   * - ``lulua_d2d.v``
+     - final netlist of the top, with the partitions as instances of
+       ``lulua_fec``
+   * - ``lulua_d2d.spef``
+     - parasitics of the top's own nets
+   * - ``lulua_fec.v``
+     - final netlist of the partition
+   * - ``lulua_fec.lef``
+     - abstract of the partition
+   * - ``lulua_fec.<corner>.lib``
+     - timing model of the partition at each corner
+   * - ``lulua_fec.<corner>.spef``
+     - parasitics of the partition at each corner
+   * - ``<level>.<mode>.sdc``
+     - constraints of each level in the functional and shift modes
+   * - ``lulua_fec.budgets.rst``
+     - the partition's port budgets
+
+The chip places and times the block from the bridge's own abstract and
+timing models.
+The netlists, the partition's views and the parasitics serve flat timing
+and LVS of the assembled chip.

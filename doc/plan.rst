@@ -816,8 +816,9 @@ Pins are on M5.
 The south edge holds 514 pins from 1 um to 1 um short of each corner (pitch 0.219),
 lane *l* (16 transmit and 16 receive bits, alternating) west of lane *l* + 1, and
 ``rx_clk`` and ``rx_rst_n`` between lanes 7 and 8.
-The north edge holds the 530 link, configuration, clock, reset and scan pins
-between 20.5 um from each end (pitch 0.131).
+The north edge holds the 564 link, configuration, clock, reset and scan pins
+between 20.5 um from each end (on M5 tracks 0.096 or 0.144 apart, 0.131 on
+average).
 Link data bits 0 to 119 come first from the west, transmit and receive alternating,
 then the control pins, then bits 120 to 239.
 
