@@ -745,6 +745,46 @@ gives the divider a known phase when the reset was low from power-up.
 The minimum lengths cover the asynchronous synchronizer, the timed stages,
 and the longest handshake that each reset must clear.
 
+Size
+====
+
+The requirements estimate about 27,000 cells for the partition, 16,000 for the
+top's own logic and 124,000 for the bridge as placed.
+The kit's scan flop has an inverted output only, and every register keeps the
+polarity of the RTL, so an inverter follows a register wherever the logic needs
+its true value.
+The counts that compare with the estimates are the registers, clock gates and
+logic of synthesis, without these polarity inverters, buffers, tie cells,
+macros, scan and the cells that the layout adds.
+The figures come from the size report on the netlists of the RTL freeze and the
+final layouts of runs F9 and D10.
+
+===========================  ========  ===========  ==========  ============
+Level                        Estimate  Synthesized  Comparable  Final layout
+===========================  ========  ===========  ==========  ============
+``lulua_fec``                27,000    32,159       29,487      40,066
+``lulua_d2d``, own logic     16,000    29,141       24,806      51,166
+bridge, four partitions      124,000   157,777      142,754     211,430
+and the top
+===========================  ========  ===========  ==========  ============
+
+The partition's function is within 1 % of the 29,600 cells that its units add
+up to.
+``fec_correct`` and ``fec_search`` exceed their share by 2,152 and 1,489 cells,
+and the transmit checksum, the lane interleave and the syndromes come out 4,613
+cells below theirs.
+The top is 55 % over, because ``d2d_fab_tx`` holds two flits (12,459 cells
+against 4,200) and ``d2d_replay`` holds the 960-bit stage beside the SRAMs
+(5,507 against 2,500).
+Polarity inverters follow about 30 % of the registers (2,666 in the partition
+and 4,328 in the top).
+Of the 211,430 cells of the final layouts, 141,081 are the synthesized
+function, 14,632 are polarity inverters, 1,176 are tie and scan cells, and
+54,541 are the buffers and gates that the layout adds for ports, timing, hold
+and the clock trees.
+No synthesis setting that was tried removes the polarity inverters without
+changing the netlist's registers.
+
 Floorplan
 =========
 

@@ -4,7 +4,8 @@ STA ?= sta
 OPENROAD ?= openroad
 LAYOUT_CHECKS_THREADS ?= 4
 
-.PHONY: flat-timing clock-report clock-report-fec clock-report-flat area-checks ir-tsv-only layout-check-cases supply-sources pictures
+.PHONY: flat-timing clock-report clock-report-fec clock-report-flat area-checks ir-tsv-only layout-check-cases supply-sources pictures \
+  size-report
 
 # the partition as its sign-off run exported and extracted it
 FEC_SIGNOFF = $(BUILD)/signoff/lulua_fec
@@ -47,6 +48,11 @@ IR_TSV_ONLY = python3 scripts/ir_tsv_only.py --build $(LAYOUT_CHECKS_BUILD) --op
   --def $(TOP_DEF_FINAL) --fec-lef $(FEC_VIEWS_LEF) --fec-lib $(FEC_VIEWS_TYPICAL) \
   --sdc constraints/lulua_d2d.func.sdc --power-table $(TOP_SIGNOFF)/power/instances.tsv \
   --partition-report $(FEC_SIGNOFF)/report.json
+SIZE_REPORT = python3 scripts/size_report.py \
+  --fec-synth $(BUILD)/lulua_fec/synth/synth.v --top-synth $(BUILD)/lulua_d2d/synth/synth.v \
+  --fec-layouts place=$(BUILD)/lulua_fec/place.def final=$(BUILD)/lulua_fec/final.def \
+  --top-layouts place=$(BUILD)/lulua_d2d/place.def final=$(BUILD)/lulua_d2d/final.def \
+  --lib $(foreach vt,RVT LVT SLVT,'$(KIT_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*') $(SYNTH_MACRO_LIBS)
 
 flat-timing:
 	$(FLAT_TIMING)
@@ -68,17 +74,25 @@ area-checks:
 ir-tsv-only:
 	$(IR_TSV_ONLY)
 
+# cells of both levels from synthesis to the final layout, and the count that compares
+# with the requirements' estimates
+size-report:
+	@mkdir -p $(LAYOUT_CHECKS_BUILD)
+	$(SIZE_REPORT) --out $(LAYOUT_CHECKS_BUILD)/size_report.txt
+
 # every case must make its check find the fault: a miss (exit 1) whose output names it,
 # or for the drop, which never misses, a refusal to run (exit 2)
 LAYOUT_CASES := $(wildcard tests/cases/flat_timing_*.tcl tests/cases/clock_report_*.tcl \
-  tests/cases/area_checks_*.tcl tests/cases/ir_tsv_only_*.tcl)
+  tests/cases/area_checks_*.tcl tests/cases/ir_tsv_only_*.tcl tests/cases/size_report_*.py)
 layout_case_command = $(if $(filter flat_timing_%,$(notdir $(1))),$(FLAT_TIMING) --modes func --corners SS, \
   $(if $(filter clock_report_%,$(notdir $(1))),$(CLOCK_REPORT_FEC), \
-  $(if $(filter area_checks_%,$(notdir $(1))),$(AREA_CHECKS),$(IR_TSV_ONLY))))
+  $(if $(filter area_checks_%,$(notdir $(1))),$(AREA_CHECKS), \
+  $(if $(filter size_report_%,$(notdir $(1))),$(SIZE_REPORT),$(IR_TSV_ONLY)))))
 layout_case_exit = $(if $(filter ir_tsv_only_%,$(notdir $(1))),2,1)
 layout_case_sign = $(if $(filter flat_timing_%,$(notdir $(1))),boundary setup -[0-9.]*: top to u_fec1, \
   $(if $(filter clock_report_%,$(notdir $(1))),skew [0-9.]* .*MISS, \
-  $(if $(filter area_checks_%,$(notdir $(1))),channel .*MISS,no M8 or M9 strap of VDD)))
+  $(if $(filter area_checks_%,$(notdir $(1))),channel .*MISS, \
+  $(if $(filter size_report_%,$(notdir $(1))),cells of no known kind,no M8 or M9 strap of VDD))))
 
 layout-check-cases:
 	@mkdir -p $(LAYOUT_CHECKS_BUILD)
