@@ -782,8 +782,7 @@ Of the 211,430 cells of the final layouts, 141,081 are the synthesized
 function, 14,632 are polarity inverters, 1,176 are tie and scan cells, and
 54,541 are the buffers and gates that the layout adds for ports, timing, hold
 and the clock trees.
-No synthesis setting that was tried removes the polarity inverters without
-changing the netlist's registers.
+No synthesis setting that was tried removes the polarity inverters.
 
 Floorplan
 =========
