@@ -63,7 +63,7 @@ FORCE:
 # synthesis
 FEC_SYNTH := $(BUILD)/lulua_fec/synth
 TOP_SYNTH := $(BUILD)/lulua_d2d/synth
-FEC_VIEW := $(wildcard $(BUILD)/lulua_fec/views/lulua_fec.slow.lib)
+FEC_VIEW := $(BUILD)/lulua_fec/views/lulua_fec.slow.lib
 
 $(FEC_SYNTH)/inputs.sha: FORCE
 	$(call stamp,$(FEC_FILES) constraints/lulua_fec.func.sdc tools/synth.tcl,$(SYNTH_SETTINGS))
@@ -71,9 +71,9 @@ $(FEC_SYNTH)/inputs.sha: FORCE
 $(FEC_SYNTH)/synth.v: $(FEC_SYNTH)/inputs.sha
 	$(call synthesize,lulua_fec,$(FEC_SYNTH),$(filter-out models/%,$(FEC_FILES)),constraints/lulua_fec.func.sdc,,)
 
-# the partition is hardened, so the top takes it as a box, timed by its
-# slow view once the layout has written one
-$(TOP_SYNTH)/inputs.sha: FORCE
+# the partition is hardened, so the top takes it as a box timed by its slow
+# view, and the top is never built without that view
+$(TOP_SYNTH)/inputs.sha: $(FEC_VIEW) FORCE
 	$(call stamp,$(TOP_FILES) $(FEC_VIEW) constraints/lulua_d2d.func.sdc tools/synth.tcl,$(SYNTH_SETTINGS))
 
 $(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.sha
@@ -86,15 +86,17 @@ synth-top: $(TOP_SYNTH)/synth.v
 # each script runs from the project root, takes BUILD, NETLIST and SDC from
 # the environment, and leaves STAGE.odb and STAGE.def in BUILD
 layout_settings = BUILD=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth/synth.v SDC=constraints/$(1).func.sdc $(2)
-TOP_LAYOUT_SETTINGS := $(if $(FEC_VIEW),FEC_LIB=$(FEC_VIEW))
+TOP_LAYOUT_SETTINGS := FEC_LIB=$(FEC_VIEW)
 
 # $(call layout_stage,LEVEL,STAGE,INPUT,TARGET,SETTINGS)
 define layout_stage
 $(BUILD)/$(1)/$(2).sha: $(3) FORCE
 	$$(call stamp,$(3) flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $$(wildcard flow/common/*.tcl) constraints/$(1).func.sdc,$$(LAYOUT_SETTINGS) $(5))
 
+# a stage that passes its input on as it was copies the file with its old time
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
 	$$(call layout,flow/$(1)/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log,$$(call layout_settings,$(1),$(5)))
+	@touch $$@
 
 $(4): $(BUILD)/$(1)/$(2).odb
 endef
