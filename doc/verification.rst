@@ -114,13 +114,16 @@ Plusargs                   Review cases  Checks
                                          cycle after it, settings and counters unchanged; core
                                          reset during AXI traffic at both AXI phases, every access
                                          completes (SLVERR allowed)
-``+test=resets``           DR-5, DR-7,   each reset alone at 16 cycles of its clock in mid-traffic:
-                           DR-17         core (at both AXI phases, the first receive credit at the
+``+test=resets``           DR-5, DR-6,   each reset alone at 16 cycles of its clock in mid-traffic:
+                           DR-7, DR-17   core (at both AXI phases, the first receive credit at the
                                          8th edge after it and one at the 7th that must be
                                          dropped, nothing live before the 8th edge), AXI (a write
                                          and a read in the first cycle after it), each receive
                                          reset at each offset in the far end's slot; then all
-                                         resets together
+                                         resets together; then ``test_mode`` at 1 with the PHY
+                                         receive clocks stopped high, where the link must train
+                                         and deliver on ``core_clk`` and a receive reset must not
+                                         act, and back to functional mode
 ``+test=loopback``         \-            the bridge talks to itself through the channel model; one
                                          spoilt codeword gives one NAK and one rewind
 ``+test=corners``          \-            acknowledgements that move the oldest unacknowledged flit
@@ -169,6 +172,84 @@ Folder                       Checks
 
 Each prints a line of passed and failed checks, and ``make unit`` runs them
 all.
+
+Resets from a random start
+==========================
+
+The four-state reset simulation starts from unknown values, and the
+testbench starts from a design already reset.
+A third set of runs starts each level from a random state: every register
+and memory of ``lulua_fec`` or ``lulua_d2d`` is drawn in two states from
+the run's seed, and the resets are then asserted for exactly the minimum
+lengths of the plan (section Resets).
+The partition's ``core_rst_n`` is driven as a synchronized reset and is
+sampled low at 16 core edges.
+
+Each run applies one reset, or all of them together, twice.
+The other domains are reset first, so that the domain under test is still
+in its drawn state when its own reset arrives.
+After the link is up and traffic runs, the same reset is placed in a
+transfer between clocks, at one cycle offset of that transfer.
+Offsets count core cycles from the cycle that holds the start of the
+transfer, and the reset pins fall in the middle of that cycle.
+Negative offsets let the synchronized reset, which follows the pins by
+three to six cycles, meet the first stages of the transfer.
+
+=========  ======================  ============  ==========  =====================
+Level      Resets                  Transfer      Offsets     Start of the transfer
+=========  ======================  ============  ==========  =====================
+fec        core, rx, both          pointer       -3 to 4     write pointer reaches
+                                                             32 on ``rx_clk``
+d2d        core, rx *m*, all       pointer       -3 to 4     write pointer of
+                                                             module *m* reaches 32
+d2d        core, axi, all          register      -4 to 5     a write of ``LOCK``
+                                   write                     first on the AXI pins
+=========  ======================  ============  ==========  =====================
+
+Every step runs at four seed groups, so ``make reset-random`` makes 96
+partition runs and 216 top runs.
+Module *m* is (group + offset) mod 4, so the four groups give every module
+at every offset once.
+The receive clocks take phases drawn from the seed.
+
+================================  =============================================================
+Check                             Rule
+================================  =============================================================
+Nothing taken in reset            From 8 core cycles after a pin falls until the logic behind
+                                  it leaves reset, no ready, credit, valid, lock or link is
+                                  shown. Slots, search and read-start pulses offered to the
+                                  partition in a core reset are never sent or acted on.
+                                  Training words with foreign flags offered to a receive side
+                                  until its 7th edge after release are never decoded. Receive
+                                  credit offered through a core reset is dropped, so a second
+                                  flit waits 200 cycles for its own credit.
+Reset values                      Outputs known when the reset ends, registers at their reset
+                                  values, ``STATUS`` out of the data phase, exactly two
+                                  transmit credits, ``CNT_STATE_LOSS`` at 1 after link-up,
+                                  ``axi_clk_phase`` alternating from the 8th cycle after an
+                                  AXI reset.
+First access                      A data slot at the partition's third edge after its core
+                                  reset leaves on ``phy_tx_data`` three cycles later as the
+                                  reference model encodes it. An AXI access offered in the
+                                  first cycle after a reset completes, and a receive credit
+                                  at the 8th edge pays for one flit.
+Write around a reset              A write taken after a core reset lands with OKAY, and one
+                                  taken before it is cleared with ``LOCK``. An AXI reset may
+                                  drop the write, and an OKAY means it landed. The link stays
+                                  up through an AXI reset.
+Traffic                           Decoded data codewords are intact with status 0. Flits are
+                                  delivered once, in order and intact, and none sent after the
+                                  last core reset is lost, across receive resets too.
+================================  =============================================================
+
+A run that stalls past 20,000 cycles, ends without a verdict, or exceeds
+120 s fails, and so does a run whose start state is unknown or repeats
+another run's.
+
+The runs leave out scan mode, disabled lanes, errors on the channel, a
+reset placed in a replay, and resets shorter than the minimum.
+A port that accepted a transfer without any effect at the ports would not
+be seen, since every check is made at the ports.
 
 Surviving mutants
 =================

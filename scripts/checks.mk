@@ -1,9 +1,12 @@
-# reset check of each level's rtl in four states, and a scan shift through
-# each level's netlist; the scan targets take the netlists as they stand and
-# run no layout stage, so they follow place-fec and place-top
+# reset checks of each level's rtl, in four states and from random two-state
+# starts, and a scan shift through each level's netlist; the scan targets take
+# the netlists as they stand and run no layout stage, so they follow place-fec
+# and place-top
 CHECKS_BUILD = $(BUILD)/checks
-CHECKS_ENV = SIM_CHECK_HOOK=tools/sim/$(SIM_HOOK)_check.sh SIM_THREADS=4
+CHECKS_ENV = SIM_CHECK_HOOK=tools/sim/$(SIM_HOOK)_check.sh SIM_RANDOM_HOOK=tools/sim/$(SIM_HOOK)_random.sh \
+  SIM_THREADS=4
 RESET_XCHECK = $(CHECKS_ENV) python3 scripts/reset_xcheck.py
+RESET_RANDOM = $(CHECKS_ENV) python3 scripts/reset_random.py
 SCAN_SHIFT = $(CHECKS_ENV) python3 scripts/scan_shift.py
 
 # the netlists that are shifted, the placed ones until the layout goes further
@@ -13,13 +16,21 @@ SCAN_FEC = $(SCAN_SHIFT) lulua_fec --netlist $(SCAN_NETLIST_FEC) --build $(CHECK
 SCAN_TOP = $(SCAN_SHIFT) lulua_d2d --netlist $(SCAN_NETLIST_TOP) --partition-netlist $(SCAN_NETLIST_FEC) \
   --build $(CHECKS_BUILD)
 
-.PHONY: reset-xcheck reset-xcheck-fec reset-xcheck-top scan-shift scan-shift-fec scan-shift-top check-cases
+.PHONY: reset-xcheck reset-xcheck-fec reset-xcheck-top reset-random reset-random-fec reset-random-top scan-shift \
+  scan-shift-fec scan-shift-top check-cases
 
 reset-xcheck-fec:
 	$(RESET_XCHECK) lulua_fec --build $(CHECKS_BUILD)
 
 reset-xcheck-top:
 	$(RESET_XCHECK) lulua_d2d --build $(CHECKS_BUILD)
+
+# simulations run side by side, SIM_THREADS at a time
+reset-random-fec:
+	$(RESET_RANDOM) lulua_fec --build $(CHECKS_BUILD)
+
+reset-random-top:
+	$(RESET_RANDOM) lulua_d2d --build $(CHECKS_BUILD)
 
 scan-shift-fec:
 	$(SCAN_FEC)
@@ -31,14 +42,19 @@ scan-shift-top:
 reset-xcheck:
 	@status=0; for level in lulua_fec lulua_d2d; do $(RESET_XCHECK) $$level --build $(CHECKS_BUILD) || status=1; done; exit $$status
 
+reset-random:
+	@status=0; for level in lulua_fec lulua_d2d; do $(RESET_RANDOM) $$level --build $(CHECKS_BUILD) || status=1; done; exit $$status
+
 scan-shift:
 	@status=0; $(SCAN_FEC) || status=1; $(SCAN_TOP) || status=1; exit $$status
 
 # every case must make its check find the fault: exit 1 with the fault named,
-# since exit 2 means the check could not run at all
-CHECK_CASES := $(wildcard tests/cases/xcheck_*.patch tests/cases/scan_*.py)
+# since exit 2 means the check could not run at all. the random-start cases run
+# one seed, which each of them fails.
+CHECK_CASES := $(wildcard tests/cases/xcheck_*.patch tests/cases/random_*.patch tests/cases/scan_*.py)
 case_level = $(if $(findstring _fec_,$(notdir $(1))),lulua_fec,lulua_d2d)
-case_script = $(if $(filter xcheck_%,$(notdir $(1))),reset_xcheck.py,scan_shift.py)
+case_script = $(if $(filter xcheck_%,$(notdir $(1))),reset_xcheck.py,$(if $(filter random_%,$(notdir $(1))),reset_random.py,scan_shift.py))
+case_options = $(if $(filter random_%,$(notdir $(1))),--seeds 1)
 case_sign = $(if $(filter xcheck_%,$(notdir $(1))),: unknown ,FAILED)
 
 check-cases:
@@ -47,7 +63,7 @@ check-cases:
 	$(foreach case,$(CHECK_CASES), \
 	  echo "== $(case)"; \
 	  $(CHECKS_ENV) python3 scripts/$(call case_script,$(case)) $(call case_level,$(case)) \
-	    --build $(CHECKS_BUILD) --case $(case) > $(CHECKS_BUILD)/$(basename $(notdir $(case))).log 2>&1; \
+	    --build $(CHECKS_BUILD) --case $(case) $(call case_options,$(case)) > $(CHECKS_BUILD)/$(basename $(notdir $(case))).log 2>&1; \
 	  result=$$?; \
 	  if [ $$result -eq 1 ] && grep -q '$(call case_sign,$(case))' $(CHECKS_BUILD)/$(basename $(notdir $(case))).log; then \
 	    grep -E '$(call case_sign,$(case))' $(CHECKS_BUILD)/$(basename $(notdir $(case))).log | head -3; \
