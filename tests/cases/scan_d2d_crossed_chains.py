@@ -4,8 +4,6 @@ import re
 # with the same length and polarity, so only the chain number in the pattern
 # tells them apart
 def edit(text):
-    block = re.search(r"\.scan_out\(\{\s*scan_out\[7\],\s*scan_out\[6\],\s*scan_out\[5\],\s*scan_out\[4\]\s*\}\)", text)
-    if not block:
-        return text
-    crossed = ".scan_out({scan_out[7], scan_out[5], scan_out[6], scan_out[4]})"
-    return text[:block.start()] + crossed + text[block.end():]
+    drivers = {"5": "6", "6": "5"}
+    crossed, count = re.subn(r"\.Y\(scan_out\[([56])\]\)", lambda match: f".Y(scan_out[{drivers[match.group(1)]}])", text)
+    return crossed if count == 2 else text
