@@ -193,32 +193,38 @@ early-lulua_d2d: synth-top
 
 early: early-lulua_fec early-lulua_d2d
 
-# whole runs, one at a time
-# the whole sign-off: both levels rebuilt to GDS, the command on each level,
-# then the project's own checks on the final layouts; every step runs, and the
-# count of those that passed and failed ends the output
+# the whole sign-off: both levels rebuilt to GDS, the command on each level
+# with its figures recorded, the project's own checks on the final layouts,
+# the hand-off views, and every own check on its bad inputs; steps run side
+# by side as they become ready, and the count of those that passed and failed
+# ends the output
 SIGNOFF_STEPS := views-fec final-top signoff-level-lulua_fec signoff-level-lulua_d2d reset-xcheck \
-  scan-shift-final flat-timing clock-report area-checks ir-tsv-only
+  reset-random scan-shift-final size-report handoff handoff-check flat-timing clock-report area-checks \
+  ir-tsv-only check-cases handoff-cases layout-check-cases
 
-# RELEASE=1 applies the release bars
+# cores of each level's whole run; RELEASE=1 applies the release bars
+SIGNOFF_LEVEL_JOBS_lulua_fec := 4
+SIGNOFF_LEVEL_JOBS_lulua_d2d := 8
+
 signoff-level-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) --record $(if $(RELEASE),--release)
+	signoff run signoff/$*.toml -j $(SIGNOFF_LEVEL_JOBS_$*) --record $(if $(RELEASE),--release)
 
 scan-shift-final:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST_FEC=$(BUILD)/lulua_fec/final.v \
 	  SCAN_NETLIST_TOP=$(BUILD)/lulua_d2d/final.v
 
 step-final-top step-signoff-level-lulua_fec: step-views-fec
-step-signoff-level-lulua_d2d step-scan-shift-final: step-final-top
-step-flat-timing step-clock-report step-area-checks step-ir-tsv-only: step-signoff-level-lulua_fec \
-  step-signoff-level-lulua_d2d
+step-signoff-level-lulua_d2d step-scan-shift-final step-size-report step-handoff step-check-cases: step-final-top
+step-handoff-check step-handoff-cases: step-handoff
+step-flat-timing step-clock-report step-area-checks step-ir-tsv-only step-layout-check-cases: \
+  step-signoff-level-lulua_fec step-signoff-level-lulua_d2d
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
 
 # what CI runs: every step is tried, and the count of those that passed and
 # failed ends the output
-TEST_STEPS := signoff-function-lulua_d2d signoff-function-lulua_fec place-fec early-lulua_d2d unit \
+TEST_STEPS := signoff-function-lulua_d2d signoff-function-lulua_fec place-fec early-lulua_d2d reset-random unit \
   reset-xcheck equiv-fec early-lulua_fec check-fec scan-shift-fec
 
 step-equiv-fec step-early-lulua_fec step-check-fec step-scan-shift-fec: step-place-fec
