@@ -46,7 +46,7 @@ Reset                The ports are live
 ``axi_rst_n``        AXI ready outputs stay low until the AXI domain has left
                      reset, about 14 core cycles after the pin rises; an
                      access offered earlier waits for them
-``phy<m>_rx_rst_n``  the receive side writes from the 8th rising edge of the
+``phy<m>_rx_rst_n``  the receive side writes from the 5th rising edge of the
                      receive clock; the link retrains by itself
 ===================  ==========================================================
 

@@ -591,8 +591,8 @@ Word    Content
 ======  ===============================================
 
 Bit 15 of words 1 to 3 is always zero, so only word 0 can match the marker.
-``slot`` is the sender's 8-bit transmit slot counter, which advances every
-slot from the release of the core reset.
+``slot`` is the sender's 8-bit transmit slot counter, which is zero in the
+first slot after the release of the core reset and advances every slot.
 ``locked`` says that the sender's receive side has aligned every module and
 started reading.
 ``kept`` says that the sender still holds its replay state, which is false
