@@ -1989,6 +1989,9 @@ module lulua_tb;
     note($sformatf("%0d data flits checked against the acknowledgements", partner.acks_passed));
   endtask
 
+  `include "lulua_tb_directed.svh"
+  `include "lulua_tb_training.svh"
+
   int unsigned watchdog_cycles = 0;
 
   initial begin
@@ -2022,19 +2025,19 @@ module lulua_tb;
       forever #(period_ns / 2.0) core_clk = ~core_clk;
       begin
         #(rx_phase[0]);
-        forever #(period_ns / 2.0) rx_clk[0] = ~rx_clk[0];
+        forever #(period_ns / 2.0) rx_clk[0] = ~rx_clk[0] | rx_clock_held[0];
       end
       begin
         #(rx_phase[1]);
-        forever #(period_ns / 2.0) rx_clk[1] = ~rx_clk[1];
+        forever #(period_ns / 2.0) rx_clk[1] = ~rx_clk[1] | rx_clock_held[1];
       end
       begin
         #(rx_phase[2]);
-        forever #(period_ns / 2.0) rx_clk[2] = ~rx_clk[2];
+        forever #(period_ns / 2.0) rx_clk[2] = ~rx_clk[2] | rx_clock_held[2];
       end
       begin
         #(rx_phase[3]);
-        forever #(period_ns / 2.0) rx_clk[3] = ~rx_clk[3];
+        forever #(period_ns / 2.0) rx_clk[3] = ~rx_clk[3] | rx_clock_held[3];
       end
     join_none
 
@@ -2051,10 +2054,16 @@ module lulua_tb;
       "workload": test_workload();
       "nak": test_nak();
       "errors": test_errors();
-      "skew": test_skew();
+      "skew": begin
+        test_skew();
+        test_training();
+      end
       "stall": test_stall();
       "axi": test_axi();
-      "resets": test_resets();
+      "resets": begin
+        test_resets();
+        test_mode_capture("test mode");
+      end
       "loopback": test_loopback();
       "random": test_random();
       "corners": test_corners();
