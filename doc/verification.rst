@@ -100,7 +100,11 @@ Plusargs                   Review cases  Checks
                                          and LOCK = 0 against one and two bad codewords in a row;
                                          a disabled lane holds the link in ``train``, sends zeros,
                                          and STATUS shows ``lanes_disabled`` with every module
-                                         locked while one lane group spans the full 3 words
+                                         locked while one lane group spans the full 3 words;
+                                         one marker bit spoilt on each lane in turn (no module
+                                         locks, then the link recovers); five retrains that move
+                                         one module by 13 words and the far end's slot count by
+                                         14 (no NAK, exactly five retrains)
 ``+test=stall``            DR-11, DR-13  full rate at the minimum receive credit; ``fab_rx`` credit
                                          withheld for six replay-timer periods (timer 150): no
                                          retraining, hold = 1 headers, one NAK with hold = 1; the
@@ -254,36 +258,68 @@ be seen, since every check is made at the ports.
 Surviving mutants
 =================
 
-Sign-off draws 30 mutants of each level and 20 more in control logic, and
-the testbench catches enough of them to meet both bars (partition 27 of 30
-and 15 of 20, top 26 of 30 and 14 of 20, in runs F9 and D10).
-The survivors are weaknesses of the testbench and are listed here.
-No test has been added for them yet, so they stay open.
+Sign-off draws 30 mutants of each level and 20 more in control logic.
+Every run also checks each training codeword on ``phy<m>_tx_data``: the
+marker, the slot in words 1 and 3, the same words on every enabled lane,
+and the slot advancing by one from slot 0 after each core reset.
+Each survivor of the recorded draw of runs F9 and D10 was given a test, or
+shown to change nothing that the ports or the specification define.
+With the tests above, mutant runs on the RTL caught 29 of 30 and 15 of 20
+in the partition, and 26 of 30 and 16 of 20 in the top, where F9 and D10
+caught 27 and 15, and 26 and 14.
 
-=====  ========================  =========================================================
-Level  Where                     Mutation
-=====  ========================  =========================================================
-fec    ``clock_mux.sv``          the receive clock mux select stuck at 0 (only the test
-                                 clock path differs, which the bench never selects)
-fec    ``sync_bit.sv``           the reset value of a pointer synchronizer stage stuck at 0
-fec    ``fec_deskew.sv:281``     a marker candidate flag stuck at 1
-fec    ``fec_tx_crc.sv:75``      ``start`` stuck at 1 for the training slot field
-fec    ``fec_search.sv:249``     the last-flags condition of the error count inverted
-fec    ``fec_deskew.sv:310``     the lane update in search stuck at 1
-fec    ``fec_correct.sv:261``    the search-valid condition of the CRC fix stuck at 1
-fec    ``fec_deskew.sv:606``     the partner slot capture condition stuck at 0
-top    ``fec_syndrome.sv:105``   one syndrome sum bit inverted in one partition
-top    ``fec_rx_capture.sv:48``  a bit of the write pointer's reset value inverted
-top    ``clock_gate.sv:8``       a beat clock gate's test enable stuck at 0
-top    ``fec_correct.sv:147``    a held partner flag stuck at 0
-top    ``fec_syndrome.sv:92``    the last-word flag stuck at 1
-top    ``fec_deskew.sv:494``     the restart term of the lock flag stuck at 0
-top    ``fec_tx_crc.sv:75``      ``start`` inverted for the slot flags
-top    ``d2d_link_tx.sv:93``     the slot choice enable stuck at 1
-top    ``fec_deskew.sv:605``     the streaming term of the partner slot capture inverted
-top    ``fec_correct.sv:152``    an entry index compare of the held partner flags inverted
-=====  ========================  =========================================================
+=====  ========================  ==============================  ======================================================
+Level  Where                     Mutation                        Outcome
+=====  ========================  ==============================  ======================================================
+fec    ``clock_mux.sv``          receive clock mux select        caught by ``+test=resets``: under ``test_mode`` the
+                                 stuck at 0                      receive domain must run on ``core_clk`` with the PHY
+                                                                 clock stopped, and the link never comes up
+fec    ``fec_deskew.sv:281``     marker candidate flag stuck     caught by ``+test=skew``: a module locks with one
+                                 at 1                            marker bit spoilt
+top    ``fec_deskew.sv:494``     restart term of the lock flag   caught by ``+test=skew``: a moved module gives a NAK
+                                 stuck at 0                      and a sixth retrain
+top    ``d2d_link_tx.sv:93``     slot choice enable stuck at 1   caught in every run: the first training codeword after
+                                                                 a core reset carries slot 1
+fec    ``sync_bit.sv``           stage 2 of a write pointer      survives: bit 0 of the pointer is never seen, so the
+                                 synchronizer stuck at 0         read starts one slot earlier or later, within the read
+                                                                 margin; link-up time and latency shift by 4 cycles,
+                                                                 which the specification does not bound
+fec    ``fec_search.sv:249``     load condition of the found     equivalent: the length changes at most every 4
+                                 length inverted                 cycles, so the value loaded a cycle early is the same
+fec    ``fec_correct.sv:261``    CRC fix loaded every cycle      equivalent: it is read exactly one cycle after the
+                                                                 search result, since codewords arrive whole
+fec    ``fec_tx_crc.sv:75``      ``start`` stuck at 1 for the    cannot change the ports: the top changes the training
+                                 training slot field             fields on the same edge as ``lk_tx_first``
+fec    ``fec_deskew.sv:310``     lane update in search stuck     shows only when a marker or the partner's slot count
+                                 at 1                            moves inside the 19-cycle lock check, where the design
+                                                                 itself relocks with CRC errors
+fec    ``fec_deskew.sv:606``     partner slot capture stuck      cannot change the ports: the top never reads
+                                 at 0                            ``lk_rx_peer_slot``
+top    ``fec_syndrome.sv:105``   one bit of the S0 sum in        equivalent: S0 adds every word with weight 1, so the
+                                 partition 1 inverted            four inversions of a codeword cancel
+top    ``fec_rx_capture.sv:48``  a bit of a receive write        survives: partition 2 starts its search earlier after a
+                                 pointer's reset value           reset, and stale words show on ``fab_rx_data`` while
+                                 inverted                        ``fab_rx_valid`` is low; neither is specified
+top    ``clock_gate.sv:8``       a beat clock gate's test        survives: shows only in the transmit buffer under
+                                 enable stuck at 0               ``test_mode``, whose contents the specification leaves
+                                                                 undefined
+top    ``fec_correct.sv:147``    a held partner flag stuck at 0  cannot change the ports: only partition 0's partner
+                                                                 flags are read
+top    ``fec_correct.sv:152``    entry index compare of the      the same
+                                 held partner flags inverted
+top    ``fec_syndrome.sv:92``    last-word flag stuck at 1       equivalent: codewords arrive whole, as above
+top    ``fec_tx_crc.sv:75``      ``start`` inverted for the      cannot change the ports, as the partition's
+                                 slot flags
+top    ``fec_deskew.sv:605``     streaming term of the partner   cannot change the ports, as the partition's
+                                 slot capture inverted
+=====  ========================  ==============================  ======================================================
 
-Several touch the training words' partner fields, reset values that the
-first cycles overwrite, or test-mode logic that the functional testbench
-does not drive; the reasons for the others were not worked out.
+The reasons come from reading the mutated RTL and from logging every port
+in every cycle of all twelve runs against the unmutated design, which
+differed for none of the equivalent ones.
+No formal proof was run for them, and sign-off's own proof did not decide
+them within its time, so they stay listed as weaknesses.
+Two could be caught with more specification: a bench of the partition
+alone could check ``lk_rx_ready_slot`` at its port (the write pointer
+synchronizer), and a statement of what the transmit buffer takes under
+``test_mode`` would let a test check the beat clock gates' test enable.
