@@ -547,8 +547,12 @@ The figures below rest on them and are therefore estimates.
 Hand-off views
 ==============
 
-``make handoff`` collects the views of the last build under
-``build/handoff/`` and lists them in a manifest there.
+``make handoff`` writes the bridge's own views from the final layout, one
+session a corner, collects every view under ``build/handoff/`` and lists
+each file with the run and commit that made it in ``MANIFEST.rst`` there.
+``make handoff-check`` reads them back: the abstracts into a chip floorplan
+with two bridges, the GDS into KLayout, and each timing model, netlist and
+set of parasitics into OpenSTA.
 
 .. list-table::
    :header-rows: 1
@@ -557,30 +561,45 @@ Hand-off views
    * - View
      - Content
    * - ``lulua_d2d.gds``
-     - the assembled bridge, partitions and SRAMs included
+     - the assembled bridge, partitions included; the SRAMs and register
+       files are empty cells, since the kit has no layout for them
    * - ``lulua_d2d.lef``
-     - abstract of the bridge: outline, pins and blockages
+     - abstract of the bridge: outline, signal pins on M5, M1 to M7
+       obstructed over the whole block (the keep-out too), and the VDD
+       and VSS pins on the M8 and M9 straps with one ``CLASS BUMP`` port
+       for each bump
    * - ``lulua_d2d.<corner>.lib``
      - timing model of the bridge at the slow, typical and fast corners
+   * - ``lulua_d2d.func.<corner>.sdc``
+     - the bridge's functional constraints with every figure resolved, as
+       its models were written from them
    * - ``lulua_d2d.v``
      - final netlist of the top, with the partitions as instances of
        ``lulua_fec``
-   * - ``lulua_d2d.spef``
-     - parasitics of the top's own nets
+   * - ``lulua_d2d.spef``, ``lulua_fec.spef``
+     - parasitics of each level's own nets; the kit's extraction rules
+       have one model, so one file serves every corner
    * - ``lulua_fec.v``
      - final netlist of the partition
    * - ``lulua_fec.lef``
      - abstract of the partition
    * - ``lulua_fec.<corner>.lib``
      - timing model of the partition at each corner
-   * - ``lulua_fec.<corner>.spef``
-     - parasitics of the partition at each corner
    * - ``<level>.<mode>.sdc``
-     - constraints of each level in the functional and shift modes
+     - the repository's constraints of each level in the functional and
+       shift modes, which source a helper of the sign-off command for the
+       mean clock arrival
    * - ``lulua_fec.budgets.rst``
      - the partition's port budgets
 
 The chip places and times the block from the bridge's own abstract and
 timing models.
+The models hold the clock tree insertion, so they must be timed with
+propagated clocks, and their arcs stand before the 5% cell derates, which
+the chip's constraints apply as the bridge's do.
+The AXI4-Lite arcs are given against ``core_clk`` and must be timed against
+every other rising edge of it, as the bridge times them with ``axi_clk``.
+The make step checks every setup, hold and clock-to-output figure of each
+model against the bridge's own timing of its ports, within 2 ps.
 The netlists, the partition's views and the parasitics serve flat timing
 and LVS of the assembled chip.
