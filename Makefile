@@ -202,12 +202,14 @@ SIGNOFF_STEPS := views-fec final-top signoff-level-lulua_fec signoff-level-lulua
   reset-random scan-shift-final size-report handoff handoff-check flat-timing clock-report area-checks \
   ir-tsv-only check-cases handoff-cases layout-check-cases
 
-# cores of each level's whole run; RELEASE=1 applies the release bars
+# cores of each level's whole run; a run records its figures, and with
+# RELEASE=1 it applies the release bars and compares its figures with the
+# record instead, since one run cannot do both
 SIGNOFF_LEVEL_JOBS_lulua_fec := 4
 SIGNOFF_LEVEL_JOBS_lulua_d2d := 8
 
 signoff-level-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_LEVEL_JOBS_$*) --record $(if $(RELEASE),--release)
+	signoff run signoff/$*.toml -j $(SIGNOFF_LEVEL_JOBS_$*) $(if $(RELEASE),--release,--record)
 
 scan-shift-final:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST_FEC=$(BUILD)/lulua_fec/final.v \
