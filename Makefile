@@ -205,8 +205,8 @@ SIGNOFF_STEPS := views-fec final-top signoff-level-lulua_fec signoff-level-lulua
 # cores of each level's whole run; a run records its figures, and with
 # RELEASE=1 it applies the release bars and compares its figures with the
 # record instead, since one run cannot do both
-SIGNOFF_LEVEL_JOBS_lulua_fec := 4
-SIGNOFF_LEVEL_JOBS_lulua_d2d := 8
+SIGNOFF_LEVEL_JOBS_lulua_fec := 12
+SIGNOFF_LEVEL_JOBS_lulua_d2d := 10
 
 signoff-level-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_LEVEL_JOBS_$*) $(if $(RELEASE),--release,--record)
@@ -216,7 +216,10 @@ scan-shift-final:
 	  SCAN_NETLIST_TOP=$(BUILD)/lulua_d2d/final.v
 
 step-final-top step-signoff-level-lulua_fec: step-views-fec
-step-signoff-level-lulua_d2d step-scan-shift-final step-size-report step-handoff step-check-cases: step-final-top
+step-scan-shift-final step-size-report step-handoff step-check-cases: step-final-top
+
+# the top's levels and power checks read the partition's own whole run
+step-signoff-level-lulua_d2d: step-final-top step-signoff-level-lulua_fec
 step-handoff-check step-handoff-cases: step-handoff
 step-flat-timing step-clock-report step-area-checks step-ir-tsv-only step-layout-check-cases: \
   step-signoff-level-lulua_fec step-signoff-level-lulua_d2d

@@ -323,3 +323,40 @@ Two could be caught with more specification: a bench of the partition
 alone could check ``lk_rx_ready_slot`` at its port (the write pointer
 synchronizer), and a statement of what the transmit buffer takes under
 ``test_mode`` would let a test check the beat clock gates' test enable.
+
+Review draw
+-----------
+
+A second draw of mutants (``--seed 7``) was run at both levels on the same
+testbench, as a review of the tests above.
+It met both bars at both levels: the partition caught 28 of 30 and 14 of
+20, and the top 26 of 30 and 14 of 20.
+Its survivors have no test yet and are open weaknesses of the testbench:
+
+=====  ==========================  ===========================================================
+Level  Where                       Mutation
+=====  ==========================  ===========================================================
+fec    ``fec_rx_capture.sv:58``    write address increment constant bit 0 inverted
+fec    ``fec_deskew.sv:316``       bit 3 of a lane's next slot stuck at 1 in the pair compare
+fec    ``fec_deskew.sv:377``       flywheel address compare stuck at 0, its active term
+                                   inverted, and the flywheel slot update stuck at 0
+                                   (three mutants)
+fec    ``fec_correct.sv:361``      ``out_first`` stuck at 1 for the status register
+fec    ``fec_tx_crc.sv:75``        ``start`` inverted for the slot number
+fec    ``fec_deskew.sv:42``        the greater-than of the module maximum stuck at 0
+top    ``d2d_link_rx.sv:99``       module index bit 0 inverted in the flagged status
+top    ``reset_sync.sv:17``        ``test_mode`` stuck at 0 in partition 0's receive reset
+                                   synchronizer
+top    ``fec_correct.sv:266``      constant bit 0 inverted in the search count compare
+top    ``d2d_link_rx.sv:108``      ``in_order`` inverted in the ahead flag
+top    ``d2d_replay.sv:157``       bit 3 of the rewind count inverted
+top    ``fec_correct.sv:351``      reset value bit 0 of the training flag
+top    ``fec_correct.sv:261``      ``srch_valid`` stuck at 1 for the correction enable
+top    ``d2d_replay.sv:96``        ``held_valid`` stuck at 1
+top    ``fec_deskew.sv:276``       reset inverted for the candidate flags
+top    ``d2d_train.sv:152``        bit 1 of the hold-off count inverted
+=====  ==========================  ===========================================================
+
+Two of them repeat survivors of the recorded draw in another bit
+(``fec_tx_crc.sv:75`` and ``fec_correct.sv:261``), which the table above
+shows to be invisible at the ports.
