@@ -188,7 +188,8 @@ signoff-function-%:
 early-lulua_fec: place-fec
 	signoff run signoff/lulua_fec.toml --early $(BUILD)/lulua_fec/place.def
 
-early-lulua_d2d: synth-top
+# the top's configuration reads the partition's views at every corner
+early-lulua_d2d: synth-top views-fec
 	signoff run signoff/lulua_d2d.toml --early $(TOP_SYNTH)/synth.v
 
 early: early-lulua_fec early-lulua_d2d
