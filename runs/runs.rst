@@ -95,3 +95,8 @@ Notes on the runs:
 * D7 to D9: the top grid and the feed points (see the top grid record);
   the drop was judged by the project's own script between runs.
 * D10: M7 in the strip every 12.5 um; the second whole sign-off of the top.
+* C1: the first clean build, ``make signoff RELEASE=1`` in a fresh clone of
+  commit f496479; both layouts came out equal to F9 and D10, the partition
+  passed its whole sign-off, and the top's failed its levels and record
+  checks because it ran before the partition's own run had ended (see the
+  clean build record).

@@ -62,7 +62,7 @@ D6    each rail every 50 um, one point a bump                11.5 %   25.9 %
 D7    every 10 um, bump at the crossing, one strap fed       3.30 %   3.74 %
 D8    every 5.28 um, 16 um pad on every strap under it       2.13 %   2.97 %
 D9    six gap rows, M7 over the partitions every 4.32 um     1.69 %   1.83 %
-D10   M7 in the strip every 12.5 um                          1.57 %   1.17 %
+D10   M7 in the strip every 12.5 um                          1.57 %   1.44 %
 ====  =====================================================  =======  =======
 
 In D8 the worst VDD points were the partitions' pins (13 to 15 mV) and the
@@ -73,7 +73,10 @@ Each step kept the router's checker at 0 markers and the flow's setup and
 hold slack positive (D7 left 0.1 ps of hold in the shift mode, the others
 5 ps or more).
 On D10 with sign-off's power table, ``make ir-tsv-only`` reads 1.57 % (VDD)
-and 1.44 % (VSS) in its reference run against sign-off's 1.65 % and 1.24 %.
+and 1.44 % (VSS) in its reference run against sign-off's 1.65 % and 1.24 %,
+and the clean build C1 read the same on the same layout (11.0 and 10.1 mV).
+An earlier version of this table gave 1.17 % for the VSS rail of D10, which
+no later run of the script repeated.
 With the TSV field as the only source, for information, the drop is 65.0 %
 (VDD) and 58.7 % (VSS), so the field alone cannot feed this die, and the
 bump array that the plan assumes is needed.

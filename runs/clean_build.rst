@@ -1,0 +1,90 @@
+==========================
+Clean builds of the bridge
+==========================
+
+A clean build is ``make signoff RELEASE=1`` in a fresh clone with an empty
+build folder.
+It synthesizes and lays out both levels to GDS, runs the whole sign-off of
+each level with the release bars (which compare the figures with
+``runs/signoff.csv``), the project's own checks, the hand-off views and
+their read-back, and every own check on its bad inputs.
+
+Build C1, commit f496479
+========================
+
+The build took 2 hours 1 minute and ended with 16 steps passed and one
+failed.
+
+========================  ======  =======  =========================================
+Step                      Result  Time     Figures
+========================  ======  =======  =========================================
+views-fec                 pass    164 s    partition synthesized, laid out, 3 views
+final-top                 pass    280 s    top synthesized and laid out to GDS
+signoff-level-lulua_fec   pass    2387 s   ``SIGNOFF PASS``, 28 passed
+signoff-level-lulua_d2d   fail    5807 s   27 passed, levels and record failed
+reset-xcheck              pass    3 s
+reset-random              pass    126 s    96 partition and 216 top runs
+scan-shift-final          pass    40 s     4 and 20 chains
+size-report               pass    28 s
+handoff                   pass    70 s     port timing within 0.82 ps at 3 corners
+handoff-check             pass    172 s    21 read-back checks
+flat-timing               pass    489 s    setup +62.6 ps (SS), hold +5.9 ps (FF)
+clock-report              pass    275 s    core_clk 370.7 ps, skew 48.4 ps (SS)
+area-checks               pass    37 s
+ir-tsv-only               pass    989 s    65.0 % with the TSV field alone
+check-cases               pass    77 s     8 cases
+handoff-cases             pass    4 s      2 cases
+layout-check-cases        pass    669 s
+========================  ======  =======  =========================================
+
+Both levels' layouts are the ones of runs F9 and D10: the synthesized
+netlists and the final DEF files are equal byte for byte to those runs',
+and the GDS files differ only in the date of their header.
+The layout flow with pinned thread counts therefore repeats exactly from a
+fresh clone.
+
+The top's sign-off failed two checks:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail lulua_fec: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       21 of 22 items passed, 0 s
+           fail power_mw: 106.14, recorded as 367.79 (within 7.36)
+
+Both have one cause.
+The steps ran the top's sign-off as soon as the top was laid out, next to
+the partition's, but the top's levels check needs the partition's own run
+to have passed on the same GDS, and its power adds each partition copy's
+power from that run (4 x 65.41 mW, which 106.14 mW lacks).
+The partition's run ended an hour before the top's levels check, but after
+the top's power and drop checks had read its report.
+Since commit ab9a21b the top's sign-off step waits for the partition's,
+and each level's run has the cores to itself.
+A clean build repeated at that commit or later is the one that counts.
+
+Slack, electrical, the grid, DRC and LVS of the top passed in C1, with
+setup +72.2 ps and hold +5.2 ps as in D10.
+Its drop figures are not quoted, since they lack the partitions' current.
+
+After the fix, the top's levels, power and record checks were run again
+alone on the build folder of C1 (``--only levels,power,record``), with the
+partition's own run in place.
+All three passed, and the power is that of the record:
+
+.. code-block:: text
+
+   PASS  power        7 of 7 items passed, 619 s
+           note: each lulua_fec counts with the 65.41 mW of its own run
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       2 of 2 items passed, 0 s
+   figures: power_mw=367.78
+
+This shows the cause, but a partial run is no sign-off: the clean build
+must still be repeated whole.
+
+A second fault showed in the CI dry run of commit ab9a21b, not in the
+clean build: CI builds only the partition's slow view, which the top's
+synthesis needs, while the top's configuration names the views of every
+corner, so its early sign-off could not run.
+``early-lulua_d2d`` now waits for all three views (commit 3a2684d).
