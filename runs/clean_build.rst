@@ -80,8 +80,17 @@ All three passed, and the power is that of the record:
    PASS  record       2 of 2 items passed, 0 s
    figures: power_mw=367.78
 
-This shows the cause, but a partial run is no sign-off: the clean build
-must still be repeated whole.
+The static drop, run again alone in the same way (``--only power,ir``),
+passed with the partitions' current and gave the figures of D10:
+
+.. code-block:: text
+
+   drop/VDD pass 1.6469 % (at most 2), 11.5 mV at u_fec0 (59.4, 56.464)
+   drop/VSS pass 1.237 % (at most 2), 8.66 mV at u_fec2 (311.688, 56.08)
+
+Every check of the top has thus passed on the build of C1, but the four
+above only in runs of their own after the whole run, and a partial run is
+no sign-off: the clean build must still be repeated whole.
 
 A second fault showed in the CI dry run of commit ab9a21b, not in the
 clean build: CI builds only the partition's slow view, which the top's
