@@ -10,6 +10,7 @@ module reset_random_d2d;
   localparam int POINTER_TARGET = 32;
   localparam int CREDIT_WAIT = 200;
   localparam int RUN_LIMIT = 20000;
+  localparam int STATE_WORDS = 64;
   localparam logic [11:0] CTRL = 12'h000;
   localparam logic [11:0] LANE_EN_LO = 12'h004;
   localparam logic [11:0] LANE_EN_HI = 12'h008;
@@ -31,27 +32,14 @@ module reset_random_d2d;
   string transfer = "pointer";
   int offset = 0;
   int module_index = 0;
-  int seed = 1;
-  int errors = 0;
-  int core_cycle = 0;
 
-  function automatic void fail(string what);
-    errors++;
-    if (errors <= 20)
-      $display("error: %s at cycle %0d", what, core_cycle);
-  endfunction
+  `include "reset_random_common.svh"
 
-  // clocks
-  // the receive clocks share the core frequency at phases drawn from the seed
+  // receive clocks
+  // they share the core frequency at phases drawn from the seed
   logic [3:0] rx_clock = '0;
   logic [3:0] rx_reset_n = '1;
   realtime rx_phase [4];
-
-  initial core_clk = 1'b0;
-  always #0.5ns core_clk = ~core_clk;
-
-  always @(posedge core_clk)
-    core_cycle <= core_cycle + 1;
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
@@ -77,27 +65,7 @@ module reset_random_d2d;
   assign phy2_rx_rst_n = rx_reset_n[2];
   assign phy3_rx_rst_n = rx_reset_n[3];
 
-  // a stalled run ends as a failure
-  initial begin
-    #(RUN_LIMIT * 1.0ns);
-    $display("error: run still going at cycle %0d", core_cycle);
-    $display("reset-random failed");
-    $finish;
-  end
-
-  task automatic core_cycles(input int count);
-    repeat (count) @(posedge core_clk);
-    #0.1ns;
-  endtask
-
   // start state
-  function automatic bit [31:0] fold(input logic [2047:0] bits);
-    bit [31:0] sum = '0;
-    for (int i = 0; i < 64; i++)
-      sum ^= bits[32 * i +: 32];
-    return sum;
-  endfunction
-
   initial begin
     #0.05ns;
     if ($isunknown({phy0_tx_data, phy1_tx_data, phy2_tx_data, phy3_tx_data, fab_rx_data, fab_tx_credit,

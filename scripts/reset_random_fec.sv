@@ -12,6 +12,7 @@ module reset_random_fec;
   localparam int POINTER_TARGET = 32;
   localparam int STEADY_CODEWORDS = 12;
   localparam int RUN_LIMIT = 20000;
+  localparam int STATE_WORDS = 32;
   localparam bit [2:0] OWN_FLAGS = 3'b001;
   localparam bit [2:0] FOREIGN_TX_FLAGS = 3'b100;
   localparam bit [2:0] FOREIGN_RX_FLAGS = 3'b110;
@@ -23,24 +24,11 @@ module reset_random_fec;
 
   string reset_kind = "all";
   int offset = 0;
-  int seed = 1;
-  int errors = 0;
-  int core_cycle = 0;
   realtime rx_phase;
 
-  function automatic void fail(string what);
-    errors++;
-    if (errors <= 20)
-      $display("error: %s at cycle %0d", what, core_cycle);
-  endfunction
+  `include "reset_random_common.svh"
 
-  // clocks
-  initial core_clk = 1'b0;
-  always #0.5ns core_clk = ~core_clk;
-
-  always @(posedge core_clk)
-    core_cycle <= core_cycle + 1;
-
+  // receive clock
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -50,27 +38,7 @@ module reset_random_fec;
     forever #0.5ns rx_clk = ~rx_clk;
   end
 
-  // a stalled run ends as a failure
-  initial begin
-    #(RUN_LIMIT * 1.0ns);
-    $display("error: run still going at cycle %0d", core_cycle);
-    $display("reset-random failed");
-    $finish;
-  end
-
-  task automatic core_cycles(input int count);
-    repeat (count) @(posedge core_clk);
-    #0.1ns;
-  endtask
-
   // start state
-  function automatic bit [31:0] fold(input logic [1023:0] bits);
-    bit [31:0] sum = '0;
-    for (int i = 0; i < 32; i++)
-      sum ^= bits[32 * i +: 32];
-    return sum;
-  endfunction
-
   initial begin
     #0.05ns;
     if ($isunknown({phy_tx_data, lk_rx_data, lk_rx_valid, lk_rx_first, lk_rx_lock, lk_rx_ready, lk_rx_ready_slot}))
