@@ -69,3 +69,33 @@ proc scene_slacks {{scenes ""}} {
   }
   return [join $figures {, }]
 }
+
+# one corner a session for a block's views, since with several loaded every view gets
+# the slow clock-to-output; the constraints are written again without the driving cell,
+# which the model would otherwise count into every arc, and their path is returned
+proc open_view_corner {corner views} {
+  read_db $::build/final.odb
+  set corner_libs {}
+  foreach lib $::lib_files {
+    set name [string map [list _SS_ [dict get {slow _SS_ typical _TT_ fast _FF_} $corner]] [file tail $lib]]
+    if {$name ne [file tail $lib]} {
+      read_liberty [file dirname $lib]/$name
+    }
+    lappend corner_libs [file dirname $lib]/$name
+  }
+  suppress_message STA 9719
+  suppress_message STA 1122
+  define_scene $corner -mode default -liberty $corner_libs
+
+  set view_sdc $views/$::design.views.sdc
+  set input [open $::sdc]
+  set output [open $view_sdc w]
+  while {[gets $input line] >= 0} {
+    if {![regexp {^\s*set_driving_cell\M} $line]} {
+      puts $output $line
+    }
+  }
+  close $input
+  close $output
+  return $view_sdc
+}
