@@ -8,6 +8,7 @@ It synthesizes and lays out both levels to GDS, runs the whole sign-off of
 each level with the release bars (which compare the figures with
 ``runs/signoff.csv``), the project's own checks, the hand-off views and
 their read-back, and every own check on its bad inputs.
+C2 is the build of release 1.0.
 
 Build C1, commit f496479
 ========================
@@ -97,3 +98,62 @@ clean build: CI builds only the partition's slow view, which the top's
 synthesis needs, while the top's configuration names the views of every
 corner, so its early sign-off could not run.
 ``early-lulua_d2d`` now waits for all three views (commit 3a2684d).
+
+Build C2, commit 9b11463 (release 1.0)
+======================================
+
+C2 repeated the clean build at commit 9b11463, which holds both fixes of
+C1, on a fresh clone with an empty build folder.
+It took 2 hours 4 minutes and passed all 17 steps, with ``SIGNOFF PASS``
+at both levels under the release bars.
+
+========================  ======  =======  =========================================
+Step                      Result  Time     Figures
+========================  ======  =======  =========================================
+views-fec                 pass    176 s    partition synthesized, laid out, 3 views
+final-top                 pass    375 s    top synthesized and laid out to GDS
+signoff-level-lulua_fec   pass    1065 s   ``SIGNOFF PASS``, 28 passed
+signoff-level-lulua_d2d   pass    5015 s   ``SIGNOFF PASS``, 29 passed
+reset-xcheck              pass    2 s
+reset-random              pass    129 s    96 partition and 216 top runs
+scan-shift-final          pass    48 s     4 and 20 chains
+size-report               pass    47 s     211,430 cells in the final layouts
+handoff                   pass    88 s     port timing within 0.82 ps at 3 corners
+handoff-check             pass    175 s    21 read-back checks
+flat-timing               pass    547 s    setup +62.6 ps (SS), hold +5.9 ps (FF)
+clock-report              pass    277 s    core_clk 370.7 ps, skew 48.4 ps (SS)
+area-checks               pass    46 s
+ir-tsv-only               pass    1166 s   65.0 % with the TSV field alone
+check-cases               pass    82 s     8 cases
+handoff-cases             pass    6 s      2 cases
+layout-check-cases        pass    685 s    5 cases
+========================  ======  =======  =========================================
+
+The sign-off summaries of the two levels:
+
+.. code-block:: text
+
+   SIGNOFF PASS lulua_fec: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lulua_d2d: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+=========================  ======================  ======================
+Figure                     lulua_fec               lulua_d2d
+=========================  ======================  ======================
+Setup slack (SS)           +123.6 ps               +72.2 ps
+Hold slack (FF)            +4.9 ps                 +5.2 ps
+Static drop, VDD and VSS   0.79 % and 0.61 %       1.65 % and 1.24 %
+Power                      65.41 mW                367.78 mW (bridge)
+Mutants caught             29 of 30, 15 of 20      26 of 30, 16 of 20
+Synthesized cells          32,159                  29,141
+=========================  ======================  ======================
+
+The record check compared every recorded figure of runs F9 and D10 and
+found them all within their tolerances, and the slack, drop and cell
+figures above are those of C1.
+The top's levels check passed on the partition's own run of the same GDS,
+and its power counts each partition copy with that run's 65.41 mW.
+C2 ran on another machine than C1.
+Its partition sign-off took 18 minutes against 40 in C1, where it had
+shared the cores with the top's.
+Nothing was run again by hand, and the figures in the README come from
+this build.

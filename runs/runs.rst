@@ -100,3 +100,6 @@ Notes on the runs:
   passed its whole sign-off, and the top's failed its levels and record
   checks because it ran before the partition's own run had ended (see the
   clean build record).
+* C2: the clean build of release 1.0, commit 9b11463; all 17 steps passed,
+  with ``SIGNOFF PASS`` at both levels under the release bars (see the
+  clean build record).
