@@ -187,9 +187,11 @@ Offset   Name                    Type  Reset          Fields
 
 Counters are 32 bits and saturate.
 They count codewords of the data phase only.
-An uncorrectable codeword is counted as a CRC error too, since its bytes
-are left as received, and a codeword whose correction fails the CRC counts
-as corrected and as a CRC error.
+An uncorrectable codeword is left as received and checked against its CRC
+like any other, so it counts as a CRC error too unless only its parity
+bytes were hit.
+A codeword whose correction fails the CRC counts as corrected and as a CRC
+error.
 ``CNT_REWIND`` counts every rewind that resends at least one flit,
 including the one at the start of a data phase after a training that kept
 the replay state.

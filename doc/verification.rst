@@ -87,30 +87,46 @@ Plusargs                   Review cases  Checks
                                          the way to the far end in each; every NAK answered by one
                                          rewind, nak_to_replay measured for all 24
 ``+test=errors``           DR-1, DR-3,   one uncorrectable codeword in each direction (one NAK,
-                           DR-10         one rewind); an uncorrectable and a CRC-only codeword in
-                                         each module at each beat (32 flits, none delivered, each
-                                         replayed); a lane's 16-bit word and 9-bit bursts
-                                         (corrected, no NAK); 10 to 16-bit bursts over three bytes
-                                         (detected); corrections at bytes 0, 119-120, 123-124,
-                                         126-127, and in all four modules of one flit; junk in
-                                         bits 31:0 of beat 0 at ``fab_tx``
+                           DR-10         one rewind); a data flit lost on the way to the bridge,
+                                         an idle flit in its slot, so that the next is ahead of
+                                         *E* (one NAK, one rewind at the far end); an
+                                         uncorrectable and a CRC-only codeword in each module at
+                                         each beat (32 flits, none delivered, each replayed), and
+                                         in each module a codeword with three parity bytes hit,
+                                         uncorrectable with its CRC intact (refused and NAKed); a
+                                         lane's 16-bit word and 9-bit bursts (corrected, no NAK);
+                                         10 to 16-bit bursts over three bytes (detected);
+                                         corrections at bytes 0, 119-120, 123-124, 126-127, and in
+                                         all four modules of one flit; one byte error in each word
+                                         of each module's payload (16 corrected); junk in bits
+                                         31:0 of beat 0 at ``fab_tx``
 ``+test=skew``             DR-4, DR-15   five skew configurations with modules on both sides of a
-                                         slot boundary (spread up to 16 words); a one-slot slip of
+                                         slot boundary (spread up to 16 words), and four with one
+                                         lane group of one module 13 words behind every other
+                                         lane, so that this module sets the read start; a
+                                         one-slot slip of
                                          one module in each direction in the data phase; LOCK = 2
                                          and LOCK = 0 against one and two bad codewords in a row;
                                          a disabled lane holds the link in ``train``, sends zeros,
                                          and STATUS shows ``lanes_disabled`` with every module
                                          locked while one lane group spans the full 3 words;
                                          one marker bit spoilt on each lane in turn (no module
-                                         locks, then the link recovers); five retrains that move
-                                         one module by 13 words and the far end's slot count by
-                                         14 (no NAK, exactly five retrains)
+                                         locks, then the link recovers); every marker spoilt and
+                                         given back from a far-end slot of 0 and of 8 modulo 16
+                                         (locked = 1 equally soon after both, within 8 cycles);
+                                         the reference lane 0 without markers for 20 slots while
+                                         lane 9 is found last (the link aligns and comes up with
+                                         one retrain and no CRC error, LOCK = 15 meanwhile); five
+                                         retrains that move one module by 13 words and the far
+                                         end's slot count by 14 (no NAK, exactly five retrains)
 ``+test=stall``            DR-11, DR-13  full rate at the minimum receive credit; ``fab_rx`` credit
                                          withheld for six replay-timer periods (timer 150): no
                                          retraining, hold = 1 headers, one NAK with hold = 1; the
                                          same at the far end; replays in both directions at once;
                                          a second NAK during a replay; a repeated NAK ignored;
-                                         REPLAY.limit = 2 reached by a refusing far end
+                                         REPLAY.limit = 2 and 8 reached by a refusing far end (a
+                                         NAK and then exactly 1 and 7 timer rewinds before the
+                                         retraining: ``CNT_REWIND`` 3 and 9 with the resume)
 ``+test=axi``              DR-5, DR-7    byte strobes, read-only STATUS, SLVERR for unmapped and
                                          misaligned addresses (read data zero), a write and a read
                                          offered together, counter clear, CTRL.retrain; AXI reset
@@ -327,36 +343,125 @@ synchronizer), and a statement of what the transmit buffer takes under
 Review draw
 -----------
 
-A second draw of mutants (``--seed 7``) was run at both levels on the same
-testbench, as a review of the tests above.
-It met both bars at both levels: the partition caught 28 of 30 and 14 of
-20, and the top 26 of 30 and 14 of 20.
-Its survivors have no test yet and are open weaknesses of the testbench:
+A second draw of mutants (``--seed 7``) was run at both levels as a review
+of the tests above.
+On the testbench before this review it caught 28 of 30 and 14 of 20 in the
+partition, and 26 of 30 and 14 of 20 in the top, with 18 survivors.
+Each survivor was then given a test from the plan and the interface, or
+shown to change nothing that they define at the ports and registers.
+With those tests the review draw catches 29 of 30 and 17 of 20 in the
+partition and 29 of 30 and 16 of 20 in the top, and the recorded draw still
+catches 29 of 30 and 15 of 20 in the partition and 26 of 30 and 16 of 20 in
+the top.
+These figures come from sign-off's function checks (lock, design, bench,
+mutants and coverage) on the RTL, run with the new tests at both levels and
+both draws, and its gate-level runs passed with them at both levels.
+The mutant numbers are those of ``mutants/mutants.csv`` of the review draw,
+and each new check was seen to fail on the mutant named against it.
+Sign-off bounds the time of its proof that a mutant changes no output: run
+beside three other function runs, the top's recorded draw left its No. 90
+undecided and counted it as a survivor (15 of 20), while alone, as in the
+clean build, it proved it equivalent and drew another (16 of 20).
 
-=====  ==========================  ===========================================================
-Level  Where                       Mutation
-=====  ==========================  ===========================================================
-fec    ``fec_rx_capture.sv:58``    write address increment constant bit 0 inverted
-fec    ``fec_deskew.sv:316``       bit 3 of a lane's next slot stuck at 1 in the pair compare
-fec    ``fec_deskew.sv:377``       flywheel address compare stuck at 0, its active term
-                                   inverted, and the flywheel slot update stuck at 0
-                                   (three mutants)
-fec    ``fec_correct.sv:361``      ``out_first`` stuck at 1 for the status register
-fec    ``fec_tx_crc.sv:75``        ``start`` inverted for the slot number
-fec    ``fec_deskew.sv:42``        the greater-than of the module maximum stuck at 0
-top    ``d2d_link_rx.sv:99``       module index bit 0 inverted in the flagged status
-top    ``reset_sync.sv:17``        ``test_mode`` stuck at 0 in partition 0's receive reset
-                                   synchronizer
-top    ``fec_correct.sv:266``      constant bit 0 inverted in the search count compare
-top    ``d2d_link_rx.sv:108``      ``in_order`` inverted in the ahead flag
-top    ``d2d_replay.sv:157``       bit 3 of the rewind count inverted
-top    ``fec_correct.sv:351``      reset value bit 0 of the training flag
-top    ``fec_correct.sv:261``      ``srch_valid`` stuck at 1 for the correction enable
-top    ``d2d_replay.sv:96``        ``held_valid`` stuck at 1
-top    ``fec_deskew.sv:276``       reset inverted for the candidate flags
-top    ``d2d_train.sv:152``        bit 1 of the hold-off count inverted
-=====  ==========================  ===========================================================
+=====  =====  ==========================  ======================================  ==========================================================
+Level  No.    Where                       Mutation                                Outcome
+=====  =====  ==========================  ======================================  ==========================================================
+fec    13     ``fec_rx_capture.sv:58``    write address increment constant        survives: every word is written one address below the
+                                          bit 0 inverted                          one the write pointer names, the same on every lane, so
+                                                                                  markers, read bases and reads all move together; only the
+                                                                                  gap between the Gray pointer and the write shrinks by a
+                                                                                  cycle, against a read start that trails the newest
+                                                                                  written word by about 20 words (see No. 105)
+fec    17     ``fec_deskew.sv:316``       bit 3 of a lane's next slot stuck at    caught by ``+test=skew`` (marker restore): with the
+                                          1 in the pair compare                   markers given back at a far-end slot of 0 modulo 16 the
+                                                                                  bridge reports locked = 1 after 101 cycles, at 8 modulo 16
+                                                                                  after 73 (plan, Lane alignment: two codewords in a row
+                                                                                  with consecutive slots find a lane, whatever the slots)
+fec    90,    ``fec_deskew.sv:377``       flywheel address compare stuck at 0,    caught by ``+test=skew`` (reference marker lost): the
+       100,                               flywheel slot update stuck at 0, and    slot count is not carried over the 20 slots without a
+       106                                its active term inverted                reference marker, the ready slots are 32 slots off, the
+                                                                                  codewords fail their CRC in the data phase and the link
+                                                                                  retrains (STATUS and counters after link-up)
+fec    93     ``fec_correct.sv:361``      ``out_first`` stuck at 1 for the        cannot change the ports: ``lk_rx_status`` is reloaded in
+                                          status register                         every cycle, but holds the same value in the cycle of
+                                                                                  ``lk_rx_first``, and the top reads it only in a slot in
+                                                                                  which all four partitions present ``lk_rx_first``; a bench
+                                                                                  of the partition alone could check the port between
+                                                                                  slots, where the interface leaves it undefined anyway
+fec    103    ``fec_tx_crc.sv:75``        ``start`` inverted for the slot number  cannot change the ports: the slot number misses its load
+                                                                                  with ``lk_tx_first`` and takes ``lk_tx_slot`` in the three
+                                                                                  cycles after, which carry words 1 to 3 of the training
+                                                                                  codeword; the top holds ``lk_tx_slot`` through the slot,
+                                                                                  so only a bench of the partition alone that changes it
+                                                                                  after ``lk_tx_first`` would see it
+fec    105    ``fec_deskew.sv:42``        the greater-than of the module          survives: the ready slot is taken from the last lane group
+                                          maximum stuck at 0                      instead of the latest, so it runs ahead by the lag of the
+                                                                                  latest group; the new group-skew configurations of
+                                                                                  ``+test=skew`` put that lag at 13 words, the most the
+                                                                                  interface allows, and the read start still trails the
+                                                                                  writes by more; with a channel outside the interface the
+                                                                                  mutant fails from a lag of 24 words, the design not at 28
+top    4      ``d2d_link_rx.sv:99``       module index bit 0 inverted in the      caught by ``+test=errors`` (DR-3): a codeword with three
+                                          flagged status                          parity bytes hit is uncorrectable with its CRC intact, and
+                                                                                  the flit must be refused and NAKed (plan, Receiver: a flit
+                                                                                  is bad when any partition flags its codeword); CNT_NAK 35,
+                                                                                  expected 36
+top    22     ``reset_sync.sv:17``        ``test_mode`` stuck at 0 in partition   survives: under ``test_mode`` the raw receive reset now
+                                          0's receive reset synchronizer          resets the asynchronous stages, but their output is still
+                                                                                  forced released, so the domain is not reset; it would show
+                                                                                  only for a receive reset that ends within two clock edges
+                                                                                  of ``test_mode`` falling, where the receive clock also
+                                                                                  changes and may itself cost a word and a retrain, so no
+                                                                                  port result is specified
+top    25     ``fec_correct.sv:266``      constant bit 0 inverted in the search   caught by ``+test=errors`` (single byte corrections): with
+                                          count compare (partition 3)             one error the second correction is enabled at the same
+                                                                                  byte and undoes the first in words 1 to 3, so the flit
+                                                                                  reaches ``fab_rx`` with a byte wrong (plan, Reed-Solomon
+                                                                                  code: any one or two byte errors are corrected)
+top    26     ``d2d_link_rx.sv:108``      ``in_order`` inverted in the ahead      caught by ``+test=errors`` (lost flit): the flit after a
+                                          flag                                    lost one is ahead of *E* and must be dropped with one NAK
+                                                                                  (plan, Receiver table); the far end received no NAK
+top    90     ``d2d_replay.sv:157``       bit 3 of the rewind count inverted      caught by ``+test=stall`` (replay limit 8): each timer
+                                                                                  rewind shifts the count by 8 as the next choice sees it,
+                                                                                  and the link retrains after the second counted rewind
+                                                                                  instead of the ninth (plan, Sender); CNT_REWIND 3,
+                                                                                  expected 9
+top    98     ``fec_correct.sv:351``      reset value bit 0 of the training flag  cannot change the ports: ``lk_rx_train`` is 1 from the
+                                          (partition 2)                           reset until the first decoded codeword, but the top reads
+                                                                                  it only with ``lk_rx_first``, which is loaded on the same
+                                                                                  edge as the flag
+top    102    ``fec_correct.sv:261``      ``srch_valid`` stuck at 1 for the       equivalent: the enables are loaded from the search count,
+                                          correction enable (partition 1)         which holds until the next codeword's search ends, after
+                                                                                  the enables of the four words have been used, since
+                                                                                  codewords arrive whole
+top    104    ``d2d_replay.sv:96``        ``held_valid`` stuck at 1               cannot change the ports from a defined state: headers
+                                                                                  reach the sender in the cycle of the slot choice, so the
+                                                                                  held header is never loaded; with the mutant a choice
+                                                                                  without a header uses its power-up contents, which
+                                                                                  sign-off's runs set to ones, outside the window
+top    107    ``fec_deskew.sv:276``       reset inverted for the candidate        caught by ``+test=skew`` (reference marker lost): the
+                                          active flag (partition 1)               flywheel never advances, partition 1's ready slot lies
+                                                                                  32 slots from the others' and the bridge never aligns
+top    109    ``d2d_train.sv:152``        bit 1 of the hold-off count inverted    survives: the hold-off after a training lasts longer, so
+                                                                                  the read start and link-up come some cycles later; the
+                                                                                  plan bounds neither
+=====  =====  ==========================  ======================================  ==========================================================
 
-Two of them repeat survivors of the recorded draw in another bit
-(``fec_tx_crc.sv:75`` and ``fec_correct.sv:261``), which the table above
-shows to be invisible at the ports.
+The outcomes of the survivors come from reading the mutated RTL and from
+logging every output port of the top in every core cycle of all twelve
+runs (``fab_rx_data`` only with ``fab_rx_valid``, AXI data and responses
+only with their valid), each mutant against the unmutated design.
+Nos. 22, 93, 98, 102, 103 and 104 left every port the same in every cycle
+of every run, No. 104 also from a start of zeros.
+Nos. 13 and 105 differ only in the cycle in which the link comes up after
+some trainings (8 cycles earlier) and No. 109 in the same way (8 to 24
+cycles later); the traffic after it is the same, shifted in time.
+No formal proof was run for them, and sign-off's own proof did not decide
+them within its time.
+
+Nine survivors remain and are weaknesses of the testbench: Nos. 13, 22,
+105 and 109 change timing that the plan does not bound, or act only at a
+moment that the plan leaves open, and Nos. 93, 98, 102, 103 and 104 cannot
+reach the top's ports.
+Two of them (Nos. 93 and 103) could be caught by a bench of the partition
+alone, which sign-off's limit of twelve runs a design leaves no room for.

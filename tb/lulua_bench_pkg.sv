@@ -76,7 +76,7 @@ package lulua_bench_pkg;
     return a[0][959:32] == b[0][959:32] && a[1] == b[1] && a[2] == b[2] && a[3] == b[3];
   endfunction
 
-  typedef enum int {FAULT_UNCORRECTABLE, FAULT_CRC, FAULT_LANE_WORD, FAULT_BURST, FAULT_BYTES} fault_e;
+  typedef enum int {FAULT_UNCORRECTABLE, FAULT_CRC, FAULT_LANE_WORD, FAULT_BURST, FAULT_BYTES, FAULT_PARITY} fault_e;
 
   typedef struct {
     fault_e kind;
@@ -120,6 +120,10 @@ package lulua_bench_pkg;
     bit sink_stall = 0;
     bit refuse = 0;
     bit nak_twice = 0;
+    // the next new data flit is lost on the way: an idle flit takes its slot, and the flit stays in the replay buffer
+    bit hide_next = 0;
+    bit hid_one = 0;
+    byte_t hidden_seq = 0;
 
     link_state_e state = LS_TRAIN;
     bit kept = 0;
@@ -330,6 +334,22 @@ package lulua_bench_pkg;
           if (f.length != f.start)
             cw[f.length] = cw[f.length] ^ byte_t'(rng.below(255) + 1);
         end
+        FAULT_PARITY: begin
+          // three of the four parity bytes, redrawn until the code gives up on them while bytes 0 to 123 and so
+          // the crc stay intact: the codeword is flagged uncorrectable alone
+          do begin
+            probe = cw;
+            positions[0] = 124 + rng.below(4);
+            positions[1] = 124 + (positions[0] - 124 + 1 + rng.below(3)) % 4;
+            do
+              positions[2] = 124 + rng.below(4);
+            while (positions[2] == positions[0] || positions[2] == positions[1]);
+            for (int i = 0; i < 3; i++)
+              probe[positions[i]] = probe[positions[i]] ^ byte_t'(rng.below(255) + 1);
+            st = decode(probe, slot);
+          end while (!st.uncorrectable || st.crc_error);
+          cw = probe;
+        end
         default: ;
       endcase
     endfunction
@@ -390,6 +410,7 @@ package lulua_bench_pkg;
       bit faulted;
       bit spoilt;
       bit repeat_nak;
+      bit hidden;
 
       case (state)
         LS_TRAIN:
@@ -439,8 +460,15 @@ package lulua_bench_pkg;
         default: ;
       endcase
 
+      hidden = 0;
+      if (hide_next && what == SEND_NEW && tx_faults.size() == 0) begin
+        hidden = 1;
+        hide_next = 0;
+        hid_one = 1;
+        hidden_seq = seq;
+      end
       repeat_nak = link.nak_pending && nak_twice;
-      h = link.tx_header(f == null ? KIND_IDLE : KIND_DATA, seq);
+      h = link.tx_header((f == null || hidden) ? KIND_IDLE : KIND_DATA, hidden ? byte_t'(0) : seq);
       if (repeat_nak) begin
         // the next header repeats the NAK, which the dut must ignore
         link.nak_pending = 1;
@@ -467,7 +495,7 @@ package lulua_bench_pkg;
       if (f != null)
         beats = f.beat;
       for (int m = 0; m < 4; m++) begin
-        if (f != null) begin
+        if (f != null && !hidden) begin
           flit_slices(beats, m, cw);
         end else begin
           for (int b = 0; b < 120; b++)

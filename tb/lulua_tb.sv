@@ -1223,6 +1223,21 @@ module lulua_tb;
     check_counters("DR-1 transmit", 1, 1, 1, 0, -1);
     drain("DR-1");
 
+    // a data flit lost on the way, an idle flit in its slot: the next flit is good and ahead of E, so the
+    // receiver drops it, sends one NAK for the lost number and delivers both from the replay
+    clear_counters();
+    events = partner.link.rewinds_done;
+    partner.hid_one = 0;
+    partner.hide_next = 1;
+    wait_cycles(300);
+    check(partner.hid_one, "lost flit: the far end never hid a flit");
+    check(partner.rx_naks - base_naks == 1 && partner.rx_hold_naks == 0,
+          $sformatf("lost flit: far end received %0d NAKs, one expected", partner.rx_naks - base_naks));
+    check(partner.link.rewinds_done == events + 1, $sformatf("lost flit: far end rewound %0d times, once expected",
+                                                             partner.link.rewinds_done - events));
+    check_counters("lost flit", 1, 1, 0, 0, -1);
+    drain("lost flit");
+
     // DR-3
     clear_counters();
     events = 0;
@@ -1233,6 +1248,12 @@ module lulua_tb;
           events++;
           wait_tx_fault_closed($sformatf("DR-3 module %0d beat %0d kind %0d", m, b, kind));
         end
+    // uncorrectable alone, with bytes 0 to 123 and so the crc intact: the flag by itself makes the flit bad
+    for (int m = 0; m < 4; m++) begin
+      arm_tx(FAULT_PARITY, m, 0);
+      events++;
+      wait_tx_fault_closed($sformatf("DR-3 module %0d uncorrectable parity", m));
+    end
     wait_cycles(200);
     check_counters("DR-3", 1, events, 0, 0, -1);
     drain("DR-3");
@@ -1267,6 +1288,16 @@ module lulua_tb;
     wait_cycles(200);
     check_counters("corner corrections", 1, 0, 0, 0, -1);
     check(counters[0] == 8, $sformatf("corner corrections: CNT_CORRECTED %0d, expected 8", counters[0]));
+
+    // one byte error in each word of each module's payload, one flit each
+    clear_counters();
+    for (int m = 0; m < 4; m++)
+      for (int w = 0; w < 4; w++)
+        arm_tx(FAULT_BYTES, m, 0, 0, 32 * w + 3 + 5 * m, 32 * w + 3 + 5 * m, 4 * m + w);
+    wait_tx_fault_closed("single byte corrections");
+    wait_cycles(100);
+    check_counters("single byte corrections", 1, 0, 0, 0, -1);
+    check(counters[0] == 16, $sformatf("single byte corrections: CNT_CORRECTED %0d, expected 16", counters[0]));
     events = 0;
     for (int i = 0; i < 6; i++) begin
       // straddles a byte boundary on both sides so that three bytes are hit
@@ -1307,6 +1338,18 @@ module lulua_tb;
       retrain_channel($sformatf("skew config %0d", config_index));
       retrains++;
       wait_cycles(300);
+    end
+    // DR-4: one sram group of a module 13 words behind every other lane, which the 16 words over all 64 lanes
+    // allow, so that this module's ready slot is the oldest and sets the read start
+    for (int m = 0; m < 4; m++) begin
+      draw_channel(8, 6, '{0, 0, 0, 0}, 3);
+      for (int l = 0; l < 4; l++)
+        pending_lane_skew[m][4 * (m % 3) + l] += 13;
+      note($sformatf("group skew: lanes %0d to %0d of module %0d 13 words late, spread %0d words", 4 * (m % 3),
+                     4 * (m % 3) + 3, m, channel_spread()));
+      retrain_channel($sformatf("group skew module %0d", m));
+      retrains++;
+      wait_cycles(200);
     end
     drain("skew configurations");
     check_counters("DR-4 skew", 0, 0, -1, retrains, 0);
@@ -1528,8 +1571,23 @@ module lulua_tb;
     check(!partner.refuse, "far end never saw the retraining");
     wait_cycles(300);
     drain("replay limit");
-    check_counters("replay limit", 1, 0, -1, 1, 0);
-    check(counters[4] >= 2, $sformatf("replay limit: CNT_REWIND %0d, at least 2 expected", counters[4]));
+    // the far end's NAK and one timer rewind are the two counted rewinds that the limit allows, and the resume
+    // after the training that the third causes is the last
+    check_counters("replay limit", 1, 0, 3, 1, 0);
+
+    // the reset value of REPLAY.limit: the ninth counted rewind without progress retrains, so the far end's NAK is
+    // followed by exactly seven timer rewinds, whatever each of them leaves in the rewind count
+    set_replay(150, 8);
+    clear_counters();
+    partner.refuse = 1;
+    refused_at = cycle;
+    wait_link_down("replay limit 8", 8000);
+    note($sformatf("replay limit 8: retrained %0d cycles after the refusals began", cycle - refused_at));
+    wait_link_up("replay limit 8");
+    check(!partner.refuse, "replay limit 8: far end never saw the retraining");
+    wait_cycles(300);
+    drain("replay limit 8");
+    check_counters("replay limit 8", 1, 0, 9, 1, 0);
   endtask
 
   // a clear of CNT_CORRECTED swept across the cycle in which a flit's two corrected codewords count

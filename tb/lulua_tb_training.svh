@@ -10,6 +10,7 @@
   longint train_last_at = 0;
   int unsigned train_codewords = 0;
   int unsigned train_first_slots = 0;
+  bit [2:0] train_last_flags = 0;
 
   function automatic bit marker_word();
     bit found;
@@ -64,6 +65,7 @@
     if (!have_slot)
       return;
     train_codewords++;
+    train_last_flags = have_flags ? flags_word[2:0] : 3'd0;
 
     // the slot counter starts with the core reset's release and advances every slot
     if (train_after_reset) begin
@@ -162,8 +164,87 @@
     check_counters(what, 0, 0, -1, 5, 0);
   endtask
 
+  // the first training codeword after the given cycle in which the dut reports locked = 1 (word 2, bit 0)
+  task automatic wait_dut_locked(input longint since, input int timeout, output longint at);
+    int waited;
+    waited = 0;
+    while (waited < timeout && !(train_last_valid && train_last_at > since && train_last_flags[0])) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    at = (train_last_valid && train_last_at > since && train_last_flags[0]) ? train_last_at : -1;
+  endtask
+
+  // a lane is found from two training codewords in a row with the marker and consecutive slot numbers, whatever
+  // those numbers are: the markers come back at a far-end slot of 0 and then of 8 modulo 16, and the dut must
+  // report locked = 1 equally soon after both
+  task automatic marker_restore(input string what);
+    longint took [2];
+    longint restored, at;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int m = 0; m < 4; m++)
+        marker_fault[m] = 16'hFFFF;
+      wait_cycles(40);
+      reg_write(REG_CTRL, 32'h2);
+      wait_cycles(200);
+      while (!(partner.tx_phase == 0 && partner.tx_slot[3:0] == 4'(8 * pass)))
+        @(posedge core_clk);
+      for (int m = 0; m < 4; m++)
+        marker_fault[m] = 0;
+      restored = cycle;
+      wait_dut_locked(restored, 800, at);
+      check(at >= 0, $sformatf("%s: dut not locked 800 cycles after the markers came back at slot %0d mod 16", what,
+                               8 * pass));
+      took[pass] = at - restored;
+      note($sformatf("%s: markers back from a far-end slot of %0d mod 16, dut locked after %0d cycles", what, 8 * pass,
+                     took[pass]));
+      wait_link_up(what);
+      wait_cycles(100);
+    end
+    check(took[0] >= 0 && took[1] >= 0 && took[0] - took[1] <= 8 && took[1] - took[0] <= 8,
+          $sformatf("%s: lock took %0d and %0d cycles from far-end slots 0 and 8 mod 16", what, took[0], took[1]));
+    drain(what);
+  endtask
+
+  // the reference lane (the lowest enabled one) loses its marker for 20 slots after it was found, and lane 9 is
+  // found last: the module locks with the slot count carried over the codewords without a reference marker, and
+  // the four modules' ready slots must still agree, so the dut aligns and the link comes up
+  task automatic reference_marker_lost(input string what);
+    longint restored, at;
+    // training codewords read before lane 0 has its marker again are bad codewords, so that they do not lose the
+    // lock, LOCK.loss_limit is 15 meanwhile; a ready slot off by whole fifos then shows as crc errors in the data phase
+    expected_lock = 32'hF;
+    reg_write(REG_LOCK, expected_lock);
+    clear_counters();
+    for (int m = 0; m < 4; m++)
+      marker_fault[m] = 16'h0200;
+    wait_cycles(40);
+    reg_write(REG_CTRL, 32'h2);
+    wait_cycles(200);
+    for (int m = 0; m < 4; m++)
+      marker_fault[m] = 16'h0201;
+    wait_cycles(4 * 20);
+    for (int m = 0; m < 4; m++)
+      marker_fault[m] = 16'h0001;
+    restored = cycle;
+    wait_dut_locked(restored, 800, at);
+    check(at >= 0, $sformatf("%s: dut not locked 800 cycles after lane 9 came back, lane 0 without markers", what));
+    note($sformatf("%s: dut locked %0d cycles after lane 9 came back", what, at - restored));
+    for (int m = 0; m < 4; m++)
+      marker_fault[m] = 0;
+    wait_link_up(what);
+    wait_cycles(200);
+    check_status_up(what, 0);
+    drain(what);
+    check_counters(what, 1, 0, -1, 1, 0);
+    expected_lock = 32'h4;
+    reg_write(REG_LOCK, expected_lock);
+  endtask
+
   task automatic test_training();
     spoilt_markers("spoilt markers");
+    marker_restore("marker restore");
+    reference_marker_lost("reference marker lost");
     module_moves("module moves");
     check(train_first_slots != 0 && train_codewords > 100,
           $sformatf("%0d training codewords checked, %0d of them first after a core reset", train_codewords,
