@@ -183,10 +183,19 @@ Offset   Name                    Type  Reset          Fields
 0x034    ``CNT_RETRAIN``         RC    0              entries to ``train`` after the first
 0x038    ``CNT_STATE_LOSS``      RC    0              trainings at which the partner had lost its
                                                       replay state
+0x03C    ``CNT_BYTES_CORRECTED`` RC    0              bytes corrected by the decoders of all four
+                                                      modules (from release 1.1)
 =======  ======================  ====  =============  ==============================================
 
 Counters are 32 bits and saturate.
 They count codewords of the data phase only.
+``CNT_BYTES_CORRECTED`` adds, for each codeword, the number of bytes that
+its decoder corrected (0, 1 or 2), as the partition reports it on
+``lk_rx_status``.
+An uncorrectable codeword adds nothing, and a corrected codeword that then
+fails its CRC adds its corrected bytes, as it counts in ``CNT_CORRECTED``.
+Release 1.0 has no ``CNT_BYTES_CORRECTED``, and 0x03C is outside its
+register map.
 An uncorrectable codeword is left as received and checked against its CRC
 like any other, so it counts as a CRC error too unless only its parity
 bytes were hit.

@@ -1043,3 +1043,27 @@ Both levels have since been laid out to GDS and through the whole sign-off
 from this RTL.
 A later change to the RTL needs a reason from a sign-off report, a review
 finding or a failing test, named in its commit and in the run records.
+
+Releases
+========
+
+Release 1.0 is the frozen RTL above, laid out and signed off at both
+levels.
+
+Release 1.1 adds the counter ``CNT_BYTES_CORRECTED`` (Lulua-D2D interface,
+section Registers), which gives link margining the number of corrected
+bytes and so an estimate of the raw symbol error rate.
+The receive logic of the top adds the corrected-byte counts of the four
+modules' codewords of a slot (at most 8) and registers the sum beside the
+codeword counts, and the register block counts it like the other counters.
+No port, partition or other register changes.
+
+The change is made as a functional ECO on the routed top of release 1.0,
+since that release is signed off and has no spare cells.
+The RTL of release 1.0 stays as it is, and the change is a patch that the
+build applies to a copy.
+The new logic is inserted into the released top database, placed in free
+sites without moving or removing a released cell, and routed on every
+layer that it needs, so the ECO is not a metal-only one.
+The partitions and their views are untouched, and release 1.0 still builds
+from the same checkout.
