@@ -3,7 +3,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 BUILD := build
 
-.PHONY: all synth-fec synth-top floorplan-fec floorplan-top pdn-fec pdn-top place-fec place-top equiv-fec \
+.PHONY: all synth-fec synth-top synth-eco eco-sources floorplan-fec floorplan-top pdn-fec pdn-top place-fec place-top equiv-fec \
   check-fec unit model test signoff early early-lulua_fec early-lulua_d2d FORCE
 .DELETE_ON_ERROR:
 
@@ -81,6 +81,34 @@ $(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.sha
 
 synth-fec: $(FEC_SYNTH)/synth.v
 synth-top: $(TOP_SYNTH)/synth.v
+
+# release 1.1, the corrected-byte counter, is an ECO on the released top: its RTL and
+# bench changes are patches, applied to copies of rtl/ and tb/
+ECO := lulua_d2d_bytes
+ECO_SRC := $(BUILD)/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_FILES := $(call design_files,designs/$(ECO).json)
+ECO_SYNTH := $(BUILD)/$(ECO)/synth
+
+$(ECO_SRC)/inputs.sha: FORCE
+	$(call stamp,$(ECO_PATCHES) $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/*.svh)),)
+
+$(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha
+	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	@cp -r rtl tb $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
+	@touch $@
+
+eco-sources: $(ECO_SRC)/applied
+
+# the patched RTL synthesized again, for the proofs and for the logic that the ECO copies
+$(ECO_SYNTH)/inputs.sha: $(ECO_SRC)/applied $(FEC_VIEW) FORCE
+	$(call stamp,$(ECO_FILES) $(FEC_VIEW) constraints/lulua_d2d.func.sdc tools/synth.tcl,$(SYNTH_SETTINGS))
+
+$(ECO_SYNTH)/synth.v: $(ECO_SYNTH)/inputs.sha
+	$(call synthesize,lulua_d2d,$(ECO_SYNTH),$(filter-out models/%,$(ECO_FILES)),constraints/lulua_d2d.func.sdc,lulua_fec,$(FEC_VIEW))
+
+synth-eco: $(ECO_SYNTH)/synth.v
 
 # layout stages
 # each script runs from the project root, takes BUILD, NETLIST and SDC from
