@@ -19,46 +19,50 @@
  
    localparam logic [1:0] RESP_OKAY = 2'b00;
    localparam logic [1:0] RESP_SLVERR = 2'b10;
-@@ -79,7 +80,7 @@
+@@ -79,7 +80,8 @@
    logic [15:0] replay_timer;
    logic [3:0]  loss_limit;
    logic [31:0] counter [COUNTERS];
 -  logic [2:0]  increment [COUNTERS];
-+  logic [3:0]  increment [COUNTERS];
++  logic [2:0]  increment [COUNTERS - 1];
++  logic [3:0]  bytes_increment;
  
    function automatic logic mapped(input logic [11:0] address);
      logic [9:0] word;
-@@ -243,15 +244,16 @@
+@@ -242,8 +244,9 @@
+   // error counters
    always_ff @(posedge core_clk) begin
      if (!core_rst_n) begin
-       for (int i = 0; i < COUNTERS; i++)
--        increment[i] <= 3'd0;
-+        increment[i] <= 4'd0;
+-      for (int i = 0; i < COUNTERS; i++)
++      for (int i = 0; i < COUNTERS - 1; i++)
+         increment[i] <= 3'd0;
++      bytes_increment <= 4'd0;
      end else begin
--      increment[0] <= count_corrected;
--      increment[1] <= count_uncorrectable;
--      increment[2] <= count_crc;
--      increment[3] <= {2'b00, count_nak};
--      increment[4] <= {2'b00, count_rewind};
--      increment[5] <= {2'b00, count_retrain};
--      increment[6] <= {2'b00, count_state_loss};
-+      increment[0] <= {1'b0, count_corrected};
-+      increment[1] <= {1'b0, count_uncorrectable};
-+      increment[2] <= {1'b0, count_crc};
-+      increment[3] <= {3'b000, count_nak};
-+      increment[4] <= {3'b000, count_rewind};
-+      increment[5] <= {3'b000, count_retrain};
-+      increment[6] <= {3'b000, count_state_loss};
-+      increment[7] <= count_bytes;
+       increment[0] <= count_corrected;
+       increment[1] <= count_uncorrectable;
+@@ -252,22 +255,31 @@
+       increment[4] <= {2'b00, count_rewind};
+       increment[5] <= {2'b00, count_retrain};
+       increment[6] <= {2'b00, count_state_loss};
++      bytes_increment <= count_bytes;
      end
    end
  
-@@ -260,14 +262,14 @@
+   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+     logic        clear;
++    logic [3:0]  step;
      logic [32:0] sum;
  
++    // the last counter takes corrected bytes, up to 8 a slot
++    if (i == COUNTERS - 1) begin : g_bytes
++      assign step = bytes_increment;
++    end else begin : g_codewords
++      assign step = {1'b0, increment[i]};
++    end
++
      assign clear = write_strobe && write_word == WORD_COUNTER + 10'(i);
 -    assign sum = {1'b0, counter[i]} + {30'd0, increment[i]};
-+    assign sum = {1'b0, counter[i]} + {29'd0, increment[i]};
++    assign sum = {1'b0, counter[i]} + {29'd0, step};
  
      // an increment in the cycle of a clear is kept
      always_ff @(posedge core_clk) begin
@@ -66,7 +70,7 @@
          counter[i] <= '0;
        else if (clear)
 -        counter[i] <= {29'd0, increment[i]};
-+        counter[i] <= {28'd0, increment[i]};
++        counter[i] <= {28'd0, step};
        else if (sum[32])
          counter[i] <= 32'hFFFF_FFFF;
        else
