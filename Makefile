@@ -3,8 +3,8 @@ include tools/tools.mk
 SHELL := /bin/bash
 BUILD := build
 
-.PHONY: all synth-fec synth-top synth-eco eco-sources floorplan-fec floorplan-top pdn-fec pdn-top place-fec place-top equiv-fec \
-  check-fec unit model test signoff early early-lulua_fec early-lulua_d2d FORCE
+.PHONY: all synth-fec synth-top synth-eco eco-sources insert-eco final-eco floorplan-fec floorplan-top pdn-fec pdn-top place-fec place-top equiv-fec \
+  check-fec unit unit-eco unit-cases model test signoff early early-lulua_fec early-lulua_d2d FORCE
 .DELETE_ON_ERROR:
 
 all: place-fec
@@ -110,6 +110,45 @@ $(ECO_SYNTH)/synth.v: $(ECO_SYNTH)/inputs.sha
 
 synth-eco: $(ECO_SYNTH)/synth.v
 
+# the ECO's stages on the released top: new logic placed, scan stitched and globally
+# routed (insert), detailed routing and the last repairs (eco), then fill and the final
+# files as for release 1.0 (final)
+ECO_BUILD := $(BUILD)/$(ECO)
+ECO_START := $(BUILD)/lulua_d2d/eco.odb
+ECO_SETTINGS := BUILD=$(ECO_BUILD) NETLIST=$(ECO_SYNTH)/synth.v SDC=constraints/lulua_d2d.func.sdc \
+  FEC_LIB=$(FEC_VIEW) START_DB=$(ECO_START) CONE=$(ECO_BUILD)/cone.tcl
+ECO_LIBS := $(foreach vt,$(SYNTH_VT),$(wildcard $(KIT_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) $(SYNTH_MACRO_LIBS) \
+  $(FEC_VIEW)
+
+$(ECO_BUILD)/cone.tcl: $(ECO_SYNTH)/synth.v $(TOP_SYNTH)/synth.v flow/lulua_d2d_bytes/cone.py
+	python3 flow/lulua_d2d_bytes/cone.py --netlist $(ECO_SYNTH)/synth.v --release $(TOP_SYNTH)/synth.v \
+	  --lib $(ECO_LIBS) --out $@
+
+# $(call eco_stage,STAGE,INPUTS)
+define eco_stage
+$(ECO_BUILD)/$(1).sha: $(2) FORCE
+	$$(call stamp,$(2) flow/lulua_d2d_bytes/$(1).tcl flow/lulua_d2d_bytes/setup.tcl flow/lulua_d2d/setup.tcl \
+	  $$(wildcard flow/common/*.tcl) constraints/lulua_d2d.func.sdc,$$(LAYOUT_SETTINGS))
+
+$(ECO_BUILD)/$(1).odb: $(ECO_BUILD)/$(1).sha
+	$$(call layout,flow/lulua_d2d_bytes/$(1).tcl,$(ECO_BUILD)/logs/$(1).log,$$(ECO_SETTINGS))
+	@touch $$@
+endef
+
+$(eval $(call eco_stage,insert,$(ECO_START) $(ECO_BUILD)/cone.tcl))
+$(eval $(call eco_stage,eco,$(ECO_BUILD)/insert.odb))
+
+$(ECO_BUILD)/final.sha: $(ECO_BUILD)/eco.odb FORCE
+	$(call stamp,$(ECO_BUILD)/eco.odb flow/lulua_d2d/final.tcl flow/lulua_d2d/setup.tcl $(wildcard flow/common/*.tcl) \
+	  constraints/lulua_d2d.func.sdc,$(LAYOUT_SETTINGS))
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.sha
+	$(call layout,flow/lulua_d2d/final.tcl,$(ECO_BUILD)/logs/final.log,$(ECO_SETTINGS))
+	@touch $@
+
+insert-eco: $(ECO_BUILD)/insert.odb
+final-eco: $(ECO_BUILD)/final.odb
+
 # layout stages
 # each script runs from the project root, takes BUILD, NETLIST and SDC from
 # the environment, and leaves STAGE.odb and STAGE.def in BUILD
@@ -195,6 +234,30 @@ unit:
 	  SIM="$$simulator" WORK_DIR=$(BUILD)/unit/$$(basename $$(dirname $$bench)) \
 	    BUILD_DIR=$(BUILD)/unit/$$(basename $$(dirname $$bench)) $$bench || status=1; \
 	done; exit $$status
+
+# the register block's bench on the patched RTL of release 1.1, and on each of its bad
+# inputs, where it must fail
+unit-eco: eco-sources
+	SIM=$(SIM_HOOK) RTL_DIR=$(ECO_SRC)/rtl WORK_DIR=$(BUILD)/unit/csr_eco tests/unit/csr/run.sh
+
+UNIT_CASES := $(wildcard tests/cases/unit_csr_*.patch)
+
+unit-cases: eco-sources
+	@status=0; \
+	for case in $(UNIT_CASES); do \
+	  for release in 1.0 1.1; do \
+	    work=$(BUILD)/unit/cases/$$(basename $$case .patch)_$$release; \
+	    rm -rf $$work; mkdir -p $$work; \
+	    if [ $$release = 1.0 ]; then cp -r rtl $$work/; else cp -r $(ECO_SRC)/rtl $$work/; fi; \
+	    patch -s -d $$work -p1 < $$case || { echo "FAIL $$case: does not apply to release $$release"; status=1; continue; }; \
+	    if SIM=$(SIM_HOOK) RTL_DIR=$$work/rtl WORK_DIR=$$work/run tests/unit/csr/run.sh > $$work/run.log 2>&1; then \
+	      echo "FAIL $$case: release $$release passed, the fault went unseen"; status=1; \
+	    else \
+	      echo "PASS $$case: release $$release $$(tail -n 1 $$work/run.log)"; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
 
 # protocol models, checked outside CI: both models, then every property on
 # its broken rule
