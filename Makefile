@@ -3,7 +3,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 BUILD := build
 
-.PHONY: all synth-fec synth-top synth-eco eco-sources insert-eco final-eco floorplan-fec floorplan-top pdn-fec pdn-top place-fec place-top equiv-fec \
+.PHONY: all synth-fec synth-top synth-eco eco-sources insert-eco final-eco early-lulua_d2d_bytes floorplan-fec floorplan-top pdn-fec pdn-top place-fec place-top equiv-fec \
   check-fec unit unit-eco unit-cases model test signoff early early-lulua_fec early-lulua_d2d FORCE
 .DELETE_ON_ERROR:
 
@@ -272,9 +272,15 @@ SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
 # cores of each level's run, for runs side by side
 SIGNOFF_JOBS_lulua_fec := 4
 SIGNOFF_JOBS_lulua_d2d := 6
+SIGNOFF_JOBS_lulua_d2d_bytes := 4
 
 signoff-function-%:
 	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS_$*) --out $(BUILD)/signoff/$*.function
+
+# the ECO's configuration reads the patched copies; its coverage is judged in the whole run
+signoff-function-lulua_d2d_bytes: eco-sources
+	signoff run signoff/lulua_d2d_bytes.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS_lulua_d2d_bytes) \
+	  --out $(BUILD)/signoff/lulua_d2d_bytes.function
 
 early-lulua_fec: place-fec
 	signoff run signoff/lulua_fec.toml --early $(BUILD)/lulua_fec/place.def
@@ -283,22 +289,34 @@ early-lulua_fec: place-fec
 early-lulua_d2d: synth-top views-fec
 	signoff run signoff/lulua_d2d.toml --early $(TOP_SYNTH)/synth.v
 
-early: early-lulua_fec early-lulua_d2d
+# the ECO's constraints on the resynthesized netlist of release 1.1
+early-lulua_d2d_bytes: synth-eco views-fec
+	signoff run signoff/lulua_d2d_bytes.toml --early $(ECO_SYNTH)/synth.v
+
+early: early-lulua_fec early-lulua_d2d early-lulua_d2d_bytes
 
 # the whole sign-off: both levels rebuilt to GDS, the command on each level
 # with its figures recorded, the project's own checks on the final layouts,
 # the hand-off views, and every own check on its bad inputs; steps run side
 # by side as they become ready, and the count of those that passed and failed
 # ends the output
+# release 1.1 adds the ECO's layout and sign-off, and the own checks on them, over the
+# partition of release 1.0
+ECO_SIGNOFF_STEPS := eco-sources synth-eco final-eco signoff-level-lulua_d2d_bytes reset-xcheck-eco \
+  reset-random-eco scan-shift-eco flat-timing-eco clock-report-eco area-checks-eco ir-tsv-only-eco \
+  unit-eco unit-cases
+
 SIGNOFF_STEPS := views-fec final-top signoff-level-lulua_fec signoff-level-lulua_d2d reset-xcheck \
-  reset-random scan-shift-final size-report handoff handoff-check flat-timing clock-report area-checks \
-  ir-tsv-only check-cases handoff-cases layout-check-cases
+  reset-random scan-shift-final size-report handoff-1.0 handoff-check-1.0 flat-timing clock-report area-checks \
+  ir-tsv-only check-cases handoff-cases layout-check-cases $(ECO_SIGNOFF_STEPS) handoff handoff-check
 
 # cores of each level's whole run; a run records its figures, and with
 # RELEASE=1 it applies the release bars and compares its figures with the
 # record instead, since one run cannot do both
+# the two tops' runs go side by side, so each takes half the cores
 SIGNOFF_LEVEL_JOBS_lulua_fec := 12
-SIGNOFF_LEVEL_JOBS_lulua_d2d := 10
+SIGNOFF_LEVEL_JOBS_lulua_d2d := 7
+SIGNOFF_LEVEL_JOBS_lulua_d2d_bytes := 7
 
 signoff-level-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_LEVEL_JOBS_$*) $(if $(RELEASE),--release,--record)
@@ -308,23 +326,42 @@ scan-shift-final:
 	  SCAN_NETLIST_TOP=$(BUILD)/lulua_d2d/final.v
 
 step-final-top step-signoff-level-lulua_fec: step-views-fec
-step-scan-shift-final step-size-report step-handoff step-check-cases: step-final-top
+step-scan-shift-final step-size-report step-handoff-1.0 step-check-cases: step-final-top
 
 # the top's levels and power checks read the partition's own whole run
 step-signoff-level-lulua_d2d: step-final-top step-signoff-level-lulua_fec
-step-handoff-check step-handoff-cases: step-handoff
+step-handoff-check-1.0: step-handoff-1.0
+step-handoff-check: step-handoff
+step-handoff-cases: step-handoff step-handoff-1.0
 step-flat-timing step-clock-report step-area-checks step-ir-tsv-only step-layout-check-cases: \
   step-signoff-level-lulua_fec step-signoff-level-lulua_d2d
+
+# the patches are applied once, before every step that reads the patched sources, and the
+# ECO starts from the released top's routed database; its run reads the partition's whole
+# run, as the top's does
+step-synth-eco step-reset-xcheck-eco step-reset-random-eco step-unit-eco step-unit-cases: step-eco-sources
+step-synth-eco: step-views-fec
+step-final-eco: step-synth-eco step-final-top
+step-scan-shift-eco step-handoff: step-final-eco
+step-signoff-level-lulua_d2d_bytes: step-final-eco step-signoff-level-lulua_fec
+step-flat-timing-eco step-clock-report-eco step-area-checks-eco step-ir-tsv-only-eco: \
+  step-signoff-level-lulua_fec step-signoff-level-lulua_d2d_bytes
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
 
 # what CI runs: every step is tried, and the count of those that passed and
 # failed ends the output
-TEST_STEPS := signoff-function-lulua_d2d signoff-function-lulua_fec place-fec early-lulua_d2d reset-random unit \
-  reset-xcheck equiv-fec early-lulua_fec check-fec scan-shift-fec
+TEST_STEPS := eco-sources signoff-function-lulua_d2d signoff-function-lulua_fec signoff-function-lulua_d2d_bytes place-fec \
+  early-lulua_d2d early-lulua_d2d_bytes reset-random unit unit-eco unit-cases reset-xcheck equiv-fec early-lulua_fec \
+  check-fec scan-shift-fec
 
 step-equiv-fec step-early-lulua_fec step-check-fec step-scan-shift-fec: step-place-fec
+
+# the patched copies are made once, before the steps that read them, and the ECO's
+# synthesis waits for the partition's views that the top's early run builds
+step-signoff-function-lulua_d2d_bytes step-unit-eco step-unit-cases step-early-lulua_d2d_bytes: step-eco-sources
+step-early-lulua_d2d_bytes: step-early-lulua_d2d
 
 test:
 	$(call run_steps,$(TEST_STEPS))

@@ -14,7 +14,7 @@ SCAN_NETLIST_FEC ?= $(BUILD)/lulua_fec/place.v
 SCAN_NETLIST_TOP ?= $(BUILD)/lulua_d2d/place.v
 SCAN_FEC = $(SCAN_SHIFT) lulua_fec --netlist $(SCAN_NETLIST_FEC) --build $(CHECKS_BUILD)
 SCAN_TOP = $(SCAN_SHIFT) lulua_d2d --netlist $(SCAN_NETLIST_TOP) --partition-netlist $(SCAN_NETLIST_FEC) \
-  --build $(CHECKS_BUILD)
+  --build $(CHECKS_BUILD) $(if $(SCAN_REPORT_TOP),--report $(SCAN_REPORT_TOP))
 
 .PHONY: reset-xcheck reset-xcheck-fec reset-xcheck-top reset-random reset-random-fec reset-random-top scan-shift \
   scan-shift-fec scan-shift-top check-cases
@@ -73,3 +73,24 @@ check-cases:
 	    echo "FAIL $(case): exit $$result, the fault went unseen"; status=1; \
 	  fi;) \
 	exit $$status
+
+# release 1.1, the ECO on the released top
+# the partitions are untouched, so only the top's resets run again, on the patched RTL. the
+# ECO stitches its registers into the top's own chains, and its chain lengths are those that
+# its insert stage reports.
+ECO_CHECKS_BUILD = $(BUILD)/checks_eco
+ECO_DESIGN = designs/lulua_d2d_bytes.json
+ECO_NETLIST ?= $(BUILD)/lulua_d2d_bytes/final.v
+ECO_SCAN_REPORT ?= $(BUILD)/lulua_d2d_bytes/reports/insert.rpt
+
+.PHONY: reset-xcheck-eco reset-random-eco scan-shift-eco
+
+reset-xcheck-eco: eco-sources
+	$(RESET_XCHECK) lulua_d2d --design $(ECO_DESIGN) --build $(ECO_CHECKS_BUILD)
+
+reset-random-eco: eco-sources
+	$(RESET_RANDOM) lulua_d2d --design $(ECO_DESIGN) --build $(ECO_CHECKS_BUILD)
+
+scan-shift-eco:
+	$(MAKE) --no-print-directory scan-shift CHECKS_BUILD=$(ECO_CHECKS_BUILD) \
+	  SCAN_NETLIST_FEC=$(BUILD)/lulua_fec/final.v SCAN_NETLIST_TOP=$(ECO_NETLIST) SCAN_REPORT_TOP=$(ECO_SCAN_REPORT)

@@ -1,19 +1,24 @@
 # hand-off views of the final layouts, collected in one folder with a manifest
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CHECK := $(HANDOFF)/check
-TOP_VIEWS := $(BUILD)/lulua_d2d/views
+# the top's final layout, and the target that makes it
+TOP_LAYOUT := $(BUILD)/lulua_d2d
+TOP_FINAL_STEP := final-top
+TOP_VIEWS := $(TOP_LAYOUT)/views
 TOP_CORNERS := slow typical fast
 
-.PHONY: views-top port-timing handoff handoff-check handoff-cases
+.PHONY: views-top port-timing handoff-folder handoff-check handoff-cases
 
 # the bridge's abstract and timing views, one corner a session, each timed with the
-# partition's view of the same corner
-$(TOP_VIEWS)/inputs.sha: $(BUILD)/lulua_d2d/final.odb $(foreach corner,$(FEC_CORNERS),$(FEC_VIEWS)/lulua_fec.$(corner).lib) FORCE
-	$(call stamp,$(BUILD)/lulua_d2d/final.odb $(foreach corner,$(FEC_CORNERS),$(FEC_VIEWS)/lulua_fec.$(corner).lib) \
+# partition's view of the same corner; the session reads the final layout in BUILD and
+# writes the views beside it
+$(TOP_VIEWS)/inputs.sha: $(TOP_LAYOUT)/final.odb $(foreach corner,$(FEC_CORNERS),$(FEC_VIEWS)/lulua_fec.$(corner).lib) FORCE
+	$(call stamp,$(TOP_LAYOUT)/final.odb $(foreach corner,$(FEC_CORNERS),$(FEC_VIEWS)/lulua_fec.$(corner).lib) \
 	  flow/lulua_d2d/views.tcl flow/lulua_d2d/setup.tcl $(wildcard flow/common/*.tcl) constraints/lulua_d2d.func.sdc,$(LAYOUT_SETTINGS))
 
 $(TOP_VIEWS)/lulua_d2d.%.lib: $(TOP_VIEWS)/inputs.sha
-	$(call layout,flow/lulua_d2d/views.tcl,$(TOP_VIEWS)/logs/$*.log,$(call layout_settings,lulua_d2d,CORNER=$* FEC_LIB=$(FEC_VIEWS)/lulua_fec.$*.lib))
+	$(call layout,flow/lulua_d2d/views.tcl,$(TOP_VIEWS)/logs/$*.log,BUILD=$(TOP_LAYOUT) \
+	  NETLIST=$(BUILD)/lulua_d2d/synth/synth.v SDC=constraints/lulua_d2d.func.sdc CORNER=$* FEC_LIB=$(FEC_VIEWS)/lulua_fec.$*.lib)
 	git describe --always --dirty > $(TOP_VIEWS)/lulua_d2d.$*.commit
 
 $(TOP_VIEWS)/lulua_d2d.lef: $(TOP_VIEWS)/lulua_d2d.slow.lib
@@ -75,12 +80,12 @@ handoff-cases:
 HANDOFF_RUN_FEC ?= F9
 HANDOFF_RUN_TOP ?= D10
 
-handoff: final-top views-fec views-top
+handoff-folder: $(TOP_FINAL_STEP) views-fec views-top
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(BUILD)/lulua_d2d/final.gds $(HANDOFF)/lulua_d2d.gds
-	cp $(BUILD)/lulua_d2d/final.v $(HANDOFF)/lulua_d2d.v
-	cp $(BUILD)/lulua_d2d/parasitics/final.spef $(HANDOFF)/lulua_d2d.spef
+	cp $(TOP_LAYOUT)/final.gds $(HANDOFF)/lulua_d2d.gds
+	cp $(TOP_LAYOUT)/final.v $(HANDOFF)/lulua_d2d.v
+	cp $(TOP_LAYOUT)/parasitics/final.spef $(HANDOFF)/lulua_d2d.spef
 	cp $(TOP_VIEWS)/lulua_d2d.lef $(HANDOFF)/lulua_d2d.lef
 	cp $(BUILD)/lulua_fec/final.v $(HANDOFF)/lulua_fec.v
 	cp $(BUILD)/lulua_fec/parasitics/final.spef $(HANDOFF)/lulua_fec.spef
@@ -92,8 +97,8 @@ handoff: final-top views-fec views-top
 	cp constraints/lulua_d2d.func.sdc constraints/lulua_d2d.shift.sdc constraints/lulua_fec.func.sdc \
 	  constraints/lulua_fec.shift.sdc $(HANDOFF)/
 	cp doc/budgets.rst $(HANDOFF)/lulua_fec.budgets.rst
-	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --build $(BUILD) \
-	  --run lulua_fec=$(HANDOFF_RUN_FEC) --run lulua_d2d=$(HANDOFF_RUN_TOP) > $(HANDOFF)/MANIFEST.rst
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --build $(BUILD) --top-layout $(TOP_LAYOUT) \
+	  $(if $(HANDOFF_RELEASE),--release $(HANDOFF_RELEASE) )--run lulua_fec=$(HANDOFF_RUN_FEC) --run lulua_d2d=$(HANDOFF_RUN_TOP) > $(HANDOFF)/MANIFEST.rst
 
 # each view read back once by the tool that integration would use
 
@@ -116,3 +121,30 @@ handoff-check:
 	  grep -E '^(PASS|FAIL)' $$log; \
 	done; \
 	exit $$status
+
+# the hand-off of release 1.1 is made from the ECO's database, with the untouched partition,
+# and release 1.0's from its own final layout; the views session writes beside the database
+# that it reads, so the ECO's layout is linked into a folder of its own to keep the views
+# out of the layout's folder
+ECO_LAYOUT ?= $(BUILD)/lulua_d2d_bytes
+ECO_VIEWS_BUILD := $(BUILD)/views_eco
+HANDOFF_1_0 := $(BUILD)/handoff_1.0
+# the ECO's layout run, as the layout runs table names it
+HANDOFF_RUN_ECO ?= E1
+
+.PHONY: handoff handoff-1.0 handoff-check-1.0
+
+handoff:
+	@mkdir -p $(ECO_VIEWS_BUILD)
+	@for file in final.odb final.gds final.v parasitics; do \
+	  test -e $(ECO_LAYOUT)/$$file || { echo "handoff: no $(ECO_LAYOUT)/$$file"; exit 1; }; \
+	  ln -sfn $(abspath $(ECO_LAYOUT))/$$file $(ECO_VIEWS_BUILD)/$$file; \
+	done
+	$(MAKE) --no-print-directory handoff-folder HANDOFF=$(HANDOFF) TOP_LAYOUT=$(ECO_VIEWS_BUILD) TOP_FINAL_STEP= \
+	  HANDOFF_RUN_TOP=$(HANDOFF_RUN_ECO) HANDOFF_RELEASE=1.1
+
+handoff-1.0:
+	$(MAKE) --no-print-directory handoff-folder HANDOFF=$(HANDOFF_1_0)
+
+handoff-check-1.0:
+	$(MAKE) --no-print-directory handoff-check HANDOFF=$(HANDOFF_1_0)

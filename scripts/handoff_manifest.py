@@ -34,7 +34,7 @@ def run_commits(table):
     commits = {}
     for line in open(table):
         fields = line.split()
-        if len(fields) >= 3 and re.fullmatch(r"[FD]\d+", fields[0]) and re.fullmatch(r"[0-9a-f]{7}", fields[-1]):
+        if len(fields) >= 3 and re.fullmatch(r"[A-Z]\d+", fields[0]) and re.fullmatch(r"[0-9a-f]{7}", fields[-1]):
             commits[fields[0]] = fields[-1]
     return commits
 
@@ -44,7 +44,10 @@ def main():
     parser.add_argument("--folder", required=True)
     parser.add_argument("--build", required=True)
     parser.add_argument("--run", action="append", default=[], help="LEVEL=RUN, as the layout runs table names it")
+    parser.add_argument("--top-layout", help="folder of the top's final layout and its views, by default BUILD/lulua_d2d")
+    parser.add_argument("--release", default="", help="release of the bridge, for the title")
     options = parser.parse_args()
+    top_layout = options.top_layout or os.path.join(options.build, "lulua_d2d")
 
     runs = dict(item.split("=", 1) for item in options.run)
     commits = run_commits("runs/runs.rst")
@@ -55,7 +58,7 @@ def main():
     # the views stage notes the commit of the work tree that it ran in
     view_commits = set()
     for corner in CORNERS:
-        note = os.path.join(options.build, "lulua_d2d", "views", f"lulua_d2d.{corner}.commit")
+        note = os.path.join(top_layout, "views", f"lulua_d2d.{corner}.commit")
         view_commits.add(open(note).read().strip() if os.path.exists(note) else "not recorded")
     top_views = " and ".join(sorted(view_commits))
 
@@ -95,15 +98,17 @@ def main():
             return 1
         entries.append((name, kind, level, condition, made, commit, digest(path)))
 
-    databases = {level: digest(os.path.join(options.build, level, "final.odb")) for level in ("lulua_fec", "lulua_d2d")}
+    databases = {"lulua_fec": digest(os.path.join(options.build, "lulua_fec", "final.odb")),
+                 "lulua_d2d": digest(os.path.join(top_layout, "final.odb"))}
     checks = []
     for corner in CORNERS:
-        log = os.path.join(options.build, "lulua_d2d", "views", f"port_timing.{corner}.log")
+        log = os.path.join(top_layout, "views", f"port_timing.{corner}.log")
         lines = open(log).read().splitlines() if os.path.exists(log) else []
         checks.append(f"   {corner}: {lines[-1].split(': ', 1)[1] if lines else 'not run'}")
 
-    print("Hand-off views of Lulua-D2D")
-    print("============================")
+    title = "Hand-off views of Lulua-D2D" + (f" release {options.release}" if options.release else "")
+    print(title)
+    print("=" * (len(title) + 1))
     print()
     print(f"The views come from the final layouts of runs {runs['lulua_fec']} (lulua_fec, flow of commit "
           f"{commits[runs['lulua_fec']]}) and {runs['lulua_d2d']} (lulua_d2d, flow of commit "

@@ -37,8 +37,8 @@ def steps(level, group=0):
     return result
 
 
-def prepare(level, build, case):
-    top, files = xcheck.design_files(level, case, build)
+def prepare(level, build, case, design=None):
+    top, files = xcheck.design_files(level, case, build, design)
     top_file = next((path for path in files if top in xcheck.module_names(path)), None)
     if top_file is None:
         raise CannotRun(f"no source defines {top}")
@@ -47,7 +47,8 @@ def prepare(level, build, case):
     xcheck.write_ports(build / "reset_xcheck_ports.svh", ports, xcheck.classify(ports))
     file_list = build / "files.f"
     lines = [f"+incdir+{build}", f"+incdir+{ROOT / 'scripts'}"] + [str(path) for path in files]
-    lines += [str(ROOT / "tb" / "lulua_ref_pkg.sv"), str(ROOT / "scripts" / f"{BENCHES[level]}.sv")]
+    model = ROOT / xcheck.read_description(level, design)["model"]
+    lines += [str(model), str(ROOT / "scripts" / f"{BENCHES[level]}.sv")]
     file_list.write_text("\n".join(lines) + "\n")
     return top, file_list
 
@@ -76,8 +77,8 @@ def simulate(hook, file_list, bench, top, seed, plusargs, log):
     return "passed", start.group(1), problems
 
 
-def run(level, build, hook, case, seeds, jobs):
-    top, file_list = prepare(level, build, case)
+def run(level, build, hook, case, seeds, jobs, design=None):
+    top, file_list = prepare(level, build, case, design)
     bench = BENCHES[level]
     plan = []
     for group in seeds:
@@ -142,14 +143,18 @@ def main():
     parser.add_argument("--case", type=Path, help="patch of one RTL file, applied to a copy that stands in for the original")
     parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3, 4])
     parser.add_argument("--jobs", type=int, default=int(os.environ.get("SIM_THREADS", "4")))
+    parser.add_argument("--design", type=Path, help="design description of the level, by default designs/LEVEL.json")
     args = parser.parse_args()
 
     name = f"reset_random_{args.level}" + (f"_{args.case.stem}" if args.case else "")
     try:
         if args.hook is None or not Path(args.hook).is_file():
             raise CannotRun("no simulator hook: set SIM_RANDOM_HOOK or --hook")
+        if args.design:
+            print(f"{args.level}: design {args.design}")
         status = run(args.level, (args.build / name).resolve(), Path(args.hook).resolve(),
-                     args.case.resolve() if args.case else None, args.seeds, max(1, args.jobs))
+                     args.case.resolve() if args.case else None, args.seeds, max(1, args.jobs),
+                     args.design.resolve() if args.design else None)
     except CannotRun as problem:
         print(f"{args.level}: random-start reset check could not run: {problem}")
         return 2

@@ -94,27 +94,43 @@ def write_ports(path, ports, classes):
     path.write_text("\n".join(lines) + "\n")
 
 
-def patched_module(case, build):
-    # a case is a patch of one RTL file; the copy it makes stands in for the original
+def patched_module(case, build, files):
+    # a case is a patch of one RTL file; the copy it makes stands in for the original.
+    # a patched design holds copies of rtl/, so the case applies to the design's own copy
     text = case.read_text()
     target = re.search(r"^\+\+\+ b/(\S+)", text, re.M)
     if target is None:
         raise CannotRun(f"{case.name} names no file")
+    original = next((path for path in files if path.as_posix().endswith("/" + target.group(1))),
+                    ROOT / target.group(1))
     build.mkdir(parents=True, exist_ok=True)
     copy = build / Path(target.group(1)).name
-    result = subprocess.run(["patch", "-s", "-o", str(copy), str(ROOT / target.group(1)), str(case)],
+    result = subprocess.run(["patch", "-s", "-o", str(copy), str(original), str(case)],
                             capture_output=True, text=True)
     if result.returncode != 0:
         raise CannotRun(f"{case.name} does not apply: {result.stdout}{result.stderr}")
     return copy
 
 
-def design_files(level, case, build):
-    description = json.loads((ROOT / "designs" / f"{level}.json").read_text())
+def read_description(level, design=None):
+    path = design or ROOT / "designs" / f"{level}.json"
+    if not path.is_file():
+        raise CannotRun(f"no design description {path}")
+    description = json.loads(path.read_text())
+    if description["top"] != level:
+        raise CannotRun(f"{path} describes {description['top']}, not {level}")
+    return description
+
+
+def design_files(level, case, build, design=None):
+    description = read_description(level, design)
     files = [ROOT / name for name in description["files"] if not name.startswith("models/")]
+    missing = [path for path in files if not path.is_file()]
+    if missing:
+        raise CannotRun(f"no source {missing[0]}")
     if case is None:
         return description["top"], files
-    case = patched_module(case, build)
+    case = patched_module(case, build, files)
     replaced = set(module_names(case))
     if not replaced:
         raise CannotRun(f"no module in {case}")
@@ -124,8 +140,8 @@ def design_files(level, case, build):
     return description["top"], kept + [case]
 
 
-def run(level, build, hook, case):
-    top, files = design_files(level, case, build)
+def run(level, build, hook, case, design=None):
+    top, files = design_files(level, case, build, design)
     top_file = next((path for path in files if top in module_names(path)), None)
     if top_file is None:
         raise CannotRun(f"no source defines {top}")
@@ -175,14 +191,17 @@ def main():
     parser.add_argument("--hook", default=os.environ.get("SIM_CHECK_HOOK"),
                         help="simulator hook in tools/sim, taking FILELIST TOP")
     parser.add_argument("--case", type=Path, help="patch of one RTL file, applied to a copy that stands in for the original")
+    parser.add_argument("--design", type=Path, help="design description of the level, by default designs/LEVEL.json")
     args = parser.parse_args()
 
     name = f"reset_{args.level}" + (f"_{args.case.stem}" if args.case else "")
     try:
         if args.hook is None or not Path(args.hook).is_file():
             raise CannotRun("no simulator hook: set SIM_CHECK_HOOK or --hook")
+        if args.design:
+            print(f"{args.level}: design {args.design}")
         passed = run(args.level, (args.build / name).resolve(), Path(args.hook).resolve(),
-                     args.case.resolve() if args.case else None)
+                     args.case.resolve() if args.case else None, args.design.resolve() if args.design else None)
     except CannotRun as problem:
         print(f"{args.level}: reset x-check could not run: {problem}")
         return 2

@@ -18,6 +18,8 @@ CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
 DECLARATION = re.compile(r"^\s*(input|output|wire)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);", re.M)
 ASSIGNMENT = re.compile(r"^\s*assign\s+(.+?)\s*=\s*(.+?)\s*;", re.M)
 REPORT_LINE = re.compile(r"^scan: (?:top )?chain lengths ([\d ]+),", re.M)
+# an ECO that stitches registers into the released chains reports their lengths after it
+ECO_REPORT_LINE = re.compile(r"^scan: top chains of ([\d, ]+) registers after$", re.M)
 
 
 class CannotRun(Exception):
@@ -200,13 +202,16 @@ def trace_level(netlist, partition_chains=None):
     return chains, len(netlist.scan_cells()), sum(chain["own"] for chain in chains)
 
 
-def report_lengths(path):
+def report_lengths(path, needed=False):
     if not path.is_file():
+        if needed:
+            raise CannotRun(f"no chain report {path}")
         return None
-    match = REPORT_LINE.search(path.read_text())
+    text = path.read_text()
+    match = REPORT_LINE.search(text) or ECO_REPORT_LINE.search(text)
     if not match:
         raise CannotRun(f"no chain lengths in {path}")
-    return [int(length) for length in match.group(1).split()]
+    return [int(length) for length in re.findall(r"\d+", match.group(1))]
 
 
 def load_case(path):
@@ -325,7 +330,7 @@ def run(level, args):
     build = ROOT / "build"
 
     netlists = {level: args.netlist or build / level / "place.v"}
-    reports = {level: build / level / "reports" / "place.rpt"}
+    reports = {level: args.report or build / level / "reports" / "place.rpt"}
     if level != PARTITION:
         netlists[PARTITION] = args.partition_netlist or build / PARTITION / "place.v"
         reports[PARTITION] = build / PARTITION / "reports" / "place.rpt"
@@ -355,7 +360,7 @@ def run(level, args):
     if scan_cells != stitched:
         problems["level"] = f"{scan_cells - stitched} scan cells reached from no scan input"
 
-    lengths = report_lengths(reports[level])
+    lengths = report_lengths(reports[level], needed=args.report is not None)
     if level != PARTITION:
         partition_lengths = report_lengths(reports[PARTITION])
         if lengths is not None and partition_lengths is not None:
@@ -442,6 +447,7 @@ def main():
     parser.add_argument("level", choices=LEVELS)
     parser.add_argument("--netlist", type=Path, help="netlist of the level, by default its placed one")
     parser.add_argument("--partition-netlist", type=Path, help="netlist of the partition, for the top")
+    parser.add_argument("--report", type=Path, help="chain report of the level, by default that of its placement")
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "checks")
     parser.add_argument("--hook", default=os.environ.get("SIM_CHECK_HOOK"),
                         help="simulator hook in tools/sim, taking FILELIST TOP")

@@ -9,7 +9,7 @@ gds = "build/lulua_d2d_bytes/final.gds"
 
 # the released top's routed database before fill, so that fill counts as no change
 [frozen]
-start = "build/lulua_d2d/eco.odb"
+start = "build/lulua_d2d/eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "release 1.1 adds logic to the routed top of release 1.0 and moves or removes none of its cells"
 
@@ -76,6 +76,11 @@ max = 0
 [[goal]]
 figure = "cells_removed"
 max = 0
+
+# 1.5 times the estimate of 390 cells in the ECO's run record
+[[goal]]
+figure = "cells_added"
+max = 585
 
 [[goal]]
 figure = "bench_nak_to_replay"
