@@ -147,13 +147,17 @@ foreach {kind state_net} [list aw [gate NOR2x1 eco_map_offer_aw [access_qn 0] $c
 set keep [gate AND2x2 eco_map_keep [dict get $hit_n aw] [dict get $hit_n ar]]
 patch_input "u_csr.access_error\$_DFFE_PP_" AND2x2 eco_map_error $keep
 
+# and an offered write to it is applied, so write_pending is set for it out of AXI reset
+set axi_reset [register_qn "u_clkrst.u_axi_reset.timed_stage2_n\$_DFF_P_"]
+set apply [gate NOR2x1 eco_map_apply [dict get $hit_n aw] $axi_reset]
+patch_input "u_csr.write_pending\$_DFFE_PP_" OR2x2 eco_map_pending $apply
+
 # a read of 0x03C returns the counter: in READ_FETCH (101) out of AXI reset, with no
 # error, a reset seen or the core in reset, the word 0x00F ORs the counter into rdata
 set read_qn {}
 for {set bit 0} {$bit < 10} {incr bit} {
   lappend read_qn [register_qn "u_csr.read_word\[$bit\]\$_DFFE_PP_"]
 }
-set axi_reset [register_qn "u_clkrst.u_axi_reset.timed_stage2_n\$_DFF_P_"]
 set core_reset_timed [register_qn "u_clkrst.u_core_reset.timed_stage2_n\$_DFF_P_"]
 set core_release [register_qn "u_clkrst.core_release_q\[2\]\$_DFF_P_"]
 set state_ok [gate AND3x1 eco_read_state [access_qn 1] [register_qn "u_csr.access_error\$_DFFE_PP_"] \
@@ -171,7 +175,7 @@ for {set bit 0} {$bit < 32} {incr bit} {
   set term [gate NOR2x1 eco_read_term_$bit $select_n $count_n]
   patch_input "u_csr.s_axi_rdata\[$bit\]\$_DFFE_PP_" OR2x2 eco_read_data_$bit $term
 }
-report_line $report "patched: access_error and 32 bits of rdata, [llength $new_cells] new cells"
+report_line $report "patched: access_error, write_pending and 32 bits of rdata, [llength $new_cells] new cells"
 
 # each new register goes beside a released one of the same kind and shares its clock
 # leaf, so that the new counter sees the clock arrivals of the ones that met timing
