@@ -42,12 +42,13 @@ proc eco_leaf {net kind where} {
 }
 
 # flops become their scan twins here, since scan is inserted by the layout
-# gates take a prefix, since the synthesis of the release used the same names for others
+# gates take a prefix, since the synthesis of the release used the same names for others;
+# registers keep theirs, with the brackets escaped as the release's names have them
 proc eco_cell {master name} {
   global new_cells new_flops cone_cells
   set plan [scan_plan $master]
   if {[lindex $plan 0] eq "swap"} {
-    set inst [add_cell [lindex $plan 1] $name]
+    set inst [add_cell [lindex $plan 1] [string map {\[ \\\[ \] \\\]} $name]]
     lappend new_flops $inst
   } elseif {$plan eq ""} {
     set inst [add_cell $master "eco_$name"]
@@ -180,6 +181,7 @@ report_line $report "patched: access_error, write_pending and 32 bits of rdata, 
 # each new register goes beside a released one of the same kind and shares its clock
 # leaf, so that the new counter sees the clock arrivals of the ones that met timing
 proc sibling {name} {
+  set name [string map {\\ {}} $name]
   if {[regexp {^u_csr\.counter\[7\]\[(\d+)\]} $name -> bit]} {
     set found "u_csr.counter\[6\]\[$bit\]\$_DFF_P_"
   } elseif {[regexp {^u_csr\.bytes_increment\[(\d+)\]} $name -> bit]} {
