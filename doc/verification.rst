@@ -465,3 +465,219 @@ moment that the plan leaves open, and Nos. 93, 98, 102, 103 and 104 cannot
 reach the top's ports.
 Two of them (Nos. 93 and 103) could be caught by a bench of the partition
 alone, which sign-off's limit of twelve runs a design leaves no room for.
+
+Release 1.1
+===========
+
+Release 1.1 adds ``CNT_BYTES_CORRECTED`` at 0x03C (Lulua-D2D interface,
+section Registers).
+Its testbench is the testbench above with a patch, ``eco/tb.patch``, which
+the build applies to a copy of ``tb/`` together with the RTL patch, so the
+testbench of release 1.0 still runs unchanged on release 1.0.
+The patch adds no run, and the twelve runs take 7.0 s together.
+
+The reference model adds, for each codeword that it decodes, the number of
+bytes that the decoder corrected, and nothing for an uncorrectable
+codeword.
+A corrected codeword that fails its CRC adds its bytes.
+Every counter check now reads all eight counters and compares
+``CNT_BYTES_CORRECTED`` with the model's count since the last clear or core
+reset, so each run that predicts ``CNT_CORRECTED`` predicts the new counter
+as well.
+The read of 0x03C that expected SLVERR now reads the counter, and 0x040
+takes over that check.
+
+New tests
+---------
+
+===========================  ==================  ===============================================  ==============================
+Test                         Run                 Checks                                           Prediction
+===========================  ==================  ===============================================  ==============================
+Bytes in each module         ``+test=errors``    one and then two corrected bytes in each         model count since the clear;
+                                                 module, one flit each, with the counter read     each flit must add the 1 or 2
+                                                 after every flit                                 bytes intended
+Modules in one slot          ``+test=errors``    1, 2, 1 and 2 bytes in the four modules of one   model count (6, 5 and 8 added)
+                                                 flit, 2, 1 and 2 in modules 1 to 3, and 2 in
+                                                 every module, the most that a slot adds
+Uncorrectable codeword       ``+test=errors``    an uncorrectable codeword in each module, with   the model adds 0 for the
+                                                 two corrected bytes in the next module of the    uncorrectable codeword
+                                                 same flit (the flit is NAKed)
+Correction with a CRC error  ``+test=errors``    in each module a CRC fault plus one or two byte  model count, with
+                                                 errors, which the decoder corrects before the    ``CNT_CORRECTED``, ``CNT_CRC``
+                                                 CRC fails; the bytes count, as does the          and ``CNT_NAK``
+                                                 codeword in ``CNT_CORRECTED`` and ``CNT_CRC``
+Clear race                   ``+test=axi``       after each of the two core resets, a clear       values from the model, step
+                                                 swept over the cycles around the count of a      from the ``CNT_CORRECTED``
+                                                 probe flit (3 bytes): the counter keeps the 3    clear race after the same core
+                                                 or reads 0, in one step at the same offset as    reset
+                                                 ``CNT_CORRECTED``'s
+Read race                    ``+test=axi``       a read swept in the same way returns the value   values from the model, step
+                                                 before the probe (5) or after it (8), in one     from a read race of
+                                                 step at the same offset as a read of             ``CNT_CORRECTED`` (3 or 5)
+                                                 ``CNT_CORRECTED``
+After a core reset           ``+test=corners``   at each of the ten offsets of the core reset     reset value 0, with bytes
+                                                 around a count, a read of 0x03C (even offsets)   counted before every reset
+                                                 or a clear and a read (odd offsets) offered in
+                                                 the first cycle after the reset: OKAY and 0
+After an AXI reset           ``+test=resets``    two corrected bytes, then an AXI reset with a    model count since the core
+                                                 read of 0x03C in the first cycle after it, and   reset, then 0
+                                                 one with a clear and a read
+Register map                 ``+test=axi``       0x03C reads 0 with OKAY and a write clears it;   model count
+                                                 0x040 and 0x03E answer SLVERR with zero data;
+                                                 writes to ``CNT_STATE_LOSS`` and to 0x040 leave
+                                                 the counter, and a write of 0x8000_0001 clears
+                                                 it; DR-7 keeps all eight counters
+===========================  ==================  ===============================================  ==============================
+
+The interface gives no latency from a codeword to its count, so the races
+cannot place the increment's cycle from the ports alone.
+They hold ``CNT_BYTES_CORRECTED`` to the step of ``CNT_CORRECTED``, which
+counts the same codewords.
+A clear that dropped the increment of its own cycle moves the clear step one
+cycle early, and a read that returned the value after the increment moves
+the read step.
+Writes and reads are taken on every other core cycle, at one parity after
+each core reset, so each of the two resets checks one parity.
+That both counters step together is a rule of the testbench and not of the
+interface, so a design that counted the bytes a cycle after the codewords
+would fail these races.
+
+The workload still gives one flit per direction every 4.000 cycles, and
+the NAK-to-replay figure is 6 cycles against the bound of 8.
+
+Checks corrected in the patch
+-----------------------------
+
+The longer counter checks move every later event by a few cycles, and two
+checks of release 1.0 then failed on the testbench itself:
+
+* The far end counted only the NAKs in flits that it received intact, so a
+  NAK carried by a flit that its own armed receive fault spoilt was missing
+  from the comparison with ``CNT_NAK`` (seed 8 of the random run).
+  The far end now counts that NAK, since the bridge sent it.
+* The repeated-NAK test of ``+test=stall`` required two flits at the far
+  end when the first NAK left.
+  The bridge replays every flit that it sent before the NAK reached it
+  (21 in that test), while only one had reached the far end, so the test
+  now counts the replayed flits at the far end.
+  In release 1.0 three flits had arrived there, and the check passed.
+
+Counter saturation
+------------------
+
+The counters of the register block are 32 bits wide and saturate, but no
+simulation of the link can count 2^32 events.
+The testbench in ``tests/unit/csr`` therefore places ``d2d_csr`` alone,
+with ``core_clk`` at 1 GHz and ``axi_clk`` divided from it as the top
+divides it, and starts each counter near its top by a deposit.
+The deposit is a hierarchical assignment of 0xFFFF_FFFA to
+``dut.counter[i]`` at a falling edge of ``core_clk``, made after the
+counter's input has been low for three cycles, so the next rising edge adds
+nothing to it.
+The counter is read back over AXI before any increment is driven.
+
+Increments are then driven on the counter's own ``count_*`` input, and
+every value is checked by an AXI read:
+
+* eight single increments of 1, with a read after each, must give
+  0xFFFF_FFFB to 0xFFFF_FFFF and then 0xFFFF_FFFF three more times
+* the largest input value for 16 cycles in a row must leave 0xFFFF_FFFF,
+  which must still be read after 40 idle cycles
+* every input value from 1 to the largest (7 for ``CNT_CORRECTED``,
+  ``CNT_UNCORRECTABLE`` and ``CNT_CRC``, 1 for the four event counters and
+  15 for ``CNT_BYTES_CORRECTED``), added to a deposit of 0xFFFF_FFFE, must
+  give 0xFFFF_FFFF and not a wrapped value
+* a clear must give zero, the counter must count again from there, and
+  every other counter must still read zero
+
+The deposits of 0xFFFF_FFFA fall in these core cycles, counted from the
+release of ``core_rst_n``:
+
+=========================  ===========  ===========
+Counter                    Release 1.0  Release 1.1
+=========================  ===========  ===========
+``CNT_CORRECTED``          51           51
+``CNT_UNCORRECTABLE``      441          449
+``CNT_CRC``                831          847
+``CNT_NAK``                1221         1245
+``CNT_REWIND``             1527         1559
+``CNT_RETRAIN``            1833         1873
+``CNT_STATE_LOSS``         2139         2187
+``CNT_BYTES_CORRECTED``    \-           2501
+=========================  ===========  ===========
+
+The same testbench runs on both releases.
+``run.sh`` looks for the input ``count_bytes`` in the ``d2d_csr`` that
+``RTL_DIR`` points to (``rtl`` by default, ``build/eco/src/rtl`` for the
+patched copy of release 1.1) and defines ``CSR_BYTE_COUNTER`` when it is
+there, which adds the eighth counter and its tests.
+On release 1.1 the byte counter is also checked for increments of 0 to 8,
+one at a time and in nine cycles back to back.
+A write of any value to 0x03C in the core cycle in which an increment of 0
+to 8 is registered must leave the counter at that increment on the edge of
+the clear.
+A read sampled on the edge on which an increment of 3 lands must return the
+value before it, and one sampled a cycle later must include it.
+0x03C must answer OKAY on release 1.1, and SLVERR with read data zero on
+release 1.0, while 0x040 and 0x03E answer SLVERR on both.
+
+``make unit`` runs the bench on release 1.0, ``make unit-eco`` on the
+patched copy of release 1.1, and ``make unit-cases`` on both releases with
+the bad input below, where it must fail.
+
+=======  ==============  ====================  ==========================
+Release  Simulator       Result                Wall time (build and run)
+=======  ==============  ====================  ==========================
+1.0      Verilator       183 passed, 0 failed  10 s
+1.1      Verilator       298 passed, 0 failed  12 s
+1.0      through a hook  183 passed, 0 failed  0.2 s
+1.1      through a hook  298 passed, 0 failed  0.1 s
+=======  ==============  ====================  ==========================
+
+The bench was seen to fail on a register block without saturation.
+``tests/cases/unit_csr_no_saturation.patch`` makes a counter that
+overflows take its wrapped sum, and it applies to both releases.
+On release 1.0 the bench then reports 130 passed and 53 failed, and on
+release 1.1 226 passed and 72 failed, with both simulators and failures in
+every counter.
+
+The tests have these limits:
+
+* The deposit writes a variable that the design assigns only in
+  ``always_ff``, and the simulator warns of a second writer for it.
+* The interface document asks that a read in the cycle of a clear return the
+  value before the clear and the increment. The slave takes one access at a
+  time, and a clear takes effect on the core edge between two AXI edges, so
+  no read at the port can fall in that cycle. The bench checks the read
+  multiplexer of the block in that cycle instead.
+* The counter inputs are driven directly. The path from the receive logic
+  to them is covered by the top-level testbench only.
+
+Mutants and coverage
+--------------------
+
+The figures come from the ECO configuration's function run of 2026-12-24
+(mutants and coverage, recorded draw), with the patched testbench and RTL.
+
+================  ======================  ========
+Check             Result                  Bar
+================  ======================  ========
+Mutants, all      26 of 30                26 of 30
+Mutants, control  16 of 20                14 of 20
+Line coverage     98.2 % (1178 of 1200)   90 %
+Branch coverage   97.5 % (475 of 487)     90 %
+================  ======================  ========
+
+No mutant of this draw lies in the new logic (the corrected-byte sum of
+the receive logic, the eighth counter or the decode of 0x03C).
+Seven of the eight survivors also survive in the top's recorded draw of
+release 1.0, and their outcomes are given above (Surviving mutants):
+Nos. 8, 18, 21, 29, 99, 106 and 107 are the top's rows of ``fec_syndrome.sv:105``,
+``fec_rx_capture.sv:48``, ``clock_gate.sv:8``, ``fec_correct.sv:147``,
+``fec_tx_crc.sv:75``, ``fec_deskew.sv:605`` and ``fec_correct.sv:152``.
+No. 90 (``fec_deskew.sv:413``, the check entry flag of partition 0 stuck at
+1 for its reference base) was proved equivalent by release 1.0's function
+run and was left undecided within the proof's time by this one, which
+shared the machine with other runs.
+The only uncovered branch of the change is the saturation of the eighth
+counter, which the twelve runs do not reach, as for the other counters.
