@@ -30,6 +30,7 @@ echo "register block $csr, release $release"
   if [ -n "$define" ]; then
     echo "$define"
   fi
+  echo "+incdir+$here/../common"
   echo "$csr"
   echo "$here/tb_csr.sv"
 } > "$work/files.f"

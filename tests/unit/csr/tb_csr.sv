@@ -134,47 +134,7 @@ module tb;
     if (core_rst_n)
       cycle <= cycle + 1;
 
-  // axi master, driven and sampled at the falling core edge
-  task automatic axi_cycle();
-    do
-      @(negedge core_clk);
-    while (axi_clk_phase !== 1'b1);
-  endtask
-
-  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, output logic [1:0] response);
-    axi_cycle();
-    s_axi_awvalid = 1'b1;
-    s_axi_awaddr = address;
-    s_axi_wvalid = 1'b1;
-    s_axi_wdata = data;
-    s_axi_wstrb = 4'hF;
-    while (!(s_axi_awready && s_axi_wready))
-      axi_cycle();
-    @(negedge core_clk);
-    s_axi_awvalid = 1'b0;
-    s_axi_wvalid = 1'b0;
-    axi_cycle();
-    while (!s_axi_bvalid)
-      axi_cycle();
-    response = s_axi_bresp;
-    @(negedge core_clk);
-  endtask
-
-  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
-    axi_cycle();
-    s_axi_arvalid = 1'b1;
-    s_axi_araddr = address;
-    while (!s_axi_arready)
-      axi_cycle();
-    @(negedge core_clk);
-    s_axi_arvalid = 1'b0;
-    axi_cycle();
-    while (!s_axi_rvalid)
-      axi_cycle();
-    data = s_axi_rdata;
-    response = s_axi_rresp;
-    @(negedge core_clk);
-  endtask
+  `include "axi_master.svh"
 
   task automatic expect_read(input logic [11:0] address, input logic [31:0] value, input logic [1:0] response,
                              input string what);
@@ -188,7 +148,7 @@ module tb;
   task automatic expect_write(input logic [11:0] address, input logic [31:0] value, input logic [1:0] response,
                               input string what);
     logic [1:0] result;
-    axi_write(address, value, result);
+    axi_write(address, value, 4'hF, result);
     check(result === response, $sformatf("%s: write 0x%03h gave %0d, expected %0d", what, address, result, response));
   endtask
 
@@ -320,7 +280,7 @@ module tb;
     expect_read(CNT_BYTES_CORRECTED, start_value, OKAY, $sformatf("clear with +%0d: start", value));
 
     fork
-      axi_write(CNT_BYTES_CORRECTED, data, response);
+      axi_write(CNT_BYTES_CORRECTED, data, 4'hF, response);
       begin
         do
           @(negedge core_clk);

@@ -11,6 +11,7 @@ simulator=${SIM:-verilator}
 mkdir -p "$work"
 
 {
+  echo "+incdir+$here/../common"
   echo "$common/sram_sp256x128.sv"
   echo "$common/clock_gate.sv"
   echo "$common/reset_sync.sv"
