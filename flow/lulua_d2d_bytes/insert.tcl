@@ -1,14 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 
-read_db $start_db
-set ::clock_tree_built 1
-define_timing $lib_files [level_modes $sdc]
-source $platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
-set_wire_rc -clock -layer M5
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use $dont_use
+open_stage $start_db
 set report $build/reports/insert.rpt
 set block [ord::get_db_block]
 

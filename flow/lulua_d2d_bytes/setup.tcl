@@ -3,6 +3,20 @@ source [file dirname [info script]]/../lulua_d2d/setup.tcl
 # the released top's routed database before fill
 set start_db [expr {[info exists ::env(START_DB)] ? $::env(START_DB) : "build/lulua_d2d/eco.odb"}]
 
+# a database with both modes timed at both corners and the release's wire and layer settings
+proc open_stage {database} {
+  global lib_files sdc platform signal_layers clock_layers dont_use
+  read_db $database
+  set ::clock_tree_built 1
+  define_timing $lib_files [level_modes $sdc]
+  source $platform/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_dont_use $dont_use
+}
+
 # cells of the start database with their masters and places, and the status of each; the
 # new cells are the ones not in it
 proc released_cells {} {
