@@ -8,6 +8,7 @@ the flow's own timing unless the row names sign-off.
 Overflow counts gcell edges over the adjusted capacity after the repairs on
 global routes, and markers are those of the router's checker.
 Area is the standard cell area without taps and fill.
+E1 is the ECO of release 1.1 on the routed top of D10.
 Up to F8 and D4 the flow scripts of a run were not yet committed, and the
 commit is the one that the netlist and constraints came from.
 From F9 and D5 on, the netlist and constraints are those of the RTL freeze,
@@ -48,6 +49,9 @@ D7    lulua_d2d  final, GDS   55.2        0    0.1 (shift FF)   0         0     
 D8    lulua_d2d  final, GDS   45.0        0    7.0 (FF)         0         0        8,325.1       \-
 D9    lulua_d2d  final, GDS   48.7        0    5.4 (FF)         0         0        8,247.8       \-
 D10   lulua_d2d  final, GDS   56.3        0    7.4 (FF)         0         0        8,255.7       e29feaf
+                 (sign-off)
+E1    lulua_d2d  ECO, final,  11.2        0    3.3 (FF)         0         0        8,298.1       c437032
+                 GDS
                  (sign-off)
 ====  =========  ===========  ==========  ===  ===============  ========  =======  ============  =======
 
@@ -103,3 +107,6 @@ Notes on the runs:
 * C2: the clean build of release 1.0, commit 9b11463; all 17 steps passed,
   with ``SIGNOFF PASS`` at both levels under the release bars (see the
   clean build record).
+* E1: release 1.1, the corrected-byte counter added by ECO to the routed
+  top of D10 before fill, with 381 cells and no released cell moved,
+  resized or removed (see the release 1.1 ECO record).
