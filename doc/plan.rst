@@ -1067,3 +1067,7 @@ sites without moving or removing a released cell, and routed on every
 layer that it needs, so the ECO is not a metal-only one.
 The partitions and their views are untouched, and release 1.0 still builds
 from the same checkout.
+The 40 new registers are scan flops in runs of ten inside stretches of the
+top's chains 16 to 19 that are clocked by ``core_clk``, so those chains
+hold 3,607 and 3,608 registers in release 1.1 and need no new lockup
+latch.
