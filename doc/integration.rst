@@ -10,7 +10,53 @@ towards the fabric.
 These notes give what the chip needs beyond the interface document to
 place, supply, clock and time the block.
 Layout figures are those of the final layouts of runs F9 (partition) and
-D10 (top), as the layout runs table names them.
+D10 (top), as the layout runs table names them, except where the section
+Release 1.1 gives the figures of that release.
+
+Release 1.1
+===========
+
+Release 1.1 (tag ``v1.1``) is the release that is handed off.
+Its figures come from its clean build C3 of commit 0cd22f7 (see the clean
+builds record), whose build files the tag holds unchanged.
+It adds the counter ``CNT_BYTES_CORRECTED`` at 0x03C (Lulua-D2D interface,
+section Registers), where release 1.0 answered SLVERR, and changes no port,
+pin, outline, layer use, partition or other register.
+It was made as an all-layer ECO on the routed top of release 1.0 (layout
+run E1), since release 1.0 has no spare cells: 381 cells were added in free
+sites of the north strip, their nets routed on the top's signal layers (M2
+to M7), and the fill was placed again.
+No cell of release 1.0 was moved, resized or removed, and the partitions,
+their GDS and their views are those of release 1.0.
+Release 1.0 (commit 9b11463, tag ``v1.0``) still builds from the same
+checkout: ``make signoff`` builds both releases, ``make handoff`` writes
+the hand-off of release 1.1 and ``make handoff-1.0`` that of release 1.0.
+
+The figures below change with release 1.1.
+Every other figure in these notes holds for both releases and is given for
+release 1.0's runs F9 and D10.
+
+==========================================  ======================  ======================
+Figure                                      Release 1.0 (D10)       Release 1.1 (E1)
+==========================================  ======================  ======================
+Setup and hold slack, top (sign-off)        +72.2 ps (SS),          +35.3 ps (SS),
+                                            +5.2 ps (FF)            +3.8 ps (FF)
+Flat timing across both levels              +62.6 ps (SS),          +35.3 ps (SS),
+                                            +5.9 ps (FF)            +3.8 ps (FF)
+Largest ``core_clk`` arrival, skew (SS)     370.7 ps, 48.4 ps       370.8 ps, 48.5 ps
+Power of one bridge (sign-off)              367.8 mW                367.9 mW
+Static drop, VDD and VSS (sign-off)         1.65% and 1.24%         1.65% and 1.24%
+Standard cells of the top                   51,166                  51,547
+Registers in chains 16 to 19                3,597 and 3,598         3,607 and 3,608
+Shift cycles for one load                   3,598                   3,608
+==========================================  ======================  ======================
+
+The worst setup path of release 1.1 is the new counter's carry (from its
+increment register into bit 19), and its worst hold path, in the shift
+mode and in function at the fast corner, runs into the scan input of
+counter 6, whose clock leaf the new counter shares.
+The scan chains keep their inversion, since each took an even number of
+registers, and still need no lockup latch.
 
 Outline and layers
 ==================
@@ -547,9 +593,12 @@ The figures below rest on them and are therefore estimates.
 Hand-off views
 ==============
 
-``make handoff`` writes the bridge's own views from the final layout, one
-session a corner, collects every view under ``build/handoff/`` and lists
-each file with the run and commit that made it in ``MANIFEST.rst`` there.
+``make handoff`` writes the bridge's own views from the final layout of
+release 1.1 (the ECO's), one session a corner, collects every view under
+``build/handoff/`` and lists each file with the run and commit that made it
+in ``MANIFEST.rst`` there.
+``make handoff-1.0`` does the same from the final layout of release 1.0,
+under ``build/handoff_1.0/``.
 ``make handoff-check`` reads them back: the abstracts into a chip floorplan
 with two bridges, the GDS into KLayout, and each timing model, netlist and
 set of parasitics into OpenSTA.

@@ -157,3 +157,69 @@ Its partition sign-off took 18 minutes against 40 in C1, where it had
 shared the cores with the top's.
 Nothing was run again by hand, and the figures in the README come from
 this build.
+
+Build C3, commit 0cd22f7 (release 1.1)
+======================================
+
+C3 ran ``make signoff`` on a fresh clone of commit 0cd22f7 with an empty
+build folder.
+It rebuilt release 1.0, applied the patches of release 1.1 to copies of
+the RTL and testbench, synthesized the patched top, ran the ECO on the
+released top's routed database, and ran the sign-off command on the
+partition, the top of release 1.0 and the ECO configuration, each with
+its figures recorded, and every own check on both releases.
+It took 2 hours 55 minutes and passed all 32 steps.
+The two tops' runs went side by side at 7 cores each.
+
+.. code-block:: text
+
+   SIGNOFF PASS lulua_fec: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lulua_d2d: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS lulua_d2d_bytes: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+=================================  ======  =======  =============================================
+Step                               Result  Time     Figures
+=================================  ======  =======  =============================================
+views-fec                          pass    296 s    partition synthesized, laid out, 3 views
+final-top                          pass    523 s    top of release 1.0 laid out to GDS
+synth-eco                          pass    10 s     patched top, 29,313 cells
+final-eco                          pass    257 s    ECO (run E1), 381 cells added
+signoff-level-lulua_fec            pass    1662 s   ``SIGNOFF PASS``
+signoff-level-lulua_d2d            pass    6969 s   ``SIGNOFF PASS``, release 1.0
+signoff-level-lulua_d2d_bytes      pass    6106 s   ``SIGNOFF PASS``, release 1.1
+reset-xcheck, reset-xcheck-eco     pass    4 s      both levels, and the patched top
+reset-random, reset-random-eco     pass    225 s,   96 partition and 216 top runs, and 216 on
+                                           213 s    the patched top
+scan-shift-final, scan-shift-eco   pass    101 s,   20 chains each; the ECO's top chains hold
+                                           85 s     3,607 and 3,608 cells
+size-report                        pass    66 s     release 1.0
+handoff-1.0, handoff-check-1.0     pass    133 s,   release 1.0 views and read-back
+                                           272 s
+handoff, handoff-check             pass    118 s,   release 1.1 views from the ECO database and
+                                           259 s    read-back
+flat-timing, flat-timing-eco       pass    796 s,   +62.6 / +5.9 ps, and +35.3 / +3.8 ps
+                                           597 s
+clock-report, clock-report-eco     pass    400 s,   core_clk 370.7 ps skew 48.4 ps, and 370.8 ps
+                                           352 s    skew 48.5 ps (SS)
+area-checks, area-checks-eco       pass    47 s,    hold buffers 6.5 % of the top in both, SLVT
+                                           62 s     2.0 %
+ir-tsv-only, ir-tsv-only-eco       pass    1545 s,  65.00 % and 65.03 % VDD from the TSV field
+                                           1459 s   alone
+unit-eco, unit-cases               pass    3 s,     register block bench on release 1.1, and on
+                                           2 s      its bad input on both releases
+check-cases, handoff-cases,        pass    163 s,   every own check on its bad inputs
+layout-check-cases                         6 s,
+                                           904 s
+eco-sources                        pass    1 s      patches applied
+=================================  ======  =======  =============================================
+
+The final DEF files of release 1.0 equal those of C2 byte for byte, and
+the ECO's DEF those of the development build on which run E1 was made.
+The figures of the ECO configuration (see the release 1.1 ECO record)
+were recorded by this build into ``runs/signoff.csv``, and those of
+release 1.0 came out equal to its record.
+C3 recorded its figures, so it did not apply the release bars, which
+compare the figures with the record; a run under those bars against the
+new record was not made.
+Nothing was run again by hand, and the README's figures of release 1.1
+come from this build.

@@ -83,6 +83,42 @@ The worst setup path of release 1.1 is the counter's carry into bit 25,
 and the worst hold is an endpoint of the release
 (``u_fab_tx.g_beat[2].data[498]``), whose neighbourhood was rerouted.
 
+Sign-off
+========
+
+The ECO configuration ``lulua_d2d_bytes`` includes the top's locked limits
+unchanged, reads the patched RTL and testbench, the resynthesized netlist
+and the ECO's DEF and GDS, and keeps the ports, pin shapes, pin order,
+outline and placement of the released routed DEF.
+In clean build C3 its whole run passed, with no exception in its
+``[frozen]`` table:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   SIGNOFF PASS lulua_d2d_bytes: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+==========================================  ============  ============
+Figure (sign-off and own checks, C3)        Release 1.0   Release 1.1
+==========================================  ============  ============
+Setup slack, SS                             +72.2 ps      +35.3 ps
+Hold slack, FF (function and shift)         +5.2 ps       +3.8 ps
+Flat setup (SS) and hold (FF)               +62.6, +5.9   +35.3, +3.8
+Cells added, removed, resized, moved        \-            381, 0, 0, 0
+Nets rerouted                               \-            530
+Power                                       367.78 mW     367.86 mW
+Static drop, VDD and VSS                    1.65%, 1.24%  1.65%, 1.24%
+Mutants, recorded draw                      26/30, 16/20  26/30, 16/20
+==========================================  ============  ============
+
+The goals of the configuration all passed: cells moved 0 and removed 0
+(at most 0), cells added 381 (at most 585), one flit every 4 cycles in
+each direction and a NAK-to-replay figure of 6 (at most 8).
+The worst flat setup path runs from the new increment register into bit 19
+of the counter, and the worst hold path into the scan input of counter 6,
+on the clock leaf that the new counter shares.
+The drop is unchanged at the precision shown, since the ECO adds 0.08 mW.
+
 Trials
 ======
 

@@ -107,6 +107,9 @@ Notes on the runs:
 * C2: the clean build of release 1.0, commit 9b11463; all 17 steps passed,
   with ``SIGNOFF PASS`` at both levels under the release bars (see the
   clean build record).
+* C3: the clean build of release 1.1, commit 0cd22f7; all 32 steps passed,
+  with ``SIGNOFF PASS`` for the partition, the top of release 1.0 and the
+  ECO configuration (see the clean build record).
 * E1: release 1.1, the corrected-byte counter added by ECO to the routed
   top of D10 before fill, with 381 cells and no released cell moved,
   resized or removed (see the release 1.1 ECO record).

@@ -19,6 +19,26 @@ lulua_d2d,setup_slack_ns,0.072217
 lulua_d2d,synth_cells,29141
 lulua_d2d,timed_endpoints,67057
 lulua_d2d,wire_length_um,552172
+lulua_d2d_bytes,bench_codeword_interval,4
+lulua_d2d_bytes,bench_cycles,4798
+lulua_d2d_bytes,bench_flit_interval_rx,4
+lulua_d2d_bytes,bench_flit_interval_tx,4
+lulua_d2d_bytes,bench_nak_to_replay,6
+lulua_d2d_bytes,bench_power_from_ns,651
+lulua_d2d_bytes,bench_power_to_ns,4651
+lulua_d2d_bytes,cell_area_um2,8298.08
+lulua_d2d_bytes,core_area_um2,121774
+lulua_d2d_bytes,die_area_um2,123512
+lulua_d2d_bytes,excepted_endpoints,26
+lulua_d2d_bytes,exceptions,9
+lulua_d2d_bytes,hold_slack_ns,0.003811
+lulua_d2d_bytes,max_delays_ns,1
+lulua_d2d_bytes,period_ns,1
+lulua_d2d_bytes,power_mw,367.862
+lulua_d2d_bytes,setup_slack_ns,0.035325
+lulua_d2d_bytes,synth_cells,29313
+lulua_d2d_bytes,timed_endpoints,67217
+lulua_d2d_bytes,wire_length_um,557974
 lulua_fec,bench_codeword_interval,4
 lulua_fec,bench_cycles,4788
 lulua_fec,bench_flit_interval_rx,4
