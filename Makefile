@@ -3,8 +3,8 @@ include tools/tools.mk
 SHELL := /bin/bash
 BUILD := build
 
-.PHONY: all synth-fec synth-top synth-eco eco-sources insert-eco final-eco early-lulua_d2d_bytes floorplan-fec floorplan-top pdn-fec pdn-top place-fec place-top equiv-fec \
-  check-fec unit unit-eco unit-cases model test signoff early early-lulua_fec early-lulua_d2d FORCE
+.PHONY: all synth-fec synth-top bench-sources floorplan-fec floorplan-top pdn-fec pdn-top place-fec place-top equiv-fec \
+  check-fec unit unit-cases model test signoff early early-lulua_fec early-lulua_d2d FORCE
 .DELETE_ON_ERROR:
 
 all: place-fec
@@ -82,72 +82,20 @@ $(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.sha
 synth-fec: $(FEC_SYNTH)/synth.v
 synth-top: $(TOP_SYNTH)/synth.v
 
-# release 1.1, the corrected-byte counter, is an ECO on the released top: its RTL and
-# bench changes are patches, applied to copies of rtl/ and tb/
-ECO := lulua_d2d_bytes
-ECO_SRC := $(BUILD)/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_FILES := $(call design_files,designs/$(ECO).json)
-ECO_SYNTH := $(BUILD)/$(ECO)/synth
+# the bench of release 1.1 is tb/ with eco/tb.patch applied, both locked; the patch is
+# applied to a copy of tb/, which every bench run reads
+BENCH_SRC := $(BUILD)/bench
 
-$(ECO_SRC)/inputs.sha: FORCE
-	$(call stamp,$(ECO_PATCHES) $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/*.svh)),)
+$(BENCH_SRC)/inputs.sha: FORCE
+	$(call stamp,eco/tb.patch $(sort $(wildcard tb/*.sv tb/*.svh)),)
 
-$(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha
-	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
-	@cp -r rtl tb $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
+$(BENCH_SRC)/applied: $(BENCH_SRC)/inputs.sha
+	@rm -rf $(BENCH_SRC)/tb
+	@cp -r tb $(BENCH_SRC)/
+	@patch -s -d $(BENCH_SRC) -p1 < eco/tb.patch
 	@touch $@
 
-eco-sources: $(ECO_SRC)/applied
-
-# the patched RTL synthesized again, for the proofs and for the logic that the ECO copies
-$(ECO_SYNTH)/inputs.sha: $(ECO_SRC)/applied $(FEC_VIEW) FORCE
-	$(call stamp,$(ECO_FILES) $(FEC_VIEW) constraints/lulua_d2d.func.sdc tools/synth.tcl,$(SYNTH_SETTINGS))
-
-$(ECO_SYNTH)/synth.v: $(ECO_SYNTH)/inputs.sha
-	$(call synthesize,lulua_d2d,$(ECO_SYNTH),$(filter-out models/%,$(ECO_FILES)),constraints/lulua_d2d.func.sdc,lulua_fec,$(FEC_VIEW))
-
-synth-eco: $(ECO_SYNTH)/synth.v
-
-# the ECO's stages on the released top: new logic placed, scan stitched and globally
-# routed (insert), detailed routing and the last repairs (eco), then fill and the final
-# files as for release 1.0 (final)
-ECO_BUILD := $(BUILD)/$(ECO)
-ECO_START := $(BUILD)/lulua_d2d/eco.odb
-ECO_SETTINGS := BUILD=$(ECO_BUILD) NETLIST=$(ECO_SYNTH)/synth.v SDC=constraints/lulua_d2d.func.sdc \
-  FEC_LIB=$(FEC_VIEW) START_DB=$(ECO_START) CONE=$(ECO_BUILD)/cone.tcl
-ECO_LIBS := $(foreach vt,$(SYNTH_VT),$(wildcard $(KIT_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) $(SYNTH_MACRO_LIBS) \
-  $(FEC_VIEW)
-
-$(ECO_BUILD)/cone.tcl: $(ECO_SYNTH)/synth.v $(TOP_SYNTH)/synth.v flow/lulua_d2d_bytes/cone.py
-	python3 flow/lulua_d2d_bytes/cone.py --netlist $(ECO_SYNTH)/synth.v --release $(TOP_SYNTH)/synth.v \
-	  --lib $(ECO_LIBS) --out $@
-
-# $(call eco_stage,STAGE,INPUTS)
-define eco_stage
-$(ECO_BUILD)/$(1).sha: $(2) FORCE
-	$$(call stamp,$(2) flow/lulua_d2d_bytes/$(1).tcl flow/lulua_d2d_bytes/setup.tcl flow/lulua_d2d/setup.tcl \
-	  $$(wildcard flow/common/*.tcl) constraints/lulua_d2d.func.sdc,$$(LAYOUT_SETTINGS))
-
-$(ECO_BUILD)/$(1).odb: $(ECO_BUILD)/$(1).sha
-	$$(call layout,flow/lulua_d2d_bytes/$(1).tcl,$(ECO_BUILD)/logs/$(1).log,$$(ECO_SETTINGS))
-	@touch $$@
-endef
-
-$(eval $(call eco_stage,insert,$(ECO_START) $(ECO_BUILD)/cone.tcl))
-$(eval $(call eco_stage,eco,$(ECO_BUILD)/insert.odb))
-
-$(ECO_BUILD)/final.sha: $(ECO_BUILD)/eco.odb FORCE
-	$(call stamp,$(ECO_BUILD)/eco.odb flow/lulua_d2d/final.tcl flow/lulua_d2d/setup.tcl $(wildcard flow/common/*.tcl) \
-	  constraints/lulua_d2d.func.sdc,$(LAYOUT_SETTINGS))
-
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.sha
-	$(call layout,flow/lulua_d2d/final.tcl,$(ECO_BUILD)/logs/final.log,$(ECO_SETTINGS))
-	@touch $@
-
-insert-eco: $(ECO_BUILD)/insert.odb
-final-eco: $(ECO_BUILD)/final.odb
+bench-sources: $(BENCH_SRC)/applied
 
 # layout stages
 # each script runs from the project root, takes BUILD, NETLIST and SDC from
@@ -235,27 +183,20 @@ unit:
 	    BUILD_DIR=$(BUILD)/unit/$$(basename $$(dirname $$bench)) $$bench || status=1; \
 	done; exit $$status
 
-# the register block's bench on the patched RTL of release 1.1, and on each of its bad
-# inputs, where it must fail
-unit-eco: eco-sources
-	SIM=$(SIM_HOOK) RTL_DIR=$(ECO_SRC)/rtl WORK_DIR=$(BUILD)/unit/csr_eco tests/unit/csr/run.sh
-
+# the register block's bench on each of its bad inputs, where it must fail
 UNIT_CASES := $(wildcard tests/cases/unit_csr_*.patch)
 
-unit-cases: eco-sources
+unit-cases:
 	@status=0; \
 	for case in $(UNIT_CASES); do \
-	  for release in 1.0 1.1; do \
-	    work=$(BUILD)/unit/cases/$$(basename $$case .patch)_$$release; \
-	    rm -rf $$work; mkdir -p $$work; \
-	    if [ $$release = 1.0 ]; then cp -r rtl $$work/; else cp -r $(ECO_SRC)/rtl $$work/; fi; \
-	    patch -s -d $$work -p1 < $$case || { echo "FAIL $$case: does not apply to release $$release"; status=1; continue; }; \
-	    if SIM=$(SIM_HOOK) RTL_DIR=$$work/rtl WORK_DIR=$$work/run tests/unit/csr/run.sh > $$work/run.log 2>&1; then \
-	      echo "FAIL $$case: release $$release passed, the fault went unseen"; status=1; \
-	    else \
-	      echo "PASS $$case: release $$release $$(tail -n 1 $$work/run.log)"; \
-	    fi; \
-	  done; \
+	  work=$(BUILD)/unit/cases/$$(basename $$case .patch); \
+	  rm -rf $$work; mkdir -p $$work; cp -r rtl $$work/; \
+	  patch -s -d $$work -p1 < $$case || { echo "FAIL $$case: does not apply"; status=1; continue; }; \
+	  if SIM=$(SIM_HOOK) RTL_DIR=$$work/rtl WORK_DIR=$$work/run tests/unit/csr/run.sh > $$work/run.log 2>&1; then \
+	    echo "FAIL $$case: the bench passed, the fault went unseen"; status=1; \
+	  else \
+	    echo "PASS $$case: $$(tail -n 1 $$work/run.log)"; \
+	  fi; \
 	done; \
 	exit $$status
 
@@ -272,51 +213,33 @@ SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
 # cores of each level's run, for runs side by side
 SIGNOFF_JOBS_lulua_fec := 4
 SIGNOFF_JOBS_lulua_d2d := 6
-SIGNOFF_JOBS_lulua_d2d_bytes := 4
 
-signoff-function-%:
+signoff-function-%: bench-sources
 	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS_$*) --out $(BUILD)/signoff/$*.function
-
-# the ECO's configuration reads the patched copies; its coverage is judged in the whole run
-signoff-function-lulua_d2d_bytes: eco-sources
-	signoff run signoff/lulua_d2d_bytes.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS_lulua_d2d_bytes) \
-	  --out $(BUILD)/signoff/lulua_d2d_bytes.function
 
 early-lulua_fec: place-fec
 	signoff run signoff/lulua_fec.toml --early $(BUILD)/lulua_fec/place.def
 
 # the top's configuration reads the partition's views at every corner
-early-lulua_d2d: synth-top views-fec
+early-lulua_d2d: synth-top views-fec bench-sources
 	signoff run signoff/lulua_d2d.toml --early $(TOP_SYNTH)/synth.v
 
-# the ECO's constraints on the resynthesized netlist of release 1.1
-early-lulua_d2d_bytes: synth-eco views-fec
-	signoff run signoff/lulua_d2d_bytes.toml --early $(ECO_SYNTH)/synth.v
-
-early: early-lulua_fec early-lulua_d2d early-lulua_d2d_bytes
+early: early-lulua_fec early-lulua_d2d
 
 # the whole sign-off: both levels rebuilt to GDS, the command on each level
 # with its figures recorded, the project's own checks on the final layouts,
 # the hand-off views, and every own check on its bad inputs; steps run side
 # by side as they become ready, and the count of those that passed and failed
 # ends the output
-# release 1.1 adds the ECO's layout and sign-off, and the own checks on them, over the
-# partition of release 1.0
-ECO_SIGNOFF_STEPS := eco-sources synth-eco final-eco signoff-level-lulua_d2d_bytes reset-xcheck-eco \
-  reset-random-eco scan-shift-eco flat-timing-eco clock-report-eco area-checks-eco ir-tsv-only-eco \
-  unit-eco unit-cases
-
-SIGNOFF_STEPS := views-fec final-top signoff-level-lulua_fec signoff-level-lulua_d2d reset-xcheck \
-  reset-random scan-shift-final size-report handoff-1.0 handoff-check-1.0 flat-timing clock-report area-checks \
-  ir-tsv-only check-cases handoff-cases layout-check-cases $(ECO_SIGNOFF_STEPS) handoff handoff-check
+SIGNOFF_STEPS := bench-sources views-fec final-top signoff-level-lulua_fec signoff-level-lulua_d2d reset-xcheck \
+  reset-random scan-shift-final size-report flat-timing clock-report area-checks ir-tsv-only check-cases \
+  handoff-cases layout-check-cases unit unit-cases handoff handoff-check
 
 # cores of each level's whole run; a run records its figures, and with
 # RELEASE=1 it applies the release bars and compares its figures with the
 # record instead, since one run cannot do both
-# the two tops' runs go side by side, so each takes half the cores
 SIGNOFF_LEVEL_JOBS_lulua_fec := 12
-SIGNOFF_LEVEL_JOBS_lulua_d2d := 7
-SIGNOFF_LEVEL_JOBS_lulua_d2d_bytes := 7
+SIGNOFF_LEVEL_JOBS_lulua_d2d := 12
 
 signoff-level-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_LEVEL_JOBS_$*) $(if $(RELEASE),--release,--record)
@@ -326,42 +249,30 @@ scan-shift-final:
 	  SCAN_NETLIST_TOP=$(BUILD)/lulua_d2d/final.v
 
 step-final-top step-signoff-level-lulua_fec: step-views-fec
-step-scan-shift-final step-size-report step-handoff-1.0 step-check-cases: step-final-top
+step-scan-shift-final step-size-report step-handoff step-check-cases: step-final-top
 
 # the top's levels and power checks read the partition's own whole run
 step-signoff-level-lulua_d2d: step-final-top step-signoff-level-lulua_fec
-step-handoff-check-1.0: step-handoff-1.0
 step-handoff-check: step-handoff
-step-handoff-cases: step-handoff step-handoff-1.0
+step-handoff-cases: step-handoff
 step-flat-timing step-clock-report step-area-checks step-ir-tsv-only step-layout-check-cases: \
   step-signoff-level-lulua_fec step-signoff-level-lulua_d2d
 
-# the patches are applied once, before every step that reads the patched sources, and the
-# ECO starts from the released top's routed database; its run reads the partition's whole
-# run, as the top's does
-step-synth-eco step-reset-xcheck-eco step-reset-random-eco step-unit-eco step-unit-cases: step-eco-sources
-step-synth-eco: step-views-fec
-step-final-eco: step-synth-eco step-final-top
-step-scan-shift-eco step-handoff: step-final-eco
-step-signoff-level-lulua_d2d_bytes: step-final-eco step-signoff-level-lulua_fec
-step-flat-timing-eco step-clock-report-eco step-area-checks-eco step-ir-tsv-only-eco: \
-  step-signoff-level-lulua_fec step-signoff-level-lulua_d2d_bytes
+# the bench's patch is applied once, before every step that reads the patched bench
+step-views-fec step-signoff-level-lulua_fec step-signoff-level-lulua_d2d step-reset-xcheck step-reset-random: \
+  step-bench-sources
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
 
 # what CI runs: every step is tried, and the count of those that passed and
 # failed ends the output
-TEST_STEPS := eco-sources signoff-function-lulua_d2d signoff-function-lulua_fec signoff-function-lulua_d2d_bytes place-fec \
-  early-lulua_d2d early-lulua_d2d_bytes reset-random unit unit-eco unit-cases reset-xcheck equiv-fec early-lulua_fec \
-  check-fec scan-shift-fec
+TEST_STEPS := bench-sources signoff-function-lulua_d2d signoff-function-lulua_fec place-fec early-lulua_d2d \
+  reset-random unit unit-cases reset-xcheck equiv-fec early-lulua_fec check-fec scan-shift-fec
 
 step-equiv-fec step-early-lulua_fec step-check-fec step-scan-shift-fec: step-place-fec
-
-# the patched copies are made once, before the steps that read them, and the ECO's
-# synthesis waits for the partition's views that the top's early run builds
-step-signoff-function-lulua_d2d_bytes step-unit-eco step-unit-cases step-early-lulua_d2d_bytes: step-eco-sources
-step-early-lulua_d2d_bytes: step-early-lulua_d2d
+step-signoff-function-lulua_d2d step-signoff-function-lulua_fec step-early-lulua_d2d step-reset-random \
+  step-reset-xcheck: step-bench-sources
 
 test:
 	$(call run_steps,$(TEST_STEPS))

@@ -46,7 +46,7 @@
   ],
   "bench": {
     "top": "lulua_tb",
-    "files": ["tb/lulua_ref_pkg.sv", "tb/lulua_bench_pkg.sv", "tb/lulua_tb.sv"],
+    "files": ["build/bench/tb/lulua_ref_pkg.sv", "build/bench/tb/lulua_bench_pkg.sv", "build/bench/tb/lulua_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -66,7 +66,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "tb/lulua_ref_pkg.sv",
+  "model": "build/bench/tb/lulua_ref_pkg.sv",
   "macros": ["fakeram_256x128", "fakeregfile_64x64", "lulua_fec"],
   "platform": "asap7",
   "flow": {"config": null, "sdc": ["constraints/lulua_d2d.func.sdc"]},

@@ -41,9 +41,9 @@
       "rtl/d2d/d2d_link_tx.sv",
       "rtl/d2d/d2d_link_rx.sv",
       "rtl/d2d/lulua_d2d.sv",
-      "tb/lulua_ref_pkg.sv",
-      "tb/lulua_bench_pkg.sv",
-      "tb/lulua_tb.sv"
+      "build/bench/tb/lulua_ref_pkg.sv",
+      "build/bench/tb/lulua_bench_pkg.sv",
+      "build/bench/tb/lulua_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -64,7 +64,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "tb/lulua_ref_pkg.sv",
+  "model": "build/bench/tb/lulua_ref_pkg.sv",
   "macros": ["fakeregfile_64x64"],
   "platform": "asap7",
   "flow": {"config": null, "sdc": ["constraints/lulua_fec.func.sdc"]},

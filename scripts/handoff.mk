@@ -122,29 +122,7 @@ handoff-check:
 	done; \
 	exit $$status
 
-# the hand-off of release 1.1 is made from the ECO's database, with the untouched partition,
-# and release 1.0's from its own final layout; the views session writes beside the database
-# that it reads, so the ECO's layout is linked into a folder of its own to keep the views
-# out of the layout's folder
-ECO_LAYOUT ?= $(BUILD)/lulua_d2d_bytes
-ECO_VIEWS_BUILD := $(BUILD)/views_eco
-HANDOFF_1_0 := $(BUILD)/handoff_1.0
-# the ECO's layout run, as the layout runs table names it
-HANDOFF_RUN_ECO ?= E1
+# release 1.2's hand-off is made from both levels' final layouts
+.PHONY: handoff
 
-.PHONY: handoff handoff-1.0 handoff-check-1.0
-
-handoff:
-	@mkdir -p $(ECO_VIEWS_BUILD)
-	@for file in final.odb final.gds final.v parasitics; do \
-	  test -e $(ECO_LAYOUT)/$$file || { echo "handoff: no $(ECO_LAYOUT)/$$file"; exit 1; }; \
-	  ln -sfn $(abspath $(ECO_LAYOUT))/$$file $(ECO_VIEWS_BUILD)/$$file; \
-	done
-	$(MAKE) --no-print-directory handoff-folder HANDOFF=$(HANDOFF) TOP_LAYOUT=$(ECO_VIEWS_BUILD) TOP_FINAL_STEP= \
-	  HANDOFF_RUN_TOP=$(HANDOFF_RUN_ECO) HANDOFF_RELEASE=1.1
-
-handoff-1.0:
-	$(MAKE) --no-print-directory handoff-folder HANDOFF=$(HANDOFF_1_0)
-
-handoff-check-1.0:
-	$(MAKE) --no-print-directory handoff-check HANDOFF=$(HANDOFF_1_0)
+handoff: handoff-folder

@@ -120,18 +120,3 @@ pictures:
 	for level in lulua_fec lulua_d2d; do \
 	  STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/$$level/picture.tcl || exit 1; \
 	done
-	python3 flow/lulua_d2d_bytes/picture.py --def $(BUILD)/lulua_d2d_bytes/final.def \
-	  --released $(BUILD)/lulua_d2d_bytes/released.txt --lef $(BUILD)/lulua_fec/lulua_fec.lef \
-	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef --out runs/lulua_d2d_bytes.png
-
-# release 1.1: the same figures on the ECO's sign-off outputs, each over the untouched partition
-ECO_SIGNOFF ?= $(BUILD)/signoff/lulua_d2d_bytes
-ECO_LAYOUT_CHECKS_BUILD = $(BUILD)/checks2_eco
-ECO_LAYOUT_CHECKS = LAYOUT_CHECKS_BUILD=$(ECO_LAYOUT_CHECKS_BUILD) TOP_SIGNOFF=$(ECO_SIGNOFF) \
-  TOP_NETLIST_FINAL=$(ECO_SIGNOFF)/layout/final.v TOP_SPEF_FINAL='$(ECO_SIGNOFF)/parasitics/{corner}.spef' \
-  TOP_DEF_FINAL=$(ECO_SIGNOFF)/layout/final.def
-
-.PHONY: flat-timing-eco clock-report-eco area-checks-eco ir-tsv-only-eco
-
-flat-timing-eco clock-report-eco area-checks-eco ir-tsv-only-eco:
-	$(MAKE) --no-print-directory $(@:-eco=) $(ECO_LAYOUT_CHECKS)

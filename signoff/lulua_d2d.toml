@@ -60,3 +60,13 @@ reason = "AXI4-Lite protection attributes; every register answers whatever the a
 scheme = "static"
 from = ["test_mode"]
 reason = "set before a test starts and held for all of it"
+
+# release 1.2: at least 10% under release 1.1's 367.9 mW, each partition at its own run's power
+[[goal]]
+figure = "power_mw"
+max = 331
+
+# release 1.2: at most 5% over release 1.1's standard-cell area, spare cells included
+[[goal]]
+figure = "cell_area_um2"
+max = 8713

@@ -86,3 +86,8 @@ reason = "set before a test starts and held for all of it"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from the receive domain to the core domain, added by the stitch step; they are transparent on the low clock phase and hold the shifted bit for half a cycle"
+
+# release 1.2: at most 5% over release 1.1's standard-cell area, spare cells included
+[[goal]]
+figure = "cell_area_um2"
+max = 6459

@@ -36,7 +36,8 @@ module d2d_csr (
   input  logic        count_nak,
   input  logic        count_rewind,
   input  logic        count_retrain,
-  input  logic        count_state_loss
+  input  logic        count_state_loss,
+  input  logic [3:0]  count_bytes
 );
 
   localparam logic [9:0] WORD_CTRL = 10'h000;
@@ -46,7 +47,7 @@ module d2d_csr (
   localparam logic [9:0] WORD_LOCK = 10'h004;
   localparam logic [9:0] WORD_STATUS = 10'h005;
   localparam logic [9:0] WORD_COUNTER = 10'h008;
-  localparam int COUNTERS = 7;
+  localparam int COUNTERS = 8;
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -79,7 +80,8 @@ module d2d_csr (
   logic [15:0] replay_timer;
   logic [3:0]  loss_limit;
   logic [31:0] counter [COUNTERS];
-  logic [2:0]  increment [COUNTERS];
+  logic [2:0]  increment [COUNTERS - 1];
+  logic [3:0]  bytes_increment;
 
   function automatic logic mapped(input logic [11:0] address);
     logic [9:0] word;
@@ -242,8 +244,9 @@ module d2d_csr (
   // error counters
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      for (int i = 0; i < COUNTERS; i++)
+      for (int i = 0; i < COUNTERS - 1; i++)
         increment[i] <= 3'd0;
+      bytes_increment <= 4'd0;
     end else begin
       increment[0] <= count_corrected;
       increment[1] <= count_uncorrectable;
@@ -252,22 +255,31 @@ module d2d_csr (
       increment[4] <= {2'b00, count_rewind};
       increment[5] <= {2'b00, count_retrain};
       increment[6] <= {2'b00, count_state_loss};
+      bytes_increment <= count_bytes;
     end
   end
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic        clear;
+    logic [3:0]  step;
     logic [32:0] sum;
 
+    // the last counter takes corrected bytes, up to 8 a slot
+    if (i == COUNTERS - 1) begin : g_bytes
+      assign step = bytes_increment;
+    end else begin : g_codewords
+      assign step = {1'b0, increment[i]};
+    end
+
     assign clear = write_strobe && write_word == WORD_COUNTER + 10'(i);
-    assign sum = {1'b0, counter[i]} + {30'd0, increment[i]};
+    assign sum = {1'b0, counter[i]} + {29'd0, step};
 
     // an increment in the cycle of a clear is kept
     always_ff @(posedge core_clk) begin
       if (!core_rst_n)
         counter[i] <= '0;
       else if (clear)
-        counter[i] <= {29'd0, increment[i]};
+        counter[i] <= {28'd0, step};
       else if (sum[32])
         counter[i] <= 32'hFFFF_FFFF;
       else

@@ -29,7 +29,8 @@ module d2d_link_rx (
 
   output logic [2:0]   count_corrected,
   output logic [2:0]   count_uncorrectable,
-  output logic [2:0]   count_crc
+  output logic [2:0]   count_crc,
+  output logic [3:0]   count_bytes
 );
 
   typedef enum logic [1:0] {
@@ -67,6 +68,7 @@ module d2d_link_rx (
   logic [2:0]   corrected_sum;
   logic [2:0]   uncorrectable_sum;
   logic [2:0]   crc_sum;
+  logic [3:0]   bytes_sum;
 
   // input registers beside the partitions
   always_ff @(posedge clk) begin
@@ -210,11 +212,13 @@ module d2d_link_rx (
     corrected_sum = 3'd0;
     uncorrectable_sum = 3'd0;
     crc_sum = 3'd0;
+    bytes_sum = 4'd0;
     for (int m = 0; m < 4; m++) begin
       if (rx_data_phase && first[m] && !train[m]) begin
         corrected_sum = corrected_sum + {2'd0, status[m][1:0] != 2'd0};
         uncorrectable_sum = uncorrectable_sum + {2'd0, status[m][2]};
         crc_sum = crc_sum + {2'd0, status[m][3]};
+        bytes_sum = bytes_sum + {2'd0, status[m][1:0]};
       end
     end
   end
@@ -224,10 +228,12 @@ module d2d_link_rx (
       count_corrected <= 3'd0;
       count_uncorrectable <= 3'd0;
       count_crc <= 3'd0;
+      count_bytes <= 4'd0;
     end else begin
       count_corrected <= corrected_sum;
       count_uncorrectable <= uncorrectable_sum;
       count_crc <= crc_sum;
+      count_bytes <= bytes_sum;
     end
   end
 

@@ -103,6 +103,7 @@ module lulua_d2d (
   logic [2:0]   count_corrected;
   logic [2:0]   count_uncorrectable;
   logic [2:0]   count_crc;
+  logic [3:0]   count_bytes;
 
   logic [959:0] lk_tx_data;
   logic [3:0]   lk_tx_valid;
@@ -172,7 +173,8 @@ module lulua_d2d (
     .count_nak(nak_sent),
     .count_rewind(rewind_event),
     .count_retrain(retrain_event),
-    .count_state_loss(state_loss_event)
+    .count_state_loss(state_loss_event),
+    .count_bytes(count_bytes)
   );
 
   // link training
@@ -299,7 +301,8 @@ module lulua_d2d (
     .fab_rx_credit(fab_rx_credit),
     .count_corrected(count_corrected),
     .count_uncorrectable(count_uncorrectable),
-    .count_crc(count_crc)
+    .count_crc(count_crc),
+    .count_bytes(count_bytes)
   );
 
   // partitions
