@@ -3,6 +3,7 @@ module fec_correct #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             rd_valid,
   input  logic             rd_first,
   input  logic [255:0]     rd_data,
@@ -29,6 +30,8 @@ module fec_correct #(
   localparam int RESULT_CYCLE = 12 + 128 / SEARCH_WIDTH;
   localparam int STAGES = RESULT_CYCLE + 1;
   localparam int CRC_TAP = RESULT_CYCLE - 5;
+  localparam int LINES = 4;
+  localparam int LINE_STAGES = (STAGES - 2) / LINES + 1;
   localparam int GROUPS = 4;
   localparam int GROUP_BITS = 64;
   localparam logic [31:0] CRC_POLY = 32'h04C11DB7;
@@ -168,9 +171,10 @@ module fec_correct #(
   end
 
   // codeword delay line
-  logic [STAGES-1:0]        stage_valid;
-  logic [STAGES-1:0][1:0]   stage_index;
-  logic [STAGES-1:0][255:0] stage_data;
+  // the words of the first STAGES-1 cycles rotate over four lines, so a line's clock
+  // runs one cycle in four; the last stage is a plain register
+  logic [STAGES-1:0]      stage_valid;
+  logic [STAGES-1:0][1:0] stage_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -179,28 +183,73 @@ module fec_correct #(
       stage_valid <= {stage_valid[STAGES-2:0], rd_valid};
   end
 
-  // the kit's flip-flops have an inverted output only, so every other stage
-  // holds its word inverted and the line needs no inverters
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     stage_index <= {stage_index[STAGES-2:0], entry_index};
-    stage_data[0] <= entry_data;
-    for (int s = 1; s < STAGES; s++)
-      stage_data[s] <= ~stage_data[s-1];
+
+  // line select, one-hot
+  // it has no reset, because a line must move on in every cycle, reset or not, for the
+  // taps to find their words; any other value becomes one-hot at the next edge
+  logic [LINES-1:0] line_select;
+  logic             select_valid;
+
+  assign select_valid = $onehot(line_select);
+
+  always_ff @(posedge clk) begin
+    if (select_valid)
+      line_select <= {line_select[LINES-2:0], line_select[LINES-1]};
+    else
+      line_select <= LINES'(1);
   end
 
-  function automatic logic [255:0] stage_word(input logic [255:0] word, input int s);
-    return (s % 2 == 1) ? ~word : word;
+  // the kit's flip-flops have an inverted output only, so every other stage of a line
+  // holds its word inverted and the line needs no inverters
+  logic [LINES-1:0][LINE_STAGES-1:0][255:0] line_data;
+
+  for (genvar line = 0; line < LINES; line++) begin : g_line
+    logic line_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (line_select[line]),
+      .test_enable (scan_en),
+      .gclk        (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      line_data[line][0] <= entry_data;
+      for (int s = 1; s < LINE_STAGES; s++)
+        line_data[line][s] <= ~line_data[line][s-1];
+    end
+  end
+
+  // the word that entered delay + 1 edges ago, from the line that took it
+  function automatic logic [255:0] delayed_word(input logic [LINES-1:0] select,
+                                                input logic [LINES-1:0][LINE_STAGES-1:0][255:0] lines,
+                                                input int delay);
+    logic [255:0] word;
+    int           stage;
+    stage = delay / LINES;
+    word = '0;
+    for (int line = 0; line < LINES; line++) begin
+      if (select[(line + delay + 1) % LINES])
+        word = word | lines[line][stage];
+    end
+    return (stage % 2 == 1) ? ~word : word;
   endfunction
 
   logic [255:0] tap_word;
   logic [255:0] seed_word;
   logic [255:0] side_word;
+  logic [255:0] line_end_word;
   logic [255:0] last_word;
 
-  assign tap_word = stage_word(stage_data[CRC_TAP], CRC_TAP);
-  assign seed_word = stage_word(stage_data[CRC_TAP+1], CRC_TAP + 1);
-  assign side_word = stage_word(stage_data[STAGES-4], STAGES - 4);
-  assign last_word = stage_word(stage_data[STAGES-1], STAGES - 1);
+  assign tap_word = delayed_word(line_select, line_data, CRC_TAP);
+  assign seed_word = delayed_word(line_select, line_data, CRC_TAP + 1);
+  assign side_word = delayed_word(line_select, line_data, STAGES - 4);
+  assign line_end_word = delayed_word(line_select, line_data, STAGES - 2);
+
+  always_ff @(posedge clk)
+    last_word <= line_end_word;
 
   // crc of the received bytes 0 to 123 with the parity read as zero, which
   // leaves zero when the crc matches; final in the cycle after the result

@@ -236,6 +236,7 @@ module lulua_fec #(
   ) u_correct (
     .clk                (core_clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .rd_valid           (rd_valid),
     .rd_first           (rd_first),
     .rd_data            (rd_data),

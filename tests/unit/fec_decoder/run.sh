@@ -7,6 +7,7 @@ set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=${WORK_DIR:-$root/build/dec/unit}
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 top=tb_fec_decoder
 widths=(32 64)
 
@@ -28,7 +29,9 @@ $root/rtl/fec/fec_gf_pkg.sv
 $root/rtl/fec/fec_syndrome.sv
 $root/rtl/fec/fec_locator.sv
 $root/rtl/fec/fec_search.sv
+$root/rtl/common/clock_gate.sv
 $root/rtl/fec/fec_correct.sv
+-v $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v
 $here/tb_fec_decoder.sv
 LIST
 

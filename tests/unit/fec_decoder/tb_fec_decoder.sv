@@ -322,6 +322,7 @@ module tb_fec_decoder;
   ) u_correct (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (1'b0),
     .rd_valid           (rd_valid),
     .rd_first           (rd_first),
     .rd_data            (rd_data),
