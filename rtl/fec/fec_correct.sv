@@ -190,9 +190,16 @@ module fec_correct #(
   // it has no reset, because a line must move on in every cycle, reset or not, for the
   // taps to find their words; any other value becomes one-hot at the next edge
   logic [LINES-1:0] line_select;
+  logic [2:0]       select_count;
   logic             select_valid;
 
-  assign select_valid = $onehot(line_select);
+  always_comb begin
+    select_count = 3'd0;
+    for (int line = 0; line < LINES; line++)
+      select_count = select_count + 3'(line_select[line]);
+  end
+
+  assign select_valid = select_count == 3'd1;
 
   always_ff @(posedge clk) begin
     if (select_valid)
