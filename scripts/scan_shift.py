@@ -95,10 +95,10 @@ class Netlist:
             return nets[len(nets) - 1 - bit] if len(nets) > bit else None
         return nets[0] if nets else None
 
-    # every scan flop, and every flop with an asynchronous reset that a mux makes scannable
+    # every scan flop but the spares, and every flop with an asynchronous reset that a mux makes scannable
     def scan_cells(self):
-        return [name for name, (cell, _) in self.cells.items()
-                if cell.startswith("SDF") or cell.startswith("DFFASR") and f"{name}_scan_mux" in self.cells]
+        return [name for name, (cell, _) in self.cells.items() if not name.startswith("spare_")
+                and (cell.startswith("SDF") or cell.startswith("DFFASR") and f"{name}_scan_mux" in self.cells)]
 
 
 # a net and every net that plain buffers (hold buffers too) drive from it

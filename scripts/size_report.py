@@ -12,6 +12,7 @@ PARTITIONS = 4
 
 # instance name prefixes that the layout flow gives to the cells it adds
 ADDED_KINDS = [
+    ("spare cells", r"spare_", ""),
     ("tie cells, one a load", r".+_\d+$", r"TIE(HI|LO)"),
     ("port buffers", r"port_buffer_", ""),
     ("scan muxes and inverters", r".*_scan_(mux|en_n|inv)$", ""),
@@ -28,6 +29,7 @@ ADDED_KINDS = [
 def read_liberty(paths):
     outputs = defaultdict(set)
     kinds = {}
+    areas = {}
     for path in paths:
         opener = gzip.open if path.endswith(".gz") else open
         cell = pin = None
@@ -43,6 +45,8 @@ def read_liberty(paths):
                 match = re.match(r"(pin|bus)\s*\(\s*\"?([\w$]+)\"?\s*\)", stripped)
                 if match:
                     pin = match.group(2)
+                elif pin is None and re.match(r"area\s*:", stripped):
+                    areas[cell] = float(re.search(r":\s*\"?([\d.eE+-]+)", stripped).group(1))
                 elif pin and re.match(r"direction\s*:\s*\"?output", stripped):
                     outputs[cell].add(pin)
                 elif re.match(r"ff\s*\(", stripped):
@@ -54,7 +58,7 @@ def read_liberty(paths):
     for cell in outputs:
         if re.match(r"TIE(HI|LO)", cell):
             kinds[cell] = "tie"
-    return outputs, kinds
+    return outputs, kinds, areas
 
 
 def plain_name(name):
@@ -261,11 +265,13 @@ def standard(master):
     return re.search(r"_ASAP7_75t_(R|L|SL)$", master) is not None
 
 
-def layout_breakdown(synthesized, path, edit=None):
+def layout_breakdown(synthesized, path, areas, edit=None):
     components = read_def(path)
     if edit:
         components = edit(components)
     counts = Counter()
+    area = Counter()
+    spares = Counter()
     resized = Counter()
     gap = Counter()
     other = Counter()
@@ -292,13 +298,17 @@ def layout_breakdown(synthesized, path, edit=None):
                 kind = "other"
                 other[re.sub(r"\d+", "N", name)] += 1
         counts[kind] += 1
+        if standard(master):
+            area[kind] += areas.get(master, 0.0)
+        if kind == "spare cells":
+            spares["tie cells" if re.match(r"TIE(HI|LO)", master) else "gates and flops"] += 1
         if partition_bottom is not None and y is not None and y < partition_bottom and kind != "macros and partitions":
             gap[kind] += 1
     removed = Counter()
     for name, cell in synthesized.instances.items():
         if name not in seen and synthesized.kind[name] != "macro":
             removed[synthesized.kind[name]] += 1
-    return counts, resized, removed, gap, other
+    return counts, resized, removed, gap, other, area, spares
 
 
 def scan_twin(synthesized_master, master):
@@ -317,6 +327,7 @@ ORIGINS = [
     ("repair buffers and gates", ["electrical repair buffers", "setup repair buffers", "setup repair gates"]),
     ("hold buffers", ["hold buffers"]),
     ("clock tree buffers", ["clock tree buffers"]),
+    ("spare cells", ["spare cells"]),
     ("other", ["other"]),
 ]
 
@@ -373,7 +384,14 @@ def layout_report(level, synthesized, stages):
         if any(result[0][kind] for result in results):
             rows.append([f"added {kind}"] + [number(result[0][kind]) for result in results])
     cells = [sum(result[0][kind] for kind in SYNTHESIZED_ROWS + ADDED_ROWS) for result in results]
+    areas = [sum(result[5][kind] for kind in SYNTHESIZED_ROWS + ADDED_ROWS) for result in results]
     rows.append(["standard cells"] + [number(value) for value in cells])
+    rows.append(["standard-cell area, um2"] + [f"{value:,.1f}" for value in areas])
+    if any(result[0]["spare cells"] for result in results):
+        rows.append(["standard cells without spares"]
+                    + [number(value - result[0]["spare cells"]) for value, result in zip(cells, results)])
+        rows.append(["standard-cell area without spares, um2"]
+                    + [f"{value - result[5]['spare cells']:,.1f}" for value, result in zip(areas, results)])
     for kind in ("taps and end caps", "gap-row taps", "fill", "macros and partitions"):
         if any(result[0][kind] for result in results):
             rows.append([kind] + [number(result[0][kind]) for result in results])
@@ -385,6 +403,12 @@ def layout_report(level, synthesized, stages):
         if result[2]:
             parts = ", ".join(f"{kind} {number(count)}" for kind, count in sorted(result[2].items()))
             lines.append(f"{level} {name}: synthesized cells removed: {parts}")
+        if result[6]:
+            spares = sum(result[6].values())
+            lines.append(f"{level} {name}: {number(spares)} spare cells ({number(result[6]['gates and flops'])} gates "
+                         f"and flops, {number(result[6]['tie cells'])} tie cells), {result[5]['spare cells']:,.1f} um2, "
+                         f"{100.0 * spares / cells[names.index(name)]:.2f} % of the standard cells and "
+                         f"{100.0 * result[5]['spare cells'] / areas[names.index(name)]:.2f} % of their area")
         if result[4]:
             parts = ", ".join(f"{pattern} {count}" for pattern, count in result[4].most_common(8))
             lines.append(f"{level} {name}: other cells: {parts}")
@@ -414,7 +438,7 @@ def main():
         print("size_report: cannot run, missing " + ", ".join(missing or ["Liberty files"]))
         return 2
 
-    outputs, kinds = read_liberty(libraries)
+    outputs, kinds, areas = read_liberty(libraries)
     partition_ports, _ = read_netlist(options.fec_synth)
     blocks = {"lulua_fec": {port for port, direction in partition_ports.items() if direction == "output"}}
     for cell, pins in outputs.items():
@@ -439,7 +463,7 @@ def main():
             report.append(synthesized_report(f"{level} with its units kept apart",
                                              Synthesized(level, units, outputs, kinds, blocks)))
         edit = case["edit"] if case.get("case_level") == level else None
-        stages = [(stage, layout_breakdown(synthesized, layout, edit)) for stage, layout in layouts[level]]
+        stages = [(stage, layout_breakdown(synthesized, layout, areas, edit)) for stage, layout in layouts[level]]
         unaccounted += [(level, stage, result[4]) for stage, result in stages if result[4]]
         text, cells = layout_report(level, synthesized, stages)
         report.append(text)
@@ -465,7 +489,10 @@ def main():
 
     header = ["origin"] + [f"{level} {stage}" for level in ("lulua_fec", "lulua_d2d") for stage, _ in final[level]]
     rows = []
-    for origin, kinds_of_origin in ORIGINS + [("standard cells", SYNTHESIZED_ROWS + ADDED_ROWS)]:
+    totals = [("standard cells", SYNTHESIZED_ROWS + ADDED_ROWS)]
+    if any(counts["spare cells"] for level in final for _, counts in final[level]):
+        totals.append(("standard cells without spares", [kind for kind in totals[0][1] if kind != "spare cells"]))
+    for origin, kinds_of_origin in ORIGINS + totals:
         values = {level: [sum(counts[kind] for kind in kinds_of_origin) for _, counts in final[level]]
                   for level in ("lulua_fec", "lulua_d2d")}
         bridge = PARTITIONS * values["lulua_fec"][-1] + values["lulua_d2d"][-1]

@@ -184,12 +184,15 @@ proc clock_root {iterm} {
   return ""
 }
 
-# {inst scan_input scan_output clock_pin domain x y} of every scanned register
+# {inst scan_input scan_output clock_pin domain x y} of every scanned register; spare flops
+# stay out of the chains
 proc scan_elements {} {
   set elements {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^SDF} $master]} {
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    } elseif {[regexp {^SDF} $master]} {
       set input [$inst findITerm SI]
     } elseif {[regexp {^DFFASR} $master] && [scan_muxed $inst]} {
       set input [[[ord::get_db_block] findInst "[$inst getName]_scan_mux"] findITerm B1]

@@ -83,6 +83,9 @@ foreach net [[ord::get_db_block] getNets] {
 }
 report_line $report "buffers without loads removed: $removed"
 
+# spares, about 1 % of the final layout's 51,000 cells, twice as dense over the register block and link control
+report_line $report "spares: [add_spares 500 {u_csr.* u_link_tx.* u_link_rx.* u_train.*}]"
+
 # judged here, at global placement after repair
 estimate_parasitics -placement
 report_line $report [format "global placement: utilization %.1f %% of the strip, cells %s" [utilization [strip_area]] [master_counts]]

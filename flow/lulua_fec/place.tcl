@@ -10,12 +10,15 @@ global_placement -density 0.60 -routability_driven -timing_driven
 
 # scan chains, stitched by location
 set report $build/reports/place.rpt
-lassign [scan_stitch [bus_bits scan_in 0 3] [bus_bits scan_out 0 3] 2.16] lengths lockups
+lassign [scan_stitch [bus_bits scan_in 0 3] [bus_bits scan_out 0 3] 2.16 1] lengths lockups
 report_line $report "scan: chain lengths $lengths, $lockups lockup latches" new
 
 # scan_en gets its tree here, with the rest of the electrical repair
 set_max_fanout 24 [current_design]
 repair_design
+
+# spares, about 1 % of the final layout's 40,000 cells, twice as dense over the receive control
+report_line $report "spares: [add_spares 400 {u_deskew.* u_rx_capture.*} {u_deskew.history_q* u_deskew.rd_data*}]"
 
 # judged here, at global placement after repair
 estimate_parasitics -placement
