@@ -24,6 +24,9 @@ report_line $report "global route: [route_overflow $congestion], [scene_slacks]"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -skip_cell_moves
+
+# the slack left over buys power, as in the partition, and hold is mended after it
+repair_timing -recover_power 100 -setup_margin 20 -skip_cell_moves
 repair_timing -hold -hold_margin 0
 detailed_placement
 file delete $congestion

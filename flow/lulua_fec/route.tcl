@@ -25,6 +25,10 @@ report_line $report "global route: [route_overflow $congestion], [scene_slacks]"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
+
+# the slack left over buys power: cells on paths with room are made smaller or of a
+# higher threshold, keeping 20 ps in hand, and hold is mended after them
+repair_timing -recover_power 100 -setup_margin 20
 repair_timing -hold -hold_margin 5
 detailed_placement
 file delete $congestion
