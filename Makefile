@@ -233,7 +233,8 @@ early: early-lulua_fec early-lulua_d2d
 # ends the output
 SIGNOFF_STEPS := bench-sources views-fec final-top signoff-level-lulua_fec signoff-level-lulua_d2d reset-xcheck \
   reset-random scan-shift-final size-report flat-timing clock-report area-checks ir-tsv-only check-cases \
-  handoff-cases layout-check-cases unit unit-cases handoff handoff-check
+  handoff-cases layout-check-cases unit unit-cases handoff handoff-check footprint-check lockstep lockstep-cases \
+  power-breakdown power-breakdown-cases spare-map-cases
 
 # cores of each level's whole run; a run records its figures, and with
 # RELEASE=1 it applies the release bars and compares its figures with the
@@ -254,13 +255,16 @@ step-scan-shift-final step-size-report step-handoff step-check-cases: step-final
 # the top's levels and power checks read the partition's own whole run
 step-signoff-level-lulua_d2d: step-final-top step-signoff-level-lulua_fec
 step-handoff-check: step-handoff
+step-footprint-check: step-final-top
+step-power-breakdown: step-signoff-level-lulua_fec step-signoff-level-lulua_d2d
+step-power-breakdown-cases: step-signoff-level-lulua_fec
 step-handoff-cases: step-handoff
 step-flat-timing step-clock-report step-area-checks step-ir-tsv-only step-layout-check-cases: \
   step-signoff-level-lulua_fec step-signoff-level-lulua_d2d
 
 # the bench's patch is applied once, before every step that reads the patched bench
-step-views-fec step-signoff-level-lulua_fec step-signoff-level-lulua_d2d step-reset-xcheck step-reset-random: \
-  step-bench-sources
+step-views-fec step-signoff-level-lulua_fec step-signoff-level-lulua_d2d step-reset-xcheck step-reset-random \
+  step-lockstep step-lockstep-cases: step-bench-sources
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
@@ -268,11 +272,11 @@ signoff:
 # what CI runs: every step is tried, and the count of those that passed and
 # failed ends the output
 TEST_STEPS := bench-sources signoff-function-lulua_d2d signoff-function-lulua_fec place-fec early-lulua_d2d \
-  reset-random unit unit-cases reset-xcheck equiv-fec early-lulua_fec check-fec scan-shift-fec
+  reset-random unit unit-cases reset-xcheck equiv-fec early-lulua_fec check-fec scan-shift-fec lockstep lockstep-cases
 
 step-equiv-fec step-early-lulua_fec step-check-fec step-scan-shift-fec: step-place-fec
 step-signoff-function-lulua_d2d step-signoff-function-lulua_fec step-early-lulua_d2d step-reset-random \
-  step-reset-xcheck: step-bench-sources
+  step-reset-xcheck step-lockstep step-lockstep-cases: step-bench-sources
 
 test:
 	$(call run_steps,$(TEST_STEPS))
