@@ -372,7 +372,7 @@ module tb;
     expect_write(12'h018, 32'h0, 4'b1111, 2'b10, "unmapped write");
     expect_write(12'h00D, 32'h0, 4'b1111, 2'b10, "unaligned write");
     expect_read(12'h01C, 32'h0, 2'b10, "unmapped read");
-    expect_read(12'h03C, 32'h0, 2'b10, "read past the counters");
+    expect_read(12'h040, 32'h0, 2'b10, "read past the counters");
     expect_read(12'h006, 32'h0, 2'b10, "unaligned read");
     expect_read(12'h800, 32'h0, 2'b10, "high address");
     expect_read(12'h00C, 32'hAB34_0099, 2'b00, "REPLAY after errors");
