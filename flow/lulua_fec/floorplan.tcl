@@ -8,11 +8,9 @@ link_design $design
 read_sdc $sdc
 suppress_message PPL 70
 
-# size from the synthesized area and what scan will add, at 54 % utilization, square, on a
-# grid of whole sites and tracks across and of rows and tracks up; the repairs, the clock
-# tree and the hold buffers add 4.5 % of area by placement and 13 % by the final layout,
-# so the target holds halfway, at 8.7 % over the area with scan
-set target_utilization 0.54
+# the area with scan and repair, for the log; the repairs, the clock tree and the hold
+# buffers add 4.5 % of area by placement and 13 % by the final layout, so the estimate
+# holds halfway, at 8.7 % over the area with scan
 set repair_growth 0.087
 set synthesized 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -20,9 +18,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   set synthesized [expr {$synthesized + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set area [expr {($synthesized + [scan_area_growth]) * (1 + $repair_growth)}]
-set side [expr {sqrt($area / $target_utilization)}]
-set core_width [snap $side 0.432]
-set core_height [snap [expr {$area / $target_utilization / $core_width}] 2.16]
+
+# the outline was sized this way at RTL freeze, to 112.320 um square, and later releases keep
+# it, since the top and the chip place the partition by its pins
+set core_width 112.320
+set core_height 112.320
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
