@@ -13,6 +13,76 @@ Layout figures are those of the final layouts of runs F9 (partition) and
 D10 (top), as the layout runs table names them, except where the section
 Release 1.1 gives the figures of that release.
 
+Release 1.2
+===========
+
+Release 1.2 is in progress and not yet signed off; release 1.1 stays the
+release that is handed off until it is.
+It is a drop-in replacement for release 1.1 that draws less power: the
+function is the same cycle for cycle at every port of both levels, and the
+outline, every pin (name, layer, shape and place), the pin order and the
+places of the partitions and replay SRAMs are those of release 1.1.
+The latencies and the register map of these notes and of the interface
+document do not change.
+What changes is inside the blocks: the partition's codeword delay line is
+clock-gated (the plan, section RTL freeze), the repair steps give the
+slack left over to power, and both levels carry spare cells.
+
+Release 1.2 keeps release 1.1's footprint as two tables under
+``release/1.1/footprint``, written by ``scripts/footprint.py`` from the
+final DEFs of release 1.1's clean build C3 (commit 0cd22f7).
+They hold the die area, each pin's direction, use, layer, shapes,
+placement and status, the order of the pins along each edge, and the
+placement of the partitions and macros.
+``make footprint-check`` compares both levels' final DEFs with these
+tables and fails on any difference, and ``make check-cases`` shows it
+catching a pin moved by one M5 track and a partition moved by one
+placement site.
+The function is checked by running both releases' RTL in lockstep under
+every bench run (Lulua-D2D verification, section Lockstep comparison with
+release 1.1).
+
+Spare cells
+-----------
+
+Each level carries spare cells for metal-only ECOs, about 1% of its
+standard cells, added after scan stitching and before detailed placement.
+They come in clusters of two kinds, which alternate over a square grid:
+
+=========  ===============================================================
+Cluster    Cells
+=========  ===============================================================
+A          NAND2x1, NOR2x1, two INVx1, AOI21x1, OAI21x1, SDFHx1
+B          NAND2x1, NOR2x1, BUFx2, AOI22x1, OAI22x1, AO22x1, OA22x2
+=========  ===============================================================
+
+The kit has no two-input multiplexer, so AO22 and OA22 stand in for one.
+Each cluster has a TIELOx1 and a TIEHIx1, and every spare input is tied
+through them (NOR2, AOI21, AOI22 and AO22 high, the others low, so the
+spares leak least); the spare flops' data, scan and clock pins are tied
+low, and every output is open.
+The grid is twice as dense where the registers of the units likeliest to
+change sit: the receive control in the partition (``u_deskew`` without its
+data registers, and ``u_rx_capture``), and the register block and link
+control at the top (``u_csr``, ``u_link_tx``, ``u_link_rx``,
+``u_train``).
+Spare gates, tie cells and tie nets are dont_touch, which an ECO must clear
+on what it rewires; the spare flops are left free, because the clock tree
+builder stops at a dont_touch flop.
+Spares are named ``spare_<kind>_<n>`` and their ties ``spare_tie_<n>``.
+They stay out of the scan chains, and the size report counts them apart.
+``make spare-maps`` writes the map of every spare (name, master, place) of
+the final layouts to ``runs/spares_lulua_fec.tsv`` and
+``runs/spares_lulua_d2d.tsv``, and fails if a spare was removed, resized or
+lost its tie.
+
+=================  =======================  ======================  =====
+Level              Spares and tie cells     Area                    Run
+=================  =======================  ======================  =====
+``lulua_fec``      434 and 124              57.4 um2                F15
+``lulua_d2d``      518 and 148              68.5 um2                D14
+=================  =======================  ======================  =====
+
 Release 1.1
 ===========
 

@@ -1044,11 +1044,36 @@ from this RTL.
 A later change to the RTL needs a reason from a sign-off report, a review
 finding or a failing test, named in its commit and in the run records.
 
+Release 1.2 changes the RTL for power only, each change for a consumer
+that the power breakdown of release 1.1 names (Lulua-D2D power record,
+section Where the power goes in release 1.1).
+The codeword delay line of ``fec_correct`` drew 8.83 mW of each
+partition's 65.41 mW, since its 4,352 registers were loaded every cycle.
+Its first 16 stages now rotate over four lines of four stages, each line
+behind its own clock gate and loaded one cycle in four by a one-hot line
+select, and the taps at delays 11 to 15 take their word from the line
+that holds it.
+The line select has no reset, because the lines must advance in every
+cycle for the taps to stay right, and any other value becomes one-hot at
+the next edge.
+The gates take ``scan_en`` on their test pin, so shift clocks every line.
+Every output keeps its value in every cycle, which the lockstep
+comparison with release 1.1 checks (Lulua-D2D verification, section
+Lockstep comparison with release 1.1).
+
 Releases
 ========
 
 Release 1.0 is the frozen RTL above, laid out and signed off at both
 levels.
+
+Release 1.2 draws at least 10% less than release 1.1 and replaces it
+without any change at its ports: the same function cycle for cycle, the
+same outline and pins at both levels, and the partitions at the same
+places.
+Both levels are laid out again from the RTL of release 1.1 with the power
+changes above, and both carry spare cells for later metal-only ECOs
+(Lulua-D2D integration notes, section Release 1.2).
 
 Release 1.1 adds the counter ``CNT_BYTES_CORRECTED`` (Lulua-D2D interface,
 section Registers), which gives link margining the number of corrected

@@ -681,3 +681,55 @@ run and was left undecided within the proof's time by this one, which
 shared the machine with other runs.
 The only uncovered branch of the change is the saturation of the eighth
 counter, which the twelve runs do not reach, as for the other counters.
+
+Lockstep comparison with release 1.1
+====================================
+
+Release 1.2 must give the same value as release 1.1 on every output port
+of both levels, in every cycle of every bench run.
+Both releases are simulated together under the testbench of release 1.1
+(``tb/`` with ``eco/tb.patch``).
+``scripts/lockstep.py`` copies release 1.1's RTL from ``release/1.1`` with
+every module and package renamed, and writes a wrapper named ``lulua_d2d``
+in which release 1.2 drives the testbench while release 1.1 runs on the
+same inputs.
+The 19 outputs of the top and the 12 outputs of each partition instance
+(``u_fec0`` to ``u_fec3``, by hierarchical reference) are compared in four
+states with ``!==``, sampled just before every rising and falling edge of
+the five input clocks, and the port lists are read from the RTL.
+A run passes when the testbench passes and the comparison counts no
+mismatch over a nonzero number of comparisons.
+``make lockstep`` runs the twelve bench runs with their plusargs and time
+limit, and ``make lockstep-cases`` applies each bad input under
+``tests/cases/lockstep_*.patch`` to a copy of ``rtl/`` and must see the
+check fail.
+
+The cases hold ``fab_rx_data`` in ``d2d_link_rx`` while ``fab_rx_valid``
+will be low, and ``lk_rx_ready_slot`` in ``fec_deskew`` while
+``lk_rx_ready`` is low.
+The testbench passes on both, and the check reports them at the top's
+ports and at all four partitions' ports respectively in the skew and
+resets runs; the second case changes no top output.
+Only values at the sampling points are compared, so a pulse between two
+clock edges would be missed, and the comparison covers what the bench's
+runs drive, as the bench's own checks do.
+
+The results below are those of the RTL of commit e0aa77f (the clock-gated
+delay line).
+
+=====================  ============  ===========  ==========
+Run                    Comparisons   Mismatches   Result
+=====================  ============  ===========  ==========
+test=workload          3,214,593     0            pass
+test=nak               4,731,473     0            pass
+test=errors            9,566,193     0            pass
+test=skew              12,323,913    0            pass
+test=stall             8,298,553     0            pass
+test=axi               16,127,503    0            pass
+test=resets            3,594,148     0            pass
+test=loopback          791,873       0            pass
+test=random, seed 2    5,806,086     0            pass
+test=random, seed 8    5,618,419     0            pass
+test=random, seed 9    5,414,739     0            pass
+test=corners           5,396,783     0            pass
+=====================  ============  ===========  ==========

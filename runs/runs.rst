@@ -9,6 +9,8 @@ Overflow counts gcell edges over the adjusted capacity after the repairs on
 global routes, and markers are those of the router's checker.
 Area is the standard cell area without taps and fill.
 E1 is the ECO of release 1.1 on the routed top of D10.
+F10 to F14 and D11 on are release 1.2: the RTL of release 1.1 with the
+clock-gated delay line, laid out again at both levels.
 Up to F8 and D4 the flow scripts of a run were not yet committed, and the
 commit is the one that the netlist and constraints came from.
 From F9 and D5 on, the netlist and constraints are those of the RTL freeze,
@@ -53,6 +55,21 @@ D10   lulua_d2d  final, GDS   56.3        0    7.4 (FF)         0         0     
 E1    lulua_d2d  ECO, final,  11.2        0    3.3 (FF)         0         0        8,298.1       c437032
                  GDS
                  (sign-off)
+F10   lulua_fec  global       \-          \-   \-               1         \-       6,350.7       e0aa77f
+                 route
+F11   lulua_fec  final, GDS   65.2        0    1.5 (FF)         0         0        6,453.4       \-
+F12   lulua_fec  final, GDS,  92.9        0    7.5 (FF)         0         0        6,329.1       \-
+                 views
+F13   lulua_fec  final, GDS,  57.7        0    8.9 (shift FF)   0         0        6,343.2       \-
+                 views
+F14   lulua_fec  final, GDS,  56.5        0    2.3 (FF)         0         0        6,347.0       8ca5fb6
+                 views
+D11   lulua_d2d  final, GDS   11.7        0    4.6 (FF)         0         0        8,619.8       \-
+D12   lulua_d2d  final, GDS   19.8        0    5.3 (FF)         0         0        8,545.7       \-
+D13   lulua_d2d  final, GDS   42.7        0    4.6 (shift FF)   0         0        8,388.4       \-
+F15   lulua_fec  final, GDS,  86.2        0    5.2 (shift FF)   0         0        6,446.4       d99dc3d
+                 views
+D14   lulua_d2d  final, GDS   40.8        0    4.2 (FF)         0         0        8,366.8       d99dc3d
 ====  =========  ===========  ==========  ===  ===============  ========  =======  ============  =======
 
 Notes on the runs:
@@ -113,3 +130,26 @@ Notes on the runs:
 * E1: release 1.1, the corrected-byte counter added by ECO to the routed
   top of D10 before fill, with 381 cells and no released cell moved,
   resized or removed (see the release 1.1 ECO record).
+* F10: the clock-gated delay line at a placement density of 0.60; one
+  gcell edge stayed one track over after the repairs, so the flow did not
+  route it.
+* F11: density 0.58; routed, but with 2,295 more hold buffers, all on the
+  scan inputs of the delay lines, where the chains crossed between the
+  lines' gated trees (see the power record).
+* F12: density 0.60 again, with the chains stitched behind each clock gate
+  together; 59.45 mW (sign-off power only, see the power record).
+* F13: power recovery on global routes, and the spare cells; 59.11 mW.
+* F14: the line select without ``$onehot``, which sign-off's RTL reader
+  refuses, and spare flops kept out of the scan checks; its die had grown
+  to 115.776 x 116.640 um with the synthesized area, which the footprint
+  check refused.
+* F15: the core held at release 1.1's 112.320 um square; the candidate
+  partition of release 1.2, equal to release 1.1's footprint.
+* D11: the top of release 1.2 (release 1.1's RTL) laid out again with
+  spare cells, on F13's views.
+* D12: D11 with power recovery on global routes: 1,395 cells and 74 um2
+  fewer, setup +19.8 ps against +11.7.
+* D13: the top on F14's views; its die followed F14's partition and was
+  refused by the footprint check.
+* D14: the top on F15's views, equal to release 1.1's footprint; the
+  candidate top of release 1.2.
