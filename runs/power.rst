@@ -1,0 +1,115 @@
+=========================
+Power of release 1.2
+=========================
+
+Release 1.2 must draw at most 331 mW in sign-off's workload, 10% under the
+367.86 mW of release 1.1 (clean build C3, commit 0cd22f7), with the same
+function, ports, outline and pins.
+The full breakdown of release 1.1 by level, kind, unit, register group and
+buffer group is in ``runs/power_release_1.1.rst``, written by
+``scripts/power_breakdown.py`` from C3's sign-off folders; ``make
+power-breakdown`` writes the same tables for a new build.
+
+Where the power goes in release 1.1
+===================================
+
+=================================================== ============ ========== ========
+Kind (mW)                                           Partition    Top, own   Bridge
+=================================================== ============ ========== ========
+SRAM clock pins (1.345 pJ an edge of each pin)      21.52        21.52      107.6
+SRAM power assumed by the requirements              12.00        48.00      96.0
+Register clock pins (estimate from Liberty)         9.59         8.51       46.9
+Data registers                                      7.34         8.04       37.4
+Clock tree buffers and clock gates                  4.26         4.90       21.9
+Logic                                               5.81         2.22       25.5
+Repair and port buffers                             2.80         8.67       19.9
+Hold buffers                                        1.45         3.20       9.0
+Leakage and the rest                                0.64         1.16       3.7
+Total                                               65.41        106.22     367.86
+=================================================== ============ ========== ========
+
+The bridge column counts the partition four times.
+Over half of the bridge's power (203.6 mW) is in the SRAMs, and the design
+cannot lower it: every SRAM is enabled in over 95% of the workload's
+cycles (the deskew register files' read and write enables are high 98.9%
+and 99.4% of the time, the replay SRAMs' chip enable 95.7%), and the
+requirements' ``macro_mw`` is a fixed figure.
+What the design can change is the 164 mW of standard cells, 125 mW of it
+in the four partitions.
+
+The largest consumers that the design can change:
+
+* the codeword delay line of ``fec_correct``, 17 stages of 256 bits that
+  shift every cycle: 8.83 mW in each partition (35.3 mW in the bridge),
+  5.71 mW of it on clock pins, with its share of the clock tree;
+* the top's six 960-bit pipeline registers (``u_replay`` write, new and
+  sent data, ``u_link_tx`` slice data, ``u_link_rx`` slice and fabric data),
+  about 2 mW each, all loaded every cycle in the workload;
+* the top's buffers: 2,456 slew buffers between ``new_data`` and
+  ``sent_data`` (1.84 mW), 2,519 fabric input hold buffers ahead of the
+  gated beat registers (1.38 mW), 1,461 repair buffers on the replay SRAM
+  inputs (1.21 mW);
+* the receive capture hold buffers in each partition, 2,227 cells
+  (1.03 mW), which pad the PHY inputs to the receive clock's insertion;
+* the deskew history registers, 768 bits shifting every cycle
+  (1.58 mW in each partition), which the lane alignment reads at four
+  delays.
+
+Changes, estimates and outcomes
+===============================
+
+Each estimate was written before the run that tried the change.
+Outcomes are sign-off's ``power_mw`` of the partition (``--only power`` on
+the layout runs named, then the whole run).
+
+====  ==============================================  =====================  ===================  =======
+Try   Change                                          Estimate               Outcome              Run
+====  ==============================================  =====================  ===================  =======
+A1    delay line as four clock-gated lines, each      6.5 mW a partition,    5.96 mW a partition  F12
+      clocked one cycle in four, with 4:1 taps        26 mW in the bridge    (65.41 to 59.45),
+                                                                             23.8 mW in the bridge
+A2    power recovery on paths with slack (setup       0.5 mW a partition,    0.35 mW a partition  F13
+      margin 20 ps) ahead of hold repair, at both     0.7 mW at the top      (59.45 to 59.11,
+      levels; spare cells added                                              spares included)
+\-    the partition's core held at release 1.1's      none expected          0.66 mW more         F15
+      112.320 um square (footprint)                                          (59.77)
+====  ==============================================  =====================  ===================  =======
+
+A1 keeps the delay line's 4,096 registers of stages 0 to 15 but loads each
+only once in four cycles, and it halves the clock tree's leaf power under
+the four clock gates.
+The taps cost 256-bit 4:1 multiplexers at delays 11 and 15 (and a few bits
+at 12 and 13), which added 128 um2 in synthesis.
+Its first layout (F11) needed 2,295 more hold buffers, all on the scan
+inputs of the lines, where the chains crossed from one gated tree to
+another; stitching the chains behind each clock gate together (as at the
+top) removed them (F12).
+
+Where release 1.2 stands
+========================
+
+Sign-off's power check alone (``--only power``) on the candidate layouts
+of commit d99dc3d gives:
+
+=======================================  ==========  ===========  ======
+Figure (mW)                              Release     Release      Run
+                                         1.1 (C3)    1.2
+=======================================  ==========  ===========  ======
+Partition                                65.41       59.77        F15
+Top, own cells and replay SRAMs          106.22      105.86       D14
+Bridge (top's own and 4 partitions)      367.86      344.94
+=======================================  ==========  ===========  ======
+
+The run of the top's power check alone counts each partition by its
+Liberty view only, so the bridge figure adds the partition's own run,
+as the whole sign-off run does.
+The bridge draws 22.9 mW (6.2%) less than release 1.1, and the goal of
+331 mW is missed by 13.9 mW.
+The partition's fixed outline (F15) costs 0.66 mW against the larger die
+of F13, in buffers of the denser placement.
+
+The next changes, by the breakdown above and not yet tried: the top's
+pairs of 960-bit pipeline registers as two gated lines each, the deskew
+history registers, the receive capture hold buffers of each partition
+(2,227 cells that pad the PHY inputs to the receive clock's insertion),
+and the fabric input hold buffers of the top.
