@@ -98,9 +98,10 @@ sites of the north strip, their nets routed on the top's signal layers (M2
 to M7), and the fill was placed again.
 No cell of release 1.0 was moved, resized or removed, and the partitions,
 their GDS and their views are those of release 1.0.
-Release 1.0 (commit 9b11463, tag ``v1.0``) still builds from the same
-checkout: ``make signoff`` builds both releases, ``make handoff`` writes
-the hand-off of release 1.1 and ``make handoff-1.0`` that of release 1.0.
+Release 1.0 (commit 9b11463, tag ``v1.0``) still builds from release
+1.1's checkout (commit 0cd22f7): there ``make signoff`` builds both
+releases, ``make handoff`` writes the hand-off of release 1.1 and ``make
+handoff-1.0`` that of release 1.0.
 
 The figures below change with release 1.1.
 Every other figure in these notes holds for both releases and is given for
@@ -667,8 +668,8 @@ Hand-off views
 release 1.1 (the ECO's), one session a corner, collects every view under
 ``build/handoff/`` and lists each file with the run and commit that made it
 in ``MANIFEST.rst`` there.
-``make handoff-1.0`` does the same from the final layout of release 1.0,
-under ``build/handoff_1.0/``.
+At commit 0cd22f7, ``make handoff-1.0`` does the same from the final
+layout of release 1.0, under ``build/handoff_1.0/``.
 ``make handoff-check`` reads them back: the abstracts into a chip floorplan
 with two bridges, the GDS into KLayout, and each timing model, netlist and
 set of parasitics into OpenSTA.

@@ -621,9 +621,11 @@ value before it, and one sampled a cycle later must include it.
 0x03C must answer OKAY on release 1.1, and SLVERR with read data zero on
 release 1.0, while 0x040 and 0x03E answer SLVERR on both.
 
-``make unit`` runs the bench on release 1.0, ``make unit-eco`` on the
-patched copy of release 1.1, and ``make unit-cases`` on both releases with
-the bad input below, where it must fail.
+At commit 0cd22f7, ``make unit`` runs the bench on release 1.0, ``make
+unit-eco`` on the patched copy of release 1.1, and ``make unit-cases`` on
+both releases with the bad input below, where it must fail; in release
+1.2, ``make unit`` and ``make unit-cases`` run it on ``rtl/``, which holds
+release 1.1's register block.
 
 =======  ==============  ====================  ==========================
 Release  Simulator       Result                Wall time (build and run)
