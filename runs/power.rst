@@ -73,6 +73,10 @@ A2    power recovery on paths with slack (setup       0.5 mW a partition,    0.3
       levels; spare cells added                                              spares included)
 \-    the partition's core held at release 1.1's      none expected          0.66 mW more         F15
       112.320 um square (footprint)                                          (59.77)
+A3    hold padding with the kit's hold buffers        0.8 mW a partition,    (to be measured)     F16,
+      (HB1 to HB4xp67, RVT) instead of BUFx2 and      1.9 mW at the top,                          D15
+      BUFx4, at both levels, the top's fabric         5.1 mW in the bridge
+      input chains included
 ====  ==============================================  =====================  ===================  =======
 
 A1 keeps the delay line's 4,096 registers of stages 0 to 15 but loads each
