@@ -77,6 +77,10 @@ A3    hold padding with the kit's hold buffers        0.8 mW a partition,    (to
       (HB1 to HB4xp67, RVT) instead of BUFx2 and      1.9 mW at the top,                          D15
       BUFx4, at both levels, the top's fabric         5.1 mW in the bridge
       input chains included
+A4    deskew history words clock-gated by lane:       0.9 mW a partition,    (to be measured)     F17
+      while the link runs, a word of a lane is        3.6 mW in the bridge
+      clocked only below the lane's delay (48
+      clock gates of 16 registers)
 ====  ==============================================  =====================  ===================  =======
 
 A1 keeps the delay line's 4,096 registers of stages 0 to 15 but loads each
