@@ -81,6 +81,11 @@ A4    deskew history words clock-gated by lane:       0.9 mW a partition,    (to
       while the link runs, a word of a lane is        3.6 mW in the bridge
       clocked only below the lane's delay (48
       clock gates of 16 registers)
+A5    timing-driven global placement keeps none of    1.0 mW a partition,    (to be measured)     F18,
+      its own buffering under ideal clocks (3,684     1.0 mW at the top,                          D16
+      rebuffers in the partition, 4,930 at the        5 mW in the bridge
+      top); the repairs behind the clock tree add
+      what the real timing needs
 ====  ==============================================  =====================  ===================  =======
 
 A1 keeps the delay line's 4,096 registers of stages 0 to 15 but loads each
