@@ -79,16 +79,17 @@ foreach port [get_ports fab_tx_data*] {
   if {$path eq "" || [get_property $path slack] >= 0} {
     continue
   }
-  set count [expr {int(ceil((3.0 - [get_property $path slack]) / 12.0))}]
+  # a hold buffer HB4xp67 gives about 28 ps at the fast corner
+  set count [expr {int(ceil((3.0 - [get_property $path slack]) / 28.0))}]
   for {set step 0} {$step < $count} {incr step} {
     insert_buffer -load_pins [get_pins -of_objects $net -filter "direction == input"] \
-      -buffer_cell BUFx2_ASAP7_75t_R -buffer_name hold_fabric -net_name hold_fabric
+      -buffer_cell HB4xp67_ASAP7_75t_R -buffer_name hold_fabric -net_name hold_fabric
   }
   incr chained $count
 }
 report_line $report "fabric input delay: $chained buffers"
 
-repair_timing -hold -hold_margin 0 -verbose
+repair_hold -hold_margin 0 -verbose
 detailed_placement
 check_placement
 global_connect

@@ -25,7 +25,7 @@ if {![regexp {(setup|hold) -} $before]} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 0 -skip_cell_moves
-  repair_timing -hold -hold_margin 0
+  repair_hold -hold_margin 0
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1

@@ -27,7 +27,7 @@ repair_timing -setup -setup_margin 5 -skip_cell_moves
 
 # the slack left over buys power, as in the partition, and hold is mended after it
 repair_timing -recover_power 100 -setup_margin 20 -skip_cell_moves
-repair_timing -hold -hold_margin 0
+repair_hold -hold_margin 0
 detailed_placement
 file delete $congestion
 global_route -end_incremental -congestion_report_file $congestion

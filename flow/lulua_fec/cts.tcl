@@ -38,7 +38,7 @@ report_clock_skew >> $report
 
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_hold -hold_margin 10
 detailed_placement
 check_placement
 global_connect

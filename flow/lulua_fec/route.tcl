@@ -29,7 +29,7 @@ repair_timing -setup -setup_margin 5
 # the slack left over buys power: cells on paths with room are made smaller or of a
 # higher threshold, keeping 20 ps in hand, and hold is mended after them
 repair_timing -recover_power 100 -setup_margin 20
-repair_timing -hold -hold_margin 5
+repair_hold -hold_margin 5
 detailed_placement
 file delete $congestion
 global_route -end_incremental -congestion_report_file $congestion
