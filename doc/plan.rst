@@ -1057,6 +1057,19 @@ The line select has no reset, because the lines must advance in every
 cycle for the taps to stay right, and any other value becomes one-hot at
 the next edge.
 The gates take ``scan_en`` on their test pin, so shift clocks every line.
+
+The deskew history registers of ``fec_deskew`` drew 1.58 mW of each
+partition (768 registers, three words of each lane, loaded every cycle).
+While the link runs (states LOCKED and READ), a lane reads only the word at
+its own delay, so each of the 48 words now has a clock gate and is loaded
+only when the lane's delay is above the word's place, and always outside
+those states.
+The delays change only in the lock check, which lies outside them, and the
+search waits seven cycles after any restart before it reads the history,
+by which time every word has been loaded again; so every word that any
+logic reads holds the value that release 1.1 would hold.
+These gates also take ``scan_en`` on their test pin.
+
 Every output keeps its value in every cycle, which the lockstep
 comparison with release 1.1 checks (Lulua-D2D verification, section
 Lockstep comparison with release 1.1).

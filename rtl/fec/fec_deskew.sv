@@ -1,6 +1,7 @@
 module fec_deskew (
   input  logic         core_clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         rx_clock,
   input  logic         write_enable,
   input  logic [5:0]   write_address,
@@ -243,14 +244,32 @@ module fec_deskew (
 
   // last four words read on each lane
   // the sram output register holds the newest, so three more are kept here.
+  // while the link runs, a lane reads only the word at its own delay, so each word of
+  // the history has a clock gate and runs only below the lane's delay; the delays change
+  // only in the lock check, and the search waits seven cycles after any restart, by which
+  // time every word has been loaded again
   logic [15:0] window [16][4];
   logic [15:0] history_q [16][3];
+  logic [1:0]  lane_delay_q [16];
 
-  always_ff @(posedge core_clk) begin
-    for (int l = 0; l < 16; l++) begin
-      history_q[l][0] <= read_data[16 * l +: 16];
-      history_q[l][1] <= history_q[l][0];
-      history_q[l][2] <= history_q[l][1];
+  for (genvar l = 0; l < 16; l++) begin : g_history
+    for (genvar s = 0; s < 3; s++) begin : g_word
+      logic word_clk;
+
+      clock_gate u_gate (
+        .clk         (core_clk),
+        .enable      (!running || (lane_delay_q[l] > 2'(s))),
+        .test_enable (scan_en),
+        .gclk        (word_clk)
+      );
+
+      if (s == 0) begin : g_first
+        always_ff @(posedge word_clk)
+          history_q[l][s] <= read_data[16 * l +: 16];
+      end else begin : g_next
+        always_ff @(posedge word_clk)
+          history_q[l][s] <= history_q[l][s-1];
+      end
     end
   end
 
@@ -396,7 +415,6 @@ module fec_deskew (
   logic              group_valid_q;
   logic signed [6:0] group_spread;
   logic signed [5:0] module_high_q;
-  logic [1:0]        lane_delay_q [16];
   logic [5:0]        latest_base_q;
 
   assign check_lane = check_count_q[3:0];

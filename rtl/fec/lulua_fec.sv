@@ -153,6 +153,7 @@ module lulua_fec #(
   fec_deskew u_deskew (
     .core_clk           (core_clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .rx_clock           (rx_clock),
     .write_enable       (write_enable),
     .write_address      (write_address),

@@ -38,6 +38,7 @@ $here/tb_fec_rx.sv
 $root/rtl/fec/fec_rx_capture.sv
 $root/rtl/fec/fec_deskew.sv
 $root/rtl/common/clock_mux.sv
+$root/rtl/common/clock_gate.sv
 $root/rtl/common/reset_sync.sv
 $root/rtl/common/sync_bit.sv
 $root/rtl/common/sram_rf64x64.sv

@@ -67,6 +67,7 @@ module tb_fec_rx;
   fec_deskew u_deskew (
     .core_clk           (core_clk),
     .rst_n              (core_rst_n),
+    .scan_en            (1'b0),
     .rx_clock           (rx_clock),
     .write_enable       (write_enable),
     .write_address      (write_address),
