@@ -157,35 +157,35 @@ Registers
 Registers are 32 bits wide at byte addresses that are multiples of 4.
 Every register and counter is reset by ``core_rst_n`` and by nothing else.
 
-=======  ======================  ====  =============  ==============================================
-Offset   Name                    Type  Reset          Fields
-=======  ======================  ====  =============  ==============================================
-0x000    ``CTRL``                RW    0x0000_0000    [1] ``retrain``: writing 1 starts link training;
-                                                      reads 0
-0x004    ``LANE_EN_LO``          RW    0xFFFF_FFFF    [15:0] lanes of module 0, [31:16] module 1
-0x008    ``LANE_EN_HI``          RW    0xFFFF_FFFF    [15:0] lanes of module 2, [31:16] module 3
-0x00C    ``REPLAY``              RW    0x0200_0008    [7:0] ``limit``: counted rewinds of one flit
-                                                      allowed before retraining; [31:16] ``timer``:
-                                                      replay timer in core cycles
-0x010    ``LOCK``                RW    0x0000_0004    [3:0] ``loss_limit``: bad codewords in a row
-                                                      that lose a module's lock (0 acts as 1)
-0x014    ``STATUS``              RO    \-             [1:0] link state (0 ``train``, 1 ``aligned``,
-                                                      2 ``data_next``, 3 ``data``); [2] receive side
-                                                      in the data phase; [3] ``fab_link_up``;
-                                                      [7:4] module locked; [8] partner locked;
-                                                      [9] ``lanes_disabled``; [10] partner lost its
-                                                      replay state at the last training
-0x020    ``CNT_CORRECTED``       RC    0              codewords corrected
-0x024    ``CNT_UNCORRECTABLE``   RC    0              codewords uncorrectable
-0x028    ``CNT_CRC``             RC    0              codewords with a CRC error
-0x02C    ``CNT_NAK``             RC    0              NAKs sent
-0x030    ``CNT_REWIND``          RC    0              rewinds done, counted or not
-0x034    ``CNT_RETRAIN``         RC    0              entries to ``train`` after the first
-0x038    ``CNT_STATE_LOSS``      RC    0              trainings at which the partner had lost its
-                                                      replay state
-0x03C    ``CNT_BYTES_CORRECTED`` RC    0              bytes corrected by the decoders of all four
-                                                      modules (from release 1.1)
-=======  ======================  ====  =============  ==============================================
+=======  ========================  ====  =============  ==============================================
+Offset   Name                      Type  Reset          Fields
+=======  ========================  ====  =============  ==============================================
+0x000    ``CTRL``                  RW    0x0000_0000    [1] ``retrain``: writing 1 starts link training;
+                                                        reads 0
+0x004    ``LANE_EN_LO``            RW    0xFFFF_FFFF    [15:0] lanes of module 0, [31:16] module 1
+0x008    ``LANE_EN_HI``            RW    0xFFFF_FFFF    [15:0] lanes of module 2, [31:16] module 3
+0x00C    ``REPLAY``                RW    0x0200_0008    [7:0] ``limit``: counted rewinds of one flit
+                                                        allowed before retraining; [31:16] ``timer``:
+                                                        replay timer in core cycles
+0x010    ``LOCK``                  RW    0x0000_0004    [3:0] ``loss_limit``: bad codewords in a row
+                                                        that lose a module's lock (0 acts as 1)
+0x014    ``STATUS``                RO    \-             [1:0] link state (0 ``train``, 1 ``aligned``,
+                                                        2 ``data_next``, 3 ``data``); [2] receive side
+                                                        in the data phase; [3] ``fab_link_up``;
+                                                        [7:4] module locked; [8] partner locked;
+                                                        [9] ``lanes_disabled``; [10] partner lost its
+                                                        replay state at the last training
+0x020    ``CNT_CORRECTED``         RC    0              codewords corrected
+0x024    ``CNT_UNCORRECTABLE``     RC    0              codewords uncorrectable
+0x028    ``CNT_CRC``               RC    0              codewords with a CRC error
+0x02C    ``CNT_NAK``               RC    0              NAKs sent
+0x030    ``CNT_REWIND``            RC    0              rewinds done, counted or not
+0x034    ``CNT_RETRAIN``           RC    0              entries to ``train`` after the first
+0x038    ``CNT_STATE_LOSS``        RC    0              trainings at which the partner had lost its
+                                                        replay state
+0x03C    ``CNT_BYTES_CORRECTED``   RC    0              bytes corrected by the decoders of all four
+                                                        modules (from release 1.1)
+=======  ========================  ====  =============  ==============================================
 
 Counters are 32 bits and saturate.
 They count codewords of the data phase only.
