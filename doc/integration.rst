@@ -24,9 +24,11 @@ outline, every pin (name, layer, shape and place), the pin order and the
 places of the partitions and replay SRAMs are those of release 1.1.
 The latencies and the register map of these notes and of the interface
 document do not change.
-What changes is inside the blocks: the partition's codeword delay line is
-clock-gated (the plan, section RTL freeze), the repair steps give the
-slack left over to power, and both levels carry spare cells.
+What changes is inside the blocks: the partition's codeword delay line and
+deskew history are clock-gated (the plan, section RTL freeze), the repair
+steps give the slack left over to power, hold padding uses the kit's hold
+buffers (HB1xp67 to HB4xp67) instead of plain buffers, and both levels
+carry spare cells.
 
 Release 1.2 keeps release 1.1's footprint as two tables under
 ``release/1.1/footprint``, written by ``scripts/footprint.py`` from the

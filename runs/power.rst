@@ -62,31 +62,32 @@ Each estimate was written before the run that tried the change.
 Outcomes are sign-off's ``power_mw`` of the partition (``--only power`` on
 the layout runs named, then the whole run).
 
-====  ==============================================  =====================  ===================  =======
-Try   Change                                          Estimate               Outcome              Run
-====  ==============================================  =====================  ===================  =======
-A1    delay line as four clock-gated lines, each      6.5 mW a partition,    5.96 mW a partition  F12
+====  ==============================================  =====================  =======================  =======
+Try   Change                                          Estimate               Outcome                  Run
+====  ==============================================  =====================  =======================  =======
+A1    delay line as four clock-gated lines, each      6.5 mW a partition,    5.96 mW a partition      F12
       clocked one cycle in four, with 4:1 taps        26 mW in the bridge    (65.41 to 59.45),
                                                                              23.8 mW in the bridge
-A2    power recovery on paths with slack (setup       0.5 mW a partition,    0.35 mW a partition  F13
+A2    power recovery on paths with slack (setup       0.5 mW a partition,    0.35 mW a partition      F13
       margin 20 ps) ahead of hold repair, at both     0.7 mW at the top      (59.45 to 59.11,
       levels; spare cells added                                              spares included)
-\-    the partition's core held at release 1.1's      none expected          0.66 mW more         F15
+\-    the partition's core held at release 1.1's      none expected          0.66 mW more             F15
       112.320 um square (footprint)                                          (59.77)
-A3    hold padding with the kit's hold buffers        0.8 mW a partition,    (to be measured)     F16,
-      (HB1 to HB4xp67, RVT) instead of BUFx2 and      1.9 mW at the top,                          D15
-      BUFx4, at both levels, the top's fabric         5.1 mW in the bridge
-      input chains included
-A4    deskew history words clock-gated by lane:       0.9 mW a partition,    (to be measured)     F17
-      while the link runs, a word of a lane is        3.6 mW in the bridge
-      clocked only below the lane's delay (48
+A3    hold padding with the kit's hold buffers        0.8 mW a partition,    1.12 mW a partition      F16,
+      (HB1 to HB4xp67, RVT) instead of BUFx2 and      1.9 mW at the top,     (59.77 to 58.65),        D15
+      BUFx4, at both levels, the top's fabric         5.1 mW in the bridge   0.98 mW at the top
+      input chains included                                                  (105.86 to 104.88),
+                                                                             5.5 mW in the bridge
+A4    deskew history words clock-gated by lane:       0.9 mW a partition,    1.34 mW a partition      F17
+      while the link runs, a word of a lane is        3.6 mW in the bridge   (58.65 to 57.31),
+      clocked only below the lane's delay (48                                5.4 mW in the bridge
       clock gates of 16 registers)
-A5    timing-driven global placement keeps none of    1.0 mW a partition,    (to be measured)     F18,
-      its own buffering under ideal clocks (3,684     1.0 mW at the top,                          D16
-      rebuffers in the partition, 4,930 at the        5 mW in the bridge
-      top); the repairs behind the clock tree add
-      what the real timing needs
-====  ==============================================  =====================  ===================  =======
+A5    timing-driven global placement keeps none of    1.0 mW a partition,    0.09 mW a partition      F18,
+      its own buffering under ideal clocks (3,684     1.0 mW at the top,     (57.22); the top         D16
+      rebuffers in the partition, 4,930 at the        5 mW in the bridge     0.44 mW worse
+      top); the repairs behind the clock tree add                            (105.32) and setup
+      what the real timing needs                                             +6.3 ps: taken back
+====  ==============================================  =====================  =======================  =======
 
 A1 keeps the delay line's 4,096 registers of stages 0 to 15 but loads each
 only once in four cycles, and it halves the clock tree's leaf power under
@@ -97,6 +98,38 @@ Its first layout (F11) needed 2,295 more hold buffers, all on the scan
 inputs of the lines, where the chains crossed from one gated tree to
 another; stitching the chains behind each clock gate together (as at the
 top) removed them (F12).
+
+A3 found its cause in the path reports of F15: each PHY input reached its
+receive capture register through ten BUFx2 and BUFx4 cells, about 11 ps
+each at the fast corner, and the flow's cell list left out the kit's
+hold buffers with every other fractional-drive cell.
+An HB4xp67 gives about 2.3 times a BUFx2's delay for under a third of its
+internal energy a transition, in the area of a BUFx4.
+Hold repair now takes HB1xp67 to HB4xp67 (RVT) and the rest of the flow
+still leaves them out; the top's fabric input chains use HB4xp67 at about
+28 ps a step.
+
+A4 gates the 48 history words of ``fec_deskew`` (16 lanes, three words
+each) by the lane's delay while the link runs (the plan, section RTL
+freeze).
+A gated word still draws the power of its data pin when the word before it
+changes, so the saving is the clock pins of the words above each delay and
+the data pins of the words above the delay plus one.
+
+A5 removes the buffering that timing-driven global placement made under
+ideal clocks: 3,684 cells in the partition (F17) and 4,930 at the top (D15), most of
+them rebuffering the fanout of the transmit checksum, the Reed-Solomon
+encoder and the correction logic, whose data toggles every cycle.
+The repairs behind the clock tree add back only what the propagated clocks
+need.
+In the partition (F18) they did so by sizing up the drivers instead: the
+repair and port buffers fell from 3.28 to 2.58 mW, but the data registers
+and logic that now drive the fanout rose by 0.6 mW, and the slower paths
+to the partition's outputs cut the top's setup slack from +42.4 to
++7.3 ps (D17).
+At the top (D16) most buffers come from the repairs after placement
+anyway, and the run drew more.
+A5 is taken back at both levels.
 
 Where release 1.2 stands
 ========================

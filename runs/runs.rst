@@ -9,8 +9,9 @@ Overflow counts gcell edges over the adjusted capacity after the repairs on
 global routes, and markers are those of the router's checker.
 Area is the standard cell area without taps and fill.
 E1 is the ECO of release 1.1 on the routed top of D10.
-F10 to F14 and D11 on are release 1.2: the RTL of release 1.1 with the
-clock-gated delay line, laid out again at both levels.
+F10 on and D11 on are release 1.2: the RTL of release 1.1 with the
+clock-gated delay line (and from F17 on the clock-gated deskew history),
+laid out again at both levels.
 Up to F8 and D4 the flow scripts of a run were not yet committed, and the
 commit is the one that the netlist and constraints came from.
 From F9 and D5 on, the netlist and constraints are those of the RTL freeze,
@@ -70,6 +71,14 @@ D13   lulua_d2d  final, GDS   42.7        0    4.6 (shift FF)   0         0     
 F15   lulua_fec  final, GDS,  86.2        0    5.2 (shift FF)   0         0        6,446.4       d99dc3d
                  views
 D14   lulua_d2d  final, GDS   40.8        0    4.2 (FF)         0         0        8,366.8       d99dc3d
+F16   lulua_fec  final, GDS   59.3        0    4.9 (shift FF)   0         0        6,299.5       4c6305c
+F17   lulua_fec  final, GDS,  105.0       0    4.4 (shift FF)   0         0        6,232.5       4752179
+                 views
+D15   lulua_d2d  final, GDS   42.4        0    7.7 (FF)         0         0        8,219.1       4752179
+F18   lulua_fec  final, GDS,  66.5        0    7.2 (shift FF)   0         0        6,128.9       \-
+                 views
+D16   lulua_d2d  final, GDS   6.3         0    7.3 (FF)         0         0        8,296.0       \-
+D17   lulua_d2d  final, GDS   7.3         0    9.8 (FF)         0         0        8,272.2       \-
 ====  =========  ===========  ==========  ===  ===============  ========  =======  ============  =======
 
 Notes on the runs:
@@ -152,4 +161,17 @@ Notes on the runs:
 * D13: the top on F14's views; its die followed F14's partition and was
   refused by the footprint check.
 * D14: the top on F15's views, equal to release 1.1's footprint; the
-  candidate top of release 1.2.
+  candidate top of release 1.2 until D15.
+* F16: hold repair with the kit's hold buffers (attempt A3 of the power
+  record); 58.65 mW (sign-off power only).
+* F17: F16 with the deskew history words clock-gated by lane (A4);
+  57.31 mW; the partition of release 1.2.
+* D15: the top with the kit's hold buffers, on F17's views; 104.88 mW for
+  its own cells; the top of release 1.2.
+* F18: F17 with timing-driven global placement keeping none of its own
+  buffering (A5): 1,781 cells and 104 um2 fewer, but 57.22 mW, and its
+  slower port paths left the top 7 ps of setup slack (D17).
+* D16: D15's flow with A5 at the top too, on F18's views: setup +6.3 ps
+  and 105.32 mW, worse on both counts.
+* D17: D15's flow on F18's views: setup +7.3 ps.
+  A5 was taken back at both levels; release 1.2 is F17 and D15.
