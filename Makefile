@@ -64,6 +64,10 @@ FORCE:
 FEC_SYNTH := $(BUILD)/lulua_fec/synth
 TOP_SYNTH := $(BUILD)/lulua_d2d/synth
 FEC_VIEW := $(BUILD)/lulua_fec/views/lulua_fec.slow.lib
+# every view of the partition that the top's layout reads: the slow view, the fast and typical
+# twins that its timing takes from beside it, and the abstract
+FEC_VIEW_FILES := $(foreach corner,slow typical fast,$(BUILD)/lulua_fec/views/lulua_fec.$(corner).lib) \
+  $(BUILD)/lulua_fec/views/lulua_fec.lef
 
 $(FEC_SYNTH)/inputs.sha: FORCE
 	$(call stamp,$(FEC_FILES) constraints/lulua_fec.func.sdc tools/synth.tcl,$(SYNTH_SETTINGS))
@@ -119,9 +123,9 @@ endef
 $(eval $(call layout_stage,lulua_fec,floorplan,$(FEC_SYNTH)/synth.v,floorplan-fec,))
 $(eval $(call layout_stage,lulua_fec,pdn,$(BUILD)/lulua_fec/floorplan.odb,pdn-fec,))
 $(eval $(call layout_stage,lulua_fec,place,$(BUILD)/lulua_fec/pdn.odb,place-fec,))
-$(eval $(call layout_stage,lulua_d2d,floorplan,$(TOP_SYNTH)/synth.v,floorplan-top,$(TOP_LAYOUT_SETTINGS)))
-$(eval $(call layout_stage,lulua_d2d,pdn,$(BUILD)/lulua_d2d/floorplan.odb,pdn-top,$(TOP_LAYOUT_SETTINGS)))
-$(eval $(call layout_stage,lulua_d2d,place,$(BUILD)/lulua_d2d/pdn.odb,place-top,$(TOP_LAYOUT_SETTINGS)))
+$(eval $(call layout_stage,lulua_d2d,floorplan,$(TOP_SYNTH)/synth.v $(FEC_VIEW_FILES),floorplan-top,$(TOP_LAYOUT_SETTINGS)))
+$(eval $(call layout_stage,lulua_d2d,pdn,$(BUILD)/lulua_d2d/floorplan.odb $(FEC_VIEW_FILES),pdn-top,$(TOP_LAYOUT_SETTINGS)))
+$(eval $(call layout_stage,lulua_d2d,place,$(BUILD)/lulua_d2d/pdn.odb $(FEC_VIEW_FILES),place-top,$(TOP_LAYOUT_SETTINGS)))
 
 # clock tree, routing, the last repairs and the final layout
 .PHONY: cts-fec route-fec eco-fec final-fec views-fec
@@ -132,10 +136,10 @@ $(eval $(call layout_stage,lulua_fec,final,$(BUILD)/lulua_fec/eco.odb,final-fec,
 
 # the top's clock tree, routing, last repairs and final layout
 .PHONY: cts-top route-top eco-top final-top handoff
-$(eval $(call layout_stage,lulua_d2d,cts,$(BUILD)/lulua_d2d/place.odb,cts-top,$(TOP_LAYOUT_SETTINGS)))
-$(eval $(call layout_stage,lulua_d2d,route,$(BUILD)/lulua_d2d/cts.odb,route-top,$(TOP_LAYOUT_SETTINGS)))
-$(eval $(call layout_stage,lulua_d2d,eco,$(BUILD)/lulua_d2d/route.odb,eco-top,$(TOP_LAYOUT_SETTINGS)))
-$(eval $(call layout_stage,lulua_d2d,final,$(BUILD)/lulua_d2d/eco.odb,final-top,$(TOP_LAYOUT_SETTINGS)))
+$(eval $(call layout_stage,lulua_d2d,cts,$(BUILD)/lulua_d2d/place.odb $(FEC_VIEW_FILES),cts-top,$(TOP_LAYOUT_SETTINGS)))
+$(eval $(call layout_stage,lulua_d2d,route,$(BUILD)/lulua_d2d/cts.odb $(FEC_VIEW_FILES),route-top,$(TOP_LAYOUT_SETTINGS)))
+$(eval $(call layout_stage,lulua_d2d,eco,$(BUILD)/lulua_d2d/route.odb $(FEC_VIEW_FILES),eco-top,$(TOP_LAYOUT_SETTINGS)))
+$(eval $(call layout_stage,lulua_d2d,final,$(BUILD)/lulua_d2d/eco.odb $(FEC_VIEW_FILES),final-top,$(TOP_LAYOUT_SETTINGS)))
 
 # the partition's abstract and timing views, one corner a session
 FEC_VIEWS := $(BUILD)/lulua_fec/views
