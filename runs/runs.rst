@@ -79,6 +79,7 @@ F18   lulua_fec  final, GDS,  66.5        0    7.2 (shift FF)   0         0     
                  views
 D16   lulua_d2d  final, GDS   6.3         0    7.3 (FF)         0         0        8,296.0       \-
 D17   lulua_d2d  final, GDS   7.3         0    9.8 (FF)         0         0        8,272.2       \-
+D18   lulua_d2d  final, GDS   47.6        0    5.7 (FF)         0         0        8,211.9       e74fd05
 ====  =========  ===========  ==========  ===  ===============  ========  =======  ============  =======
 
 Notes on the runs:
@@ -166,12 +167,16 @@ Notes on the runs:
   record); 58.65 mW (sign-off power only).
 * F17: F16 with the deskew history words clock-gated by lane (A4);
   57.31 mW; the partition of release 1.2.
-* D15: the top with the kit's hold buffers, on F17's views; 104.88 mW for
-  its own cells; the top of release 1.2.
+* D15: the top with the kit's hold buffers, on F17's slow view and
+  abstract; 104.88 mW for its own cells.
+  Its fast view was still F15's, since the top's stages took only the
+  slow view as an input (mended in the Makefile, see D18).
 * F18: F17 with timing-driven global placement keeping none of its own
   buffering (A5): 1,781 cells and 104 um2 fewer, but 57.22 mW, and its
   slower port paths left the top 7 ps of setup slack (D17).
 * D16: D15's flow with A5 at the top too, on F18's views: setup +6.3 ps
   and 105.32 mW, worse on both counts.
 * D17: D15's flow on F18's views: setup +7.3 ps.
-  A5 was taken back at both levels; release 1.2 is F17 and D15.
+  A5 was taken back at both levels.
+* D18: D15's flow on all three of F17's views, after the top's stages took
+  every partition view as an input; the top of release 1.2, with F17.
