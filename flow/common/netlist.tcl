@@ -90,3 +90,27 @@ proc median {values} {
   set sorted [lsort -real $values]
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
+
+# the buffers and inverters of the tree that a port drives
+proc port_tree {port_name} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm $port_name] getNet]]
+  set cells {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![buffer_cell $inst] || [lsearch -exact $cells $inst] >= 0} {
+        continue
+      }
+      lappend cells $inst
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          lappend nets [$pin getNet]
+        }
+      }
+    }
+  }
+  return $cells
+}

@@ -13,10 +13,19 @@ set report $build/reports/cts.rpt
 set port_buffers [buffer_bare_ports BUFx4_ASAP7_75t_R {core_clk rx_clk}]
 set_dont_touch [get_cells port_buffer_*]
 
+# the scan-enable tree stays as placement built it: scan_en is a constant in both modes'
+# constraints, so the timer gives its nets no slew, and the setup repair below had cut the
+# tree's first inverter from INVx4 to INVx1, 0.48 ns of slew at the slow corner, which
+# sign-off's slew check found (run F17)
+set scan_enable_tree [port_tree scan_en]
+foreach inst $scan_enable_tree {
+  $inst setDoNotTouch 1
+}
+
 # the register files join the register tree after it is built, so that the tree
 # builder does not balance them on a macro tree of their own
 set detached [detach_clock_pins fakeregfile_64x64 {wclk rclk}]
-report_line $report "port buffers: $port_buffers, sram clock pins off the net: [llength $detached]" new
+report_line $report "port buffers: $port_buffers, sram clock pins off the net: [llength $detached], scan-enable tree: [llength $scan_enable_tree] cells kept" new
 
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40
