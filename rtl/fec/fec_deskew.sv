@@ -249,7 +249,9 @@ module fec_deskew (
   // only in the lock check, and the search waits seven cycles after any restart, by which
   // time every word has been loaded again
   logic [15:0] window [16][4];
-  logic [15:0] history_q [16][3];
+  // packed, since the gated words are written from 48 always blocks on their own clocks,
+  // which an unpacked array would make a memory with 48 write ports
+  logic [15:0][2:0][15:0] history_q;
   logic [1:0]  lane_delay_q [16];
 
   for (genvar l = 0; l < 16; l++) begin : g_history
