@@ -114,3 +114,25 @@ proc port_tree {port_name} {
   }
   return $cells
 }
+
+# the tree of a port that the constraints hold constant, repaired for slew and load with the
+# case analysis lifted, since the timer gives a constant net no slew; the tree is dont_touch
+# before and after, so that no timing repair resizes it unseen
+proc repair_constant_tree {port modes} {
+  foreach inst [port_tree $port] {
+    $inst setDoNotTouch 0
+  }
+  foreach {mode sdc} $modes {
+    set_mode $mode
+    unset_case_analysis [get_ports $port]
+  }
+  set_mode [lindex $modes 0]
+  # the margin covers the step from global routes to the extracted wires
+  repair_design -slew_margin 15
+  reread_constraints $modes
+  set tree [port_tree $port]
+  foreach inst $tree {
+    $inst setDoNotTouch 1
+  }
+  return [llength $tree]
+}

@@ -30,6 +30,8 @@ repair_timing -setup -setup_margin 5
 # higher threshold, keeping 20 ps in hand, and hold is mended after them
 repair_timing -recover_power 100 -setup_margin 20
 repair_hold -hold_margin 5
+# the scan-enable tree, kept since the clock tree stage, gets the routed wires' slews
+report_line $report "scan-enable tree: [repair_constant_tree scan_en [level_modes $sdc]] cells"
 detailed_placement
 file delete $congestion
 global_route -end_incremental -congestion_report_file $congestion
