@@ -80,6 +80,13 @@ F18   lulua_fec  final, GDS,  66.5        0    7.2 (shift FF)   0         0     
 D16   lulua_d2d  final, GDS   6.3         0    7.3 (FF)         0         0        8,296.0       \-
 D17   lulua_d2d  final, GDS   7.3         0    9.8 (FF)         0         0        8,272.2       \-
 D18   lulua_d2d  final, GDS   47.6        0    5.7 (FF)         0         0        8,211.9       e74fd05
+F19   lulua_fec  final, GDS,  85.5        0    8.4 (FF)         0         0        6,279.6       cc1050f
+                 views
+                 (sign-off)
+D19   lulua_d2d  final, GDS   32.9        0    5.8 (shift FF)   0         0        8,202.5       cc1050f
+F20   lulua_fec  final, GDS,  60.5        0    6.6 (FF)         0         0        6,257.1       9cc995a
+                 views
+D20   lulua_d2d  final, GDS   16.8        0    9.2 (FF)         0         0        8,200.8       9cc995a
 ====  =========  ===========  ==========  ===  ===============  ========  =======  ============  =======
 
 Notes on the runs:
@@ -179,4 +186,21 @@ Notes on the runs:
 * D17: D15's flow on F18's views: setup +7.3 ps.
   A5 was taken back at both levels.
 * D18: D15's flow on all three of F17's views, after the top's stages took
-  every partition view as an input; the top of release 1.2, with F17.
+  every partition view as an input.
+  Sign-off of F17 failed its slew check (11 pins of the scan-enable tree
+  at 0.477 ns against 0.32 ns at SS: the setup repair behind the clock tree
+  had cut the tree's first inverter to INVx1, unseen, since scan_en is a
+  constant in both modes' constraints), and the top's timing model missed
+  its own port timing by 2.01 ps at the fast corner (tolerance 2.0 ps).
+* F19: the scan-enable tree kept from the clock tree stage on; sign-off
+  then found 43 pins of a leaf at 0.355 ns, and its RTL check refused the
+  unpacked history array, which its reader made a memory.
+* D19: the top on F19's views; its timing model missed its own port timing
+  by up to 5.93 ps at ``s_axi_awaddr[5]`` to ``[8]`` (setup).
+* F20: the history packed, and the scan-enable tree repaired for slew on
+  global routes with scan_en's case analysis lifted; the partition of
+  release 1.2.
+* D20: the top on F20's views; the top of release 1.2.
+  Its timing model misses its own port timing by up to 2.73 ps at
+  ``s_axi_awaddr[5]`` to ``[8]`` (setup, model the later), against the
+  hand-off's tolerance of 2.0 ps (see the README, Open).
