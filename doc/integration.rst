@@ -81,8 +81,8 @@ lost its tie.
 =================  =======================  ======================  =====
 Level              Spares and tie cells     Area                    Run
 =================  =======================  ======================  =====
-``lulua_fec``      434 and 124              57.4 um2                F15
-``lulua_d2d``      518 and 148              68.5 um2                D14
+``lulua_fec``      392 and 112              51.8 um2                F20
+``lulua_d2d``      483 and 138              63.9 um2                D20
 =================  =======================  ======================  =====
 
 Release 1.1

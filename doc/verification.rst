@@ -717,7 +717,9 @@ clock edges would be missed, and the comparison covers what the bench's
 runs drive, as the bench's own checks do.
 
 The results below are those of the RTL of commit e0aa77f (the clock-gated
-delay line).
+delay line); the RTL of commit c3547e8 (with the clock-gated deskew history
+as well) gave the same comparison counts and no mismatch in every run, in
+the whole development run of release 1.2.
 
 =====================  ============  ===========  ==========
 Run                    Comparisons   Mismatches   Result

@@ -134,28 +134,37 @@ A5 is taken back at both levels.
 Where release 1.2 stands
 ========================
 
-Sign-off's power check alone (``--only power``) on the candidate layouts
-of commit d99dc3d gives:
+The whole sign-off of release 1.2 (development run of commit 9cc995a, layouts
+F20 and D20) gives:
 
 =======================================  ==========  ===========  ======
 Figure (mW)                              Release     Release      Run
                                          1.1 (C3)    1.2
 =======================================  ==========  ===========  ======
-Partition                                65.41       59.77        F15
-Top, own cells and replay SRAMs          106.22      105.86       D14
-Bridge (top's own and 4 partitions)      367.86      344.94
+Partition                                65.41       57.13        F20
+Top, own cells and replay SRAMs          106.22      104.75       D20
+Bridge (top's own and 4 partitions)      367.86      333.27       D20
 =======================================  ==========  ===========  ======
 
-The run of the top's power check alone counts each partition by its
-Liberty view only, so the bridge figure adds the partition's own run,
-as the whole sign-off run does.
-The bridge draws 22.9 mW (6.2%) less than release 1.1, and the goal of
-331 mW is missed by 13.9 mW.
-The partition's fixed outline (F15) costs 0.66 mW against the larger die
-of F13, in buffers of the denser placement.
+The bridge draws 34.6 mW (9.4%) less than release 1.1, and the goal of
+331 mW is missed by 2.3 mW; it stands open in ``signoff/pending``.
+F20 differs from F17 by the layout fixes that sign-off asked for (the
+scan-enable tree and the packed history array, see the layout runs), which
+moved its power from 57.31 to 57.13 mW.
+The breakdown of release 1.2 by the same rules as release 1.1's is in
+``runs/power_release_1.2.rst`` (``make power-breakdown`` on the same run).
 
-The next changes, by the breakdown above and not yet tried: the top's
-pairs of 960-bit pipeline registers as two gated lines each, the deskew
-history registers, the receive capture hold buffers of each partition
-(2,227 cells that pad the PHY inputs to the receive clock's insertion),
-and the fabric input hold buffers of the top.
+What limits the saving: 203.6 mW of the bridge's 333.3 mW is in the
+SRAMs' clock pins and the SRAM power that the requirements assume, and
+every SRAM is enabled in over 95% of the workload's cycles, so a clock gate
+on a macro would save under 2 mW; of the standard cells, most of what is
+left is in registers, logic and buffers on data that changes every cycle
+(the six 960-bit pipeline registers of the top, the partition's transmit
+and receive words), and registers behind a clock gate still draw the power
+of their data pins when their inputs change (2.4 mW in the top's
+transmit buffer).
+The candidates that remain and were not tried: smaller port buffers (about
+0.2 mW a partition by the Liberty of BUFx2 against BUFx4, but they change
+both levels' port timing), gating the replay SRAMs' clock with their chip
+enable (about 0.9 mW), and the top's static register block registers
+(about 0.4 mW).

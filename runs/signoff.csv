@@ -1,24 +1,24 @@
 name,figure,value
 lulua_d2d,bench_codeword_interval,4
-lulua_d2d,bench_cycles,4788
+lulua_d2d,bench_cycles,4798
 lulua_d2d,bench_flit_interval_rx,4
 lulua_d2d,bench_flit_interval_tx,4
 lulua_d2d,bench_nak_to_replay,6
 lulua_d2d,bench_power_from_ns,651
 lulua_d2d,bench_power_to_ns,4651
-lulua_d2d,cell_area_um2,8255.69
+lulua_d2d,cell_area_um2,8200.75
 lulua_d2d,core_area_um2,121774
 lulua_d2d,die_area_um2,123512
 lulua_d2d,excepted_endpoints,26
 lulua_d2d,exceptions,9
-lulua_d2d,hold_slack_ns,0.005184
+lulua_d2d,hold_slack_ns,0.008456
 lulua_d2d,max_delays_ns,1
 lulua_d2d,period_ns,1
-lulua_d2d,power_mw,367.785
-lulua_d2d,setup_slack_ns,0.072217
-lulua_d2d,synth_cells,29141
-lulua_d2d,timed_endpoints,67057
-lulua_d2d,wire_length_um,552172
+lulua_d2d,power_mw,333.271
+lulua_d2d,setup_slack_ns,0.016632
+lulua_d2d,synth_cells,29314
+lulua_d2d,timed_endpoints,67217
+lulua_d2d,wire_length_um,553414
 lulua_d2d_bytes,bench_codeword_interval,4
 lulua_d2d_bytes,bench_cycles,4798
 lulua_d2d_bytes,bench_flit_interval_rx,4
@@ -40,22 +40,22 @@ lulua_d2d_bytes,synth_cells,29313
 lulua_d2d_bytes,timed_endpoints,67217
 lulua_d2d_bytes,wire_length_um,557974
 lulua_fec,bench_codeword_interval,4
-lulua_fec,bench_cycles,4788
+lulua_fec,bench_cycles,4798
 lulua_fec,bench_flit_interval_rx,4
 lulua_fec,bench_flit_interval_tx,4
 lulua_fec,bench_nak_to_replay,6
 lulua_fec,bench_power_from_ns,651
 lulua_fec,bench_power_to_ns,4651
-lulua_fec,cell_area_um2,6151.3
+lulua_fec,cell_area_um2,6257.14
 lulua_fec,core_area_um2,12615.8
 lulua_fec,die_area_um2,13105.7
 lulua_fec,excepted_endpoints,28
 lulua_fec,exceptions,10
-lulua_fec,hold_slack_ns,0.004914
+lulua_fec,hold_slack_ns,0.006537
 lulua_fec,max_delays_ns,1
 lulua_fec,period_ns,1
-lulua_fec,power_mw,65.4101
-lulua_fec,setup_slack_ns,0.123606
-lulua_fec,synth_cells,32159
-lulua_fec,timed_endpoints,35693
-lulua_fec,wire_length_um,260336
+lulua_fec,power_mw,57.1306
+lulua_fec,setup_slack_ns,0.076144
+lulua_fec,synth_cells,33527
+lulua_fec,timed_endpoints,35813
+lulua_fec,wire_length_um,295673
