@@ -223,3 +223,13 @@ compare the figures with the record; a run under those bars against the
 new record was not made.
 Nothing was run again by hand, and the README's figures of release 1.1
 come from this build.
+
+Release 1.2
+===========
+
+No clean build of release 1.2 has been made yet.
+Its figures were recorded by the development run of commit 9cc995a
+(layouts F20 and D20, see the layout runs table and the README); a clean
+build under the release bars would fail the top on the open power goal,
+since the bars allow no open item, and on the hand-off, whose timing model
+misses the tolerance (see the README, Open).

@@ -62,3 +62,25 @@ The hold slack at the fast corner is under 5 ps in both modes; an edit of
 the routed layout can take it below 0.
 Sign-off times the partition alone, so its boundary paths against the top's
 tree are unchecked until the top is signed off.
+
+Release 1.2 (F20)
+=================
+
+Run F20 in the development run of commit 9cc995a (``make signoff``, which
+gave the partition ``--record``), after F17 and F19 had failed the slew
+and RTL checks (see the layout runs table), took 27 minutes:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 233 s
+   PASS  slack        39 of 39 items passed, 244 s
+   PASS  rtl          7 of 7 items passed, 533 s
+   PASS  power        4 of 4 items passed, 1306 s
+   PASS  mutants      2 of 2 items passed, 1401 s
+   PASS  ir           2 of 2 items passed, 1632 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS lulua_fec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup slack 76.1 ps, hold slack 6.5 ps, power 57.13 mW, drop 0.77%,
+6,257.1 um2 of standard cells, mutants 28 of 30 and 15 of 20 in control
+logic.

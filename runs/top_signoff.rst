@@ -134,3 +134,27 @@ analysis draws the whole partition's current.
 Mutants: 26 of 30 caught (bar 85 %), 14 of 20 in control logic (bar 70 %),
 one more proved equivalent; the survivors are listed in the verification
 document.
+
+Release 1.2 (D20)
+=================
+
+Run D20, on the partition F20, in the development run of commit 9cc995a
+(``make signoff``, which gave the top ``--record``), took 104 minutes:
+
+.. code-block:: text
+
+   PASS  power        7 of 7 items passed, 1483 s
+   PASS  mutants      2 of 2 items passed, 1489 s
+   PASS  electrical   13 of 13 items passed, 2411 s
+   PASS  slack        42 of 42 items passed, 2416 s
+   PASS  drc          3 of 3 items passed, 3621 s
+   PASS  ir           2 of 2 items passed, 5235 s
+   PASS  routing      6 of 6 items passed, 6199 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        5 of 6 items passed, 0 s
+           fail power_mw: 333.27 (at most 331) [open: ...]
+   SIGNOFF OPEN lulua_d2d (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup slack 16.6 ps, hold slack 8.5 ps, drop 1.44%, 8,200.8 um2 of
+standard cells, mutants 26 of 30 and 16 of 20 in control logic.
+The goal that stays open is the bridge's power (see the power record).
