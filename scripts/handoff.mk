@@ -26,20 +26,22 @@ $(TOP_VIEWS)/lulua_d2d.lef: $(TOP_VIEWS)/lulua_d2d.slow.lib
 # the model's port arcs against the bridge's own timing of its ports, at each corner
 PORT_TIMING = python3 scripts/port_timing.py --sdc constraints/lulua_d2d.func.sdc
 
-define compare_ports
-@status=0; for corner in $(TOP_CORNERS); do \
+# shell lines that compare each corner's model with the bridge's own port timing and
+# leave status at 1 on a difference
+define compare_ports_lines
+for corner in $(TOP_CORNERS); do \
   $(PORT_TIMING) --liberty $(TOP_VIEWS)/lulua_d2d.$$corner.lib --ports $(TOP_VIEWS)/lulua_d2d.$$corner.ports \
     > $(TOP_VIEWS)/port_timing.$$corner.log 2>&1; \
   result=$$?; tail -1 $(TOP_VIEWS)/port_timing.$$corner.log; \
   [ $$result -eq 0 ] || { grep -m 10 'DIFFER\|MISSING' $(TOP_VIEWS)/port_timing.$$corner.log; status=1; }; \
-done; exit $$status
+done
 endef
 
 port-timing: $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/lulua_d2d.$(corner).lib)
-	$(compare_ports)
+	@status=0; $(compare_ports_lines); exit $$status
 
+# the views alone; the hand-off's check compares their port timing
 views-top: $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/lulua_d2d.$(corner).lib) $(TOP_VIEWS)/lulua_d2d.lef
-	$(compare_ports)
 
 # every case must make its check find the fault: the comparison names the port, and the
 # floorplan read-back fails the check that the case breaks
@@ -106,6 +108,8 @@ handoff-folder: $(TOP_FINAL_STEP) views-fec views-top
 handoff-check:
 	@mkdir -p $(HANDOFF_CHECK)
 	@status=0; \
+	echo "== timing models against the bridge's own port timing"; \
+	$(compare_ports_lines); \
 	echo "== abstracts into a chip floorplan"; \
 	$(call layout,scripts/handoff_readback.tcl,$(HANDOFF_CHECK)/floorplan.log,HANDOFF=$(HANDOFF)) || status=1; \
 	grep -E '^(PASS|FAIL|[0-9]+ passed)' $(HANDOFF_CHECK)/floorplan.log; \
