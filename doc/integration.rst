@@ -667,12 +667,16 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the bridge's own views from the final layout of
-release 1.1 (the ECO's), one session a corner, collects every view under
+release 1.2, one session a corner, collects every view under
 ``build/handoff/`` and lists each file with the run and commit that made it
 in ``MANIFEST.rst`` there.
-At commit 0cd22f7, ``make handoff-1.0`` does the same from the final
-layout of release 1.0, under ``build/handoff_1.0/``.
-``make handoff-check`` reads them back: the abstracts into a chip floorplan
+At commit 0cd22f7, ``make handoff`` does the same from the final layout of
+release 1.1 (the ECO's) and ``make handoff-1.0`` from that of release 1.0,
+under ``build/handoff_1.0/``.
+``make handoff-check`` compares each corner's model of the bridge with the
+bridge's own timing of its ports (within 2.0 ps; release 1.2's models ask
+up to 2.73 ps more setup at ``s_axi_awaddr[5]`` to ``[8]``, a listed miss)
+and reads the views back: the abstracts into a chip floorplan
 with two bridges, the GDS into KLayout, and each timing model, netlist and
 set of parasitics into OpenSTA.
 
