@@ -87,6 +87,11 @@ A5    timing-driven global placement keeps none of    1.0 mW a partition,    0.0
       rebuffers in the partition, 4,930 at the        5 mW in the bridge     0.44 mW worse
       top); the repairs behind the clock tree add                            (105.32) and setup
       what the real timing needs                                             +6.3 ps: taken back
+A6    clock gates wherever registers or SRAMs hold    0.5 mW a partition,    not yet run
+      behind an enable: synthesis turns each enable   1.0 mW at the top,
+      of 4 register bits or more into a clock gate    3.0 mW in the bridge
+      (test enable on scan_en), and each SRAM clock
+      pin is gated by its enable
 ====  ==============================================  =====================  =======================  =======
 
 A1 keeps the delay line's 4,096 registers of stages 0 to 15 but loads each
@@ -130,6 +135,26 @@ to the partition's outputs cut the top's setup slack from +42.4 to
 At the top (D16) most buffers come from the repairs after placement
 anyway, and the run drew more.
 A5 is taken back at both levels.
+
+A6 takes two places that the breakdown of release 1.2 leaves: the
+registers whose enables synthesis keeps as a multiplexer, and the SRAMs,
+whose Liberty charges 1.345 pJ for each clock edge whether the SRAM is
+enabled or not.
+A trial synthesis with clock gating found 705 register bits behind 90
+gates in the partition and 326 bits behind 62 gates at the top (sets of
+4 bits or more).
+At about 1.1 uW a register clock pin and 0.3 uW of leaf wire at 1 GHz
+(TT), with the enables taken as low in 80% of the cycles, and about
+4 uW for each gate's own clock pin, that is about 0.35 mW a partition
+and 0.15 mW at the top.
+The replay SRAMs' chip enable is low in 4.3% of the workload's cycles,
+which gates 0.93 mW of their clock pins, and the deskew register files'
+enables are low in 1.1% (read) and 0.6% (write) of the cycles, 0.18 mW a
+partition; less the gates' own clock pins, about 0.85 mW at the top and
+0.14 mW a partition.
+A gated SRAM holds its read data where the ungated model returns an
+unknown word or its old one, and no read data is used in a cycle after
+its enable was low, so the ports do not change.
 
 Where release 1.2 stands
 ========================
