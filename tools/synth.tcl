@@ -31,6 +31,10 @@ read_rtl -top $top $env(SYNTH_FILES)
 
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
+# every enable of 4 register bits or more becomes a clock gate (the power record, attempt
+# 6); the layout joins the gates' test enables to scan_en
+set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 4
+
 synthesize -stages $out/stages
 report_results
 report_results > $out/results.txt
