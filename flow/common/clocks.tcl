@@ -41,7 +41,8 @@ proc clock_leaf_nets {root} {
 }
 
 # macro clock pins leave the net before the tree is built and join the nearest leaf
-# of the register tree afterwards: {iterm root_net ...}
+# of the register tree afterwards: {iterm root_net ...}; where a clock gate of its own
+# drives the pin, the gate's clock pin goes instead
 proc detach_clock_pins {masters pins} {
   set detached {}
   foreach master $masters {
@@ -50,6 +51,10 @@ proc detach_clock_pins {masters pins} {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
           continue
+        }
+        set driver [net_driver [$iterm getNet]]
+        if {[lindex $driver 0] eq "pin" && [regexp {^ICG} [[[lindex $driver 1] getInst] getMaster] getName]]} {
+          set iterm [[[lindex $driver 1] getInst] findITerm CLK]
         }
         lappend detached [list $iterm [$iterm getNet]]
         $iterm disconnect

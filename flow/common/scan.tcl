@@ -137,6 +137,34 @@ proc scan_swap {enable_port} {
   return [list $swapped $muxed]
 }
 
+# clock gates that synthesis made from register enables come with their test enable tied
+# low; it joins the scan enable, so that shift clocks every register behind them, and tie
+# cells left without a load go; returns the count of gates
+proc gate_test_enables {enable_port} {
+  set enable [port_net $enable_port]
+  set gates 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]] || ![string match clockgate* [$inst getName]]} {
+      continue
+    }
+    set pin [$inst findITerm SE]
+    set net [$pin getNet]
+    set driver [expr {$net eq "NULL" ? "" : [net_driver $net]}]
+    if {$driver eq "" || [lindex $driver 0] ne "pin"
+        || ![regexp {^TIELO} [[[lindex $driver 1] getInst] getMaster] getName]]} {
+      error "clock gate [$inst getName]: test enable is not tied low"
+    }
+    $pin disconnect
+    $pin connect $enable
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy [[lindex $driver 1] getInst]
+      odb::dbNet_destroy $net
+    }
+    incr gates
+  }
+  return $gates
+}
+
 # flops that no scan cell replaced
 proc unscanned_flops {} {
   set names {}

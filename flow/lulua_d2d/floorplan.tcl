@@ -207,6 +207,7 @@ place_pin_row $middle north {*}[lindex $gaps 1] $pin_layer
 
 # scan cells of the top's own registers
 lassign [scan_swap scan_en] swapped muxed
+puts "floorplan: [gate_test_enables scan_en] clock gates of register enables take scan_en as test enable"
 puts "floorplan: $swapped flops swapped to scan flops, $muxed with a scan mux"
 set left [unscanned_flops]
 if {[llength $left] > 0} {

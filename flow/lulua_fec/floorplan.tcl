@@ -93,6 +93,7 @@ if {[llength $unplaced] > 0} {
 
 # scan cells
 lassign [scan_swap scan_en] swapped muxed
+puts "floorplan: [gate_test_enables scan_en] clock gates of register enables take scan_en as test enable"
 puts "floorplan: $swapped flops swapped to scan flops, $muxed with a scan mux"
 set left [unscanned_flops]
 if {[llength $left] > 0} {

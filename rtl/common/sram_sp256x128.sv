@@ -7,8 +7,20 @@ module sram_sp256x128 (
   output logic [127:0] rdata
 );
 
+  // the macro draws its clock pin's energy on every edge, enabled or not, so its clock
+  // runs only in cycles with ce; without ce the model gives no read data, and the gated
+  // one keeps the last word, which nothing reads
+  logic gclk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (1'b0),
+    .gclk        (gclk)
+  );
+
   fakeram_256x128 u_ram (
-    .clk     (clk),
+    .clk     (gclk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
