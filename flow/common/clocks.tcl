@@ -53,7 +53,7 @@ proc detach_clock_pins {masters pins} {
           continue
         }
         set driver [net_driver [$iterm getNet]]
-        if {[lindex $driver 0] eq "pin" && [regexp {^ICG} [[[lindex $driver 1] getInst] getMaster] getName]]} {
+        if {[lindex $driver 0] eq "pin" && [regexp {^ICG} [[[[lindex $driver 1] getInst] getMaster] getName]]} {
           set iterm [[[lindex $driver 1] getInst] findITerm CLK]
         }
         lappend detached [list $iterm [$iterm getNet]]

@@ -151,7 +151,7 @@ proc gate_test_enables {enable_port} {
     set net [$pin getNet]
     set driver [expr {$net eq "NULL" ? "" : [net_driver $net]}]
     if {$driver eq "" || [lindex $driver 0] ne "pin"
-        || ![regexp {^TIELO} [[[lindex $driver 1] getInst] getMaster] getName]]} {
+        || ![regexp {^TIELO} [[[[lindex $driver 1] getInst] getMaster] getName]]} {
       error "clock gate [$inst getName]: test enable is not tied low"
     }
     $pin disconnect
