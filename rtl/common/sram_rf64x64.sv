@@ -14,14 +14,14 @@ module sram_rf64x64 (
   logic gated_wclk;
   logic gated_rclk;
 
-  clock_gate u_write_clock_gate (
+  macro_clock_gate u_write_clock_gate (
     .clk         (wclk),
     .enable      (wen),
     .test_enable (1'b0),
     .gclk        (gated_wclk)
   );
 
-  clock_gate u_read_clock_gate (
+  macro_clock_gate u_read_clock_gate (
     .clk         (rclk),
     .enable      (ren),
     .test_enable (1'b0),

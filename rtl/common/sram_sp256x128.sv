@@ -12,7 +12,7 @@ module sram_sp256x128 (
   // one keeps the last word, which nothing reads
   logic gclk;
 
-  clock_gate u_clock_gate (
+  macro_clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (ce),
     .test_enable (1'b0),
