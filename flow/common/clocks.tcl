@@ -65,7 +65,8 @@ proc detach_clock_pins {masters pins} {
 }
 
 # each detached pin gets a buffer of its own beside it, fed from the net above the
-# nearest leaf, so that it sits at leaf level and its load slows no register
+# nearest leaf, so that it sits at leaf level and its load slows no register; a clock
+# gate's pin joins that net itself
 proc attach_clock_pins {detached buffer_master} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
@@ -89,6 +90,12 @@ proc attach_clock_pins {detached buffer_master} {
     if {$best ne ""} {
       set leaf_driver [[lindex [net_driver $best] 1] getInst]
       set feed [[$leaf_driver findITerm A] getNet]
+    }
+    # a macro's own clock gate is a buffer already: it takes the feed itself, at leaf level
+    if {[regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+      $iterm connect $feed
+      lappend joined "[[$iterm getInst] getName]/[pin_name $iterm] on [$feed getName]"
+      continue
     }
     set name "clkbuf_[[$iterm getInst] getName]_[pin_name $iterm]"
     set buffer [odb::dbInst_create $block $master [string map {. _ / _} $name]]
