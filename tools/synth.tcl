@@ -31,9 +31,11 @@ read_rtl -top $top $env(SYNTH_FILES)
 
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
-# every enable of 4 register bits or more becomes a clock gate (the power record, attempt
-# 6); the layout joins the gates' test enables to scan_en
-set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 4
+# every enable of SYNTH_GATE_BITS register bits or more becomes a clock gate (the power
+# record, attempt 6); the layout joins the gates' test enables to scan_en
+if {$env(SYNTH_GATE_BITS) > 0} {
+  set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits $env(SYNTH_GATE_BITS)
+}
 
 synthesize -stages $out/stages
 report_results

@@ -10,8 +10,9 @@ SYNTH_MACRO_LIBS := $(KIT_LIB)/fakeregfile_64x64.lib $(KIT_LIB)/fakeram_256x128.
 SYNTH_SETTINGS := $(shell gatesyn --version) $(SYNTH_VT) $(SYNTH_MACRO_LIBS)
 LAYOUT_SETTINGS := $(shell laypnr -version)
 
-# $(call synthesize,TOP,OUT,FILES,SDC,BLACKBOXES,EXTRA_LIBS)
-synthesize = mkdir -p $(2) && SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) \
+# $(call synthesize,TOP,OUT,FILES,SDC,BLACKBOXES,EXTRA_LIBS,GATE_BITS); GATE_BITS is the
+# fewest register bits that share an enable for a clock gate of their own, 0 for none
+synthesize = mkdir -p $(2) && SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) SYNTH_GATE_BITS=$(or $(7),0) \
   SYNTH_BLACKBOX="$(5)" SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS) $(6)" SYNTH_THREADS=$(SYNTH_THREADS) \
   SYNTH_VT="$(SYNTH_VT)" gatesyn tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; false; }
 
