@@ -60,7 +60,10 @@ endef
 
 FORCE:
 
-# synthesis
+# synthesis; enables of FEC_GATE_BITS or TOP_GATE_BITS register bits or more get clock
+# gates of their own (the power record, attempt 6), 0 for none
+FEC_GATE_BITS ?= 4
+TOP_GATE_BITS ?= 4
 FEC_SYNTH := $(BUILD)/lulua_fec/synth
 TOP_SYNTH := $(BUILD)/lulua_d2d/synth
 FEC_VIEW := $(BUILD)/lulua_fec/views/lulua_fec.slow.lib
@@ -70,18 +73,18 @@ FEC_VIEW_FILES := $(foreach corner,slow typical fast,$(BUILD)/lulua_fec/views/lu
   $(BUILD)/lulua_fec/views/lulua_fec.lef
 
 $(FEC_SYNTH)/inputs.sha: FORCE
-	$(call stamp,$(FEC_FILES) constraints/lulua_fec.func.sdc tools/synth.tcl,$(SYNTH_SETTINGS))
+	$(call stamp,$(FEC_FILES) constraints/lulua_fec.func.sdc tools/synth.tcl,$(SYNTH_SETTINGS) gates $(FEC_GATE_BITS))
 
 $(FEC_SYNTH)/synth.v: $(FEC_SYNTH)/inputs.sha
-	$(call synthesize,lulua_fec,$(FEC_SYNTH),$(filter-out models/%,$(FEC_FILES)),constraints/lulua_fec.func.sdc,,)
+	$(call synthesize,lulua_fec,$(FEC_SYNTH),$(filter-out models/%,$(FEC_FILES)),constraints/lulua_fec.func.sdc,,,$(FEC_GATE_BITS))
 
 # the partition is hardened, so the top takes it as a box timed by its slow
 # view, and the top is never built without that view
 $(TOP_SYNTH)/inputs.sha: $(FEC_VIEW) FORCE
-	$(call stamp,$(TOP_FILES) $(FEC_VIEW) constraints/lulua_d2d.func.sdc tools/synth.tcl,$(SYNTH_SETTINGS))
+	$(call stamp,$(TOP_FILES) $(FEC_VIEW) constraints/lulua_d2d.func.sdc tools/synth.tcl,$(SYNTH_SETTINGS) gates $(TOP_GATE_BITS))
 
 $(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.sha
-	$(call synthesize,lulua_d2d,$(TOP_SYNTH),$(filter-out models/%,$(TOP_FILES)),constraints/lulua_d2d.func.sdc,lulua_fec,$(FEC_VIEW))
+	$(call synthesize,lulua_d2d,$(TOP_SYNTH),$(filter-out models/%,$(TOP_FILES)),constraints/lulua_d2d.func.sdc,lulua_fec,$(FEC_VIEW),$(TOP_GATE_BITS))
 
 synth-fec: $(FEC_SYNTH)/synth.v
 synth-top: $(TOP_SYNTH)/synth.v
