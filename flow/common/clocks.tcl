@@ -91,8 +91,15 @@ proc attach_clock_pins {detached buffer_master} {
       set leaf_driver [[lindex [net_driver $best] 1] getInst]
       set feed [[$leaf_driver findITerm A] getNet]
     }
-    # a macro's own clock gate is a buffer already: it takes the feed itself, at leaf level
+    # a macro's own clock gate is a buffer already, and a slower one with the macro's pin
+    # behind it: it takes the net one level above the feed, so that the macro is clocked
+    # near the registers (from the leaf's feed, the partition's read clocks came 53 ps after
+    # the registers' mean, and its view carried that latency to the top's tree)
     if {[regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+      set upper [net_driver $feed]
+      if {[lindex $upper 0] eq "pin" && [regexp {^(BUF|CKBUF)} [[[[lindex $upper 1] getInst] getMaster] getName]]} {
+        set feed [[[[lindex $upper 1] getInst] findITerm A] getNet]
+      }
       $iterm connect $feed
       lappend joined "[[$iterm getInst] getName]/[pin_name $iterm] on [$feed getName]"
       continue
