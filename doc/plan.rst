@@ -1070,6 +1070,21 @@ by which time every word has been loaded again; so every word that any
 logic reads holds the value that release 1.1 would hold.
 These gates also take ``scan_en`` on their test pin.
 
+The SRAMs draw 1.345 pJ on each edge of each clock pin whether they are
+enabled or not, which the breakdown of release 1.2 shows as 21.52 mW at
+each level (Lulua-D2D power record, section Changes, estimates and
+outcomes, attempt 6).
+The SRAM wrappers now gate each clock pin by its enable (``ce`` of the
+replay SRAMs, ``wen`` and ``ren`` of the deskew register files) through a
+clock gate of their own with its test pin tied low, since no SRAM is in a
+scan chain.
+A gated register file keeps its read word, as the ungated one does, so
+the deskew reads the same words; a gated replay SRAM keeps its last word
+where release 1.1's model gives an unknown one, and the replay takes its
+SRAM's word only in the cycle after an enabled read.
+The clock gates that synthesis makes from register enables (attempt 6 as
+well) change no RTL.
+
 Every output keeps its value in every cycle, which the lockstep
 comparison with release 1.1 checks (Lulua-D2D verification, section
 Lockstep comparison with release 1.1).
