@@ -91,15 +91,9 @@ proc attach_clock_pins {detached buffer_master} {
       set leaf_driver [[lindex [net_driver $best] 1] getInst]
       set feed [[$leaf_driver findITerm A] getNet]
     }
-    # a macro's own clock gate is a buffer already, and a slower one with the macro's pin
-    # behind it: it takes the net one level above the feed, so that the macro is clocked
-    # near the registers (from the leaf's feed, the partition's read clocks came 53 ps after
-    # the registers' mean, and its view carried that latency to the top's tree)
+    # a macro's own clock gate is a buffer already: it joins the feed itself, and
+    # balance_macro_gates moves it to the level that its delay asks for
     if {[regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
-      set upper [net_driver $feed]
-      if {[lindex $upper 0] eq "pin" && [regexp {^(BUF|CKBUF)} [[[[lindex $upper 1] getInst] getMaster] getName]]} {
-        set feed [[[[lindex $upper 1] getInst] findITerm A] getNet]
-      }
       $iterm connect $feed
       lappend joined "[[$iterm getInst] getName]/[pin_name $iterm] on [$feed getName]"
       continue
@@ -116,6 +110,83 @@ proc attach_clock_pins {detached buffer_master} {
     lappend joined "[[$iterm getInst] getName]/[pin_name $iterm] from [$feed getName]"
   }
   return $joined
+}
+
+# the clock gates among detached clock pins' instances
+proc detached_gates {detached} {
+  set gates {}
+  foreach entry $detached {
+    set inst [[lindex $entry 0] getInst]
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+# rising arrival at a pin in one scene, midway between early and late, and its clock
+proc pin_arrival {pin scene} {
+  set text [with_output_to_variable report [list report_arrival -scene $scene $pin]]
+  if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $report -> clock early late]} {
+    return [list [expr {($early + $late) / 2}] $clock]
+  }
+  return {}
+}
+
+# a macro's clock gate, joined to the feed of the nearest leaf, adds its own delay with the
+# macro's pin behind it; each gate moves to the net on the way up to the root whose
+# arrival plus that delay comes nearest the mean of its clock's registers (from the feed,
+# the partition's read clocks came 53 ps after that mean, and its timing view carried
+# the lateness to the top's tree; one level up without a look at the times, a replay SRAM
+# at the top came 180 ps early)
+proc balance_macro_gates {gates scene} {
+  set lines {}
+  foreach inst $gates {
+    set clock_pin [$inst findITerm CLK]
+    set at_clock [pin_arrival [get_pins [$inst getName]/CLK] $scene]
+    set at_output [pin_arrival [get_pins [$inst getName]/GCLK] $scene]
+    if {$at_clock eq "" || $at_output eq ""} {
+      error "balance_macro_gates: no arrival at [$inst getName]"
+    }
+    lassign $at_clock clock_time clock
+    set delay [expr {[lindex $at_output 0] - $clock_time}]
+    lassign [split [lindex [clock_spread $clock $scene] 2] /] - target -
+    set best [$clock_pin getNet]
+    set best_error [expr {abs($clock_time + $delay - $target)}]
+    set net $best
+    for {set step 0} {$step < 32} {incr step} {
+      set driver [net_driver $net]
+      if {[lindex $driver 0] ne "pin"} {
+        break
+      }
+      set buffer [[lindex $driver 1] getInst]
+      if {![regexp {^(BUF|CKBUF)} [[$buffer getMaster] getName]]} {
+        break
+      }
+      set net [[$buffer findITerm A] getNet]
+      set upper [net_driver $net]
+      if {[lindex $upper 0] eq "pin"} {
+        set source [pin_arrival [get_pins [[[lindex $upper 1] getInst] getName]/[pin_name [lindex $upper 1]]] $scene]
+      } else {
+        set source [pin_arrival [get_ports [[lindex $upper 1] getName]] $scene]
+      }
+      if {$source eq ""} {
+        break
+      }
+      set error [expr {abs([lindex $source 0] + $delay - $target)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best ne [$clock_pin getNet]} {
+      $clock_pin disconnect
+      $clock_pin connect $best
+    }
+    lappend lines [format "%s on %s, gate %.0f ps, %.0f ps from the mean of %s" \
+                     [$inst getName] [$best getName] $delay $best_error $clock]
+  }
+  return $lines
 }
 
 # least, mean and largest arrival of a clock's rising edge at register clock pins in one

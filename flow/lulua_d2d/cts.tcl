@@ -48,6 +48,10 @@ reread_constraints [lrange $modes 0 1]
 add_timing_mode {*}[lrange $modes 2 3]
 set_mode func
 estimate_parasitics -placement
+foreach line [balance_macro_gates [detached_gates $detached] slow] {
+  report_line $report "sram clock gate: $line"
+}
+estimate_parasitics -placement
 report_line $report "tree: [scene_slacks]"
 foreach clock {core_clk axi_clk} {
   foreach scene {slow fast} {

@@ -41,6 +41,10 @@ reread_constraints [lrange $modes 0 1]
 add_timing_mode {*}[lrange $modes 2 3]
 set_mode func
 estimate_parasitics -placement
+foreach line [balance_macro_gates [detached_gates $detached] slow] {
+  report_line $report "sram clock gate: $line"
+}
+estimate_parasitics -placement
 report_line $report "tree: [scene_slacks]"
 report_clock_latency >> $report
 report_clock_skew >> $report
