@@ -87,6 +87,20 @@ D19   lulua_d2d  final, GDS   32.9        0    5.8 (shift FF)   0         0     
 F20   lulua_fec  final, GDS,  60.5        0    6.6 (FF)         0         0        6,257.1       9cc995a
                  views
 D20   lulua_d2d  final, GDS   16.8        0    9.2 (FF)         0         0        8,200.8       9cc995a
+F21   lulua_fec  final, GDS,  92.0        0    6.5 (shift FF)   0         0        6,279.5       034e1ef
+                 views
+F22   lulua_fec  final, GDS,  68.8        0    4.9 (FF)         0         0        6,252.9       a744c9b
+                 views
+F23   lulua_fec  final, GDS,  76.8        0    4.5 (FF)         0         0        6,230.5       6c511aa
+                 views
+D21   lulua_d2d  final, GDS   16.4        0    5.7 (FF)         0         0        8,380.8       6c511aa
+D22   lulua_d2d  final, GDS   4.2         0    5.1 (FF)         0         0        8,464.1       351c107
+F24   lulua_fec  final, GDS,  84.1        0    9.7 (FF)         0         0        6,242.1       3835021
+                 views
+D23   lulua_d2d  final, GDS   -2.2        \-   6.6 (FF)         0         0        8,335.3       3835021
+F25   lulua_fec  final, GDS,  52.4        0    9.9 (FF)         0         0        6,273.6       01a2b51
+                 views
+D24   lulua_d2d  final, GDS   19.5        0    8.3 (FF)         0         0        8,210.2       01a2b51
 ====  =========  ===========  ==========  ===  ===============  ========  =======  ============  =======
 
 Notes on the runs:
@@ -204,3 +218,31 @@ Notes on the runs:
   Its timing model misses its own port timing by up to 2.73 ps at
   ``s_axi_awaddr[5]`` to ``[8]`` (setup, model the later), against the
   hand-off's tolerance of 2.0 ps (see the README, Open).
+* F21 to F25 and D21 to D24 are attempt 6 of the power record: clock gates
+  from synthesis for register enables of 4 bits or more (90 in the
+  partition, 34 at the top), their test enables on scan_en, and a gate on
+  each SRAM clock pin.
+* F21: the SRAM gates ICGx2, each behind a buffer at leaf level; the read
+  clocks reached the register files up to 106 ps after the registers' mean,
+  with 181 ps of slew (the pin and its wire are some 25 fF); 56.59 mW
+  (sign-off power only).
+* F22: the SRAM gates ICGx5; still up to 71 ps after the mean.
+* F23: each SRAM gate on the net above the nearest leaf itself, without
+  the buffer; 53 ps after the registers' mean, and the view's largest
+  clock latency rose from 189 to 225 ps; 56.38 mW.
+* D21: the top on F23's views: its tree, balanced to that latency, clocked
+  its registers 22 ps later than D20's, which cost 1,130 hold buffers
+  before the receive slices, and the replay SRAMs came 20 to 65 ps after
+  the registers' mean;
+  104.53 mW for its own cells (sign-off power only), so the bridge
+  330.06 mW.
+* D22: D21 without the top's register gates (``TOP_GATE_BITS=0``), to see
+  whether they had moved the tree: it came out as late (mean 395 ps), so
+  they had not.
+* F24 and D23: each SRAM gate one level above the leaf's feed; the
+  partition's read clocks came within 24 ps of its registers, but one
+  replay SRAM at the top landed near the root, 176 ps early, and the top
+  missed setup by 2.2 ps.
+* F25 and D24: each SRAM gate moves up the tree to the net whose arrival
+  plus the gate's delay comes nearest its clock's register mean (5 to
+  30 ps from it); the layouts of the development run of attempt 6.
