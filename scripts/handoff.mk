@@ -79,8 +79,8 @@ handoff-cases:
 
 # the layout runs that the final layouts of build/ come from, as the layout runs table
 # names them; the manifest takes each run's commit from that table
-HANDOFF_RUN_FEC ?= F20
-HANDOFF_RUN_TOP ?= D20
+HANDOFF_RUN_FEC ?= F25
+HANDOFF_RUN_TOP ?= D24
 HANDOFF_RELEASE ?= 1.2
 
 handoff-folder: $(TOP_FINAL_STEP) views-fec views-top
