@@ -224,6 +224,58 @@ new record was not made.
 Nothing was run again by hand, and the README's figures of release 1.1
 come from this build.
 
+Build C4, commit 151dfb0 (release 1.2 before attempt 6)
+========================================================
+
+``make signoff RELEASE=1`` in a fresh clone of commit 151dfb0 with an
+empty build folder took 2 hours 34 minutes (9,221 s) and ended with 24
+steps passed and 2 failed.
+The commit holds the layout flow of the development run of commit 9cc995a
+(layouts F20 and D20) and the hand-off's model comparison moved into
+``make handoff-check``.
+
+=================================  ======  =======  =============================================
+Step                               Result  Time     Figures
+=================================  ======  =======  =============================================
+views-fec, final-top               pass    275 s,   both levels synthesized and laid out to GDS
+                                           416 s
+signoff-level-lulua_fec            pass    1357 s   ``SIGNOFF PASS`` under the release bars,
+                                                    record 22 of 22
+signoff-level-lulua_d2d            fail    6269 s   ``SIGNOFF FAIL``: goals 5 of 6, power_mw
+                                                    333.27 against at most 331; record 22 of
+                                                    22, levels passed
+handoff                            pass    102 s
+handoff-check                      fail    233 s    models against own port timing: up to
+                                                    2.73 ps at ``s_axi_awaddr[5]`` to ``[8]``
+                                                    (tolerance 2.0 ps); every read-back passed
+handoff-cases, check-cases,        pass    6 s,     every own check on its bad inputs
+layout-check-cases, unit-cases,            212 s,
+spare-map-cases,                           957 s,
+power-breakdown-cases,                     1 s,
+lockstep-cases                             1 s,
+                                           48 s,
+                                           29 s
+flat-timing, clock-report,         pass    668 s,
+area-checks, size-report,                  402 s,
+scan-shift-final, footprint-check          51 s,
+                                           58 s,
+                                           59 s,
+                                           9 s
+ir-tsv-only                        pass    1317 s
+reset-xcheck, reset-random,        pass    3 s,
+unit, lockstep, power-breakdown            335 s,
+                                           45 s,
+                                           50 s,
+                                           79 s
+=================================  ======  =======  =============================================
+
+Both levels' synthesized netlists and final DEF files equal those of the
+development run of commit 9cc995a byte for byte, and every figure of both
+levels came out equal to its record, the bridge's 333.27 mW included.
+Under the release bars the pending list does not count, so the open power
+goal failed the top, as expected; the hand-off's model comparison failed
+as it had on D20.
+
 Release 1.2
 ===========
 

@@ -46,16 +46,16 @@ lulua_fec,bench_flit_interval_tx,4
 lulua_fec,bench_nak_to_replay,6
 lulua_fec,bench_power_from_ns,651
 lulua_fec,bench_power_to_ns,4651
-lulua_fec,cell_area_um2,6257.14
+lulua_fec,cell_area_um2,6273.56
 lulua_fec,core_area_um2,12615.8
 lulua_fec,die_area_um2,13105.7
 lulua_fec,excepted_endpoints,28
 lulua_fec,exceptions,10
-lulua_fec,hold_slack_ns,0.006537
+lulua_fec,hold_slack_ns,0.009493
 lulua_fec,max_delays_ns,1
 lulua_fec,period_ns,1
-lulua_fec,power_mw,57.1306
-lulua_fec,setup_slack_ns,0.076144
-lulua_fec,synth_cells,33527
-lulua_fec,timed_endpoints,35813
-lulua_fec,wire_length_um,295673
+lulua_fec,power_mw,56.5158
+lulua_fec,setup_slack_ns,0.063145
+lulua_fec,synth_cells,32870
+lulua_fec,timed_endpoints,36009
+lulua_fec,wire_length_um,286627
