@@ -25,10 +25,13 @@ places of the partitions and replay SRAMs are those of release 1.1.
 The latencies and the register map of these notes and of the interface
 document do not change.
 What changes is inside the blocks: the partition's codeword delay line and
-deskew history are clock-gated (the plan, section RTL freeze), the repair
-steps give the slack left over to power, hold padding uses the kit's hold
-buffers (HB1xp67 to HB4xp67) instead of plain buffers, and both levels
-carry spare cells.
+deskew history are clock-gated (the plan, section RTL freeze), each SRAM
+clock pin has a clock gate of its own opened by the SRAM's enable, every
+register enable of four bits or more becomes a clock gate in synthesis
+(90 in the partition, 34 at the top, their test pins on ``scan_en``), the
+repair steps give the slack left over to power, hold padding uses the
+kit's hold buffers (HB1xp67 to HB4xp67) instead of plain buffers, and both
+levels carry spare cells.
 
 Release 1.2 keeps release 1.1's footprint as two tables under
 ``release/1.1/footprint``, written by ``scripts/footprint.py`` from the
@@ -81,8 +84,8 @@ lost its tie.
 =================  =======================  ======================  =====
 Level              Spares and tie cells     Area                    Run
 =================  =======================  ======================  =====
-``lulua_fec``      392 and 112              51.8 um2                F20
-``lulua_d2d``      483 and 138              63.9 um2                D20
+``lulua_fec``      434 and 124              57.4 um2                F25
+``lulua_d2d``      476 and 136              63.1 um2                D24
 =================  =======================  ======================  =====
 
 Release 1.1

@@ -719,7 +719,9 @@ runs drive, as the bench's own checks do.
 The results below are those of the RTL of commit e0aa77f (the clock-gated
 delay line); the RTL of commit c3547e8 (with the clock-gated deskew history
 as well) gave the same comparison counts and no mismatch in every run, in
-the whole development run of release 1.2.
+the whole development run of release 1.2, and so did the RTL of commit
+01a2b51 (with the SRAM clocks gated by their enables, attempt 6 of the
+power record) in its development run.
 
 =====================  ============  ===========  ==========
 Run                    Comparisons   Mismatches   Result
