@@ -6,19 +6,19 @@ lulua_d2d,bench_flit_interval_tx,4
 lulua_d2d,bench_nak_to_replay,6
 lulua_d2d,bench_power_from_ns,651
 lulua_d2d,bench_power_to_ns,4651
-lulua_d2d,cell_area_um2,8200.75
+lulua_d2d,cell_area_um2,8210.22
 lulua_d2d,core_area_um2,121774
 lulua_d2d,die_area_um2,123512
 lulua_d2d,excepted_endpoints,26
 lulua_d2d,exceptions,9
-lulua_d2d,hold_slack_ns,0.008456
+lulua_d2d,hold_slack_ns,0.005958
 lulua_d2d,max_delays_ns,1
 lulua_d2d,period_ns,1
-lulua_d2d,power_mw,333.271
-lulua_d2d,setup_slack_ns,0.016632
-lulua_d2d,synth_cells,29314
-lulua_d2d,timed_endpoints,67217
-lulua_d2d,wire_length_um,553414
+lulua_d2d,power_mw,329.673
+lulua_d2d,setup_slack_ns,0.015338
+lulua_d2d,synth_cells,28981
+lulua_d2d,timed_endpoints,67299
+lulua_d2d,wire_length_um,555428
 lulua_d2d_bytes,bench_codeword_interval,4
 lulua_d2d_bytes,bench_cycles,4798
 lulua_d2d_bytes,bench_flit_interval_rx,4
