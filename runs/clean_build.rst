@@ -279,9 +279,8 @@ as it had on D20.
 Release 1.2
 ===========
 
-No clean build of release 1.2 has been made yet.
-Its figures were recorded by the development run of commit 9cc995a
-(layouts F20 and D20, see the layout runs table and the README); a clean
-build under the release bars would fail the top on the open power goal,
-since the bars allow no open item, and on the hand-off, whose timing model
-misses the tolerance (see the README, Open).
+No clean build of release 1.2 with attempt 6 of the power record has been
+made yet.
+Its figures were recorded by the development run of commit 01a2b51
+(layouts F25 and D24, see the layout runs table and the README), in which
+the bridge meets the power goal (329.67 mW) and the pending list is empty.

@@ -84,3 +84,24 @@ and RTL checks (see the layout runs table), took 27 minutes:
 Setup slack 76.1 ps, hold slack 6.5 ps, power 57.13 mW, drop 0.77%,
 6,257.1 um2 of standard cells, mutants 28 of 30 and 15 of 20 in control
 logic.
+
+Release 1.2 with attempt 6 (F25)
+================================
+
+Run F25 in the development run of commit 01a2b51 (``make signoff``, which
+gave the partition ``--record``) took 22 minutes:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 327 s
+   PASS  slack        39 of 39 items passed, 343 s
+   PASS  rtl          7 of 7 items passed, 988 s
+   PASS  power        4 of 4 items passed, 1000 s
+   PASS  mutants      2 of 2 items passed, 1173 s
+   PASS  ir           2 of 2 items passed, 1319 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS lulua_fec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup slack 63.1 ps, hold slack 9.5 ps, power 56.52 mW, drop 0.68%,
+6,273.6 um2 of standard cells, mutants 28 of 30 and 15 of 20 in control
+logic.

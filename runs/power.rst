@@ -87,11 +87,11 @@ A5    timing-driven global placement keeps none of    1.0 mW a partition,    0.0
       rebuffers in the partition, 4,930 at the        5 mW in the bridge     0.44 mW worse
       top); the repairs behind the clock tree add                            (105.32) and setup
       what the real timing needs                                             +6.3 ps: taken back
-A6    clock gates wherever registers or SRAMs hold    0.5 mW a partition,    not yet run
-      behind an enable: synthesis turns each enable   1.0 mW at the top,
-      of 4 register bits or more into a clock gate    3.0 mW in the bridge
-      (test enable on scan_en), and each SRAM clock
-      pin is gated by its enable
+A6    clock gates wherever registers or SRAMs hold    0.5 mW a partition,    0.61 mW a partition      F25,
+      behind an enable: synthesis turns each enable   1.0 mW at the top,     (57.13 to 56.52),        D24
+      of 4 register bits or more into a clock gate    3.0 mW in the bridge   1.14 mW at the top
+      (test enable on scan_en), and each SRAM clock                          (104.75 to 103.61),
+      pin is gated by its enable                                             3.60 mW in the bridge
 ====  ==============================================  =====================  =======================  =======
 
 A1 keeps the delay line's 4,096 registers of stages 0 to 15 but loads each
@@ -156,40 +156,56 @@ A gated SRAM holds its read data where the ungated model returns an
 unknown word or its old one, and no read data is used in a cycle after
 its enable was low, so the ports do not change.
 
+The first layouts of A6 (F21 to F23, D21) showed what the SRAM gates cost
+in the clock tree: each gate adds 70 to 85 ps with the SRAM's pin behind
+it, so a gate hung where the SRAM's buffer had hung clocked the register
+files up to 106 ps after the partition's registers; the partition's
+timing view carried that latency (its largest clock latency rose from 189
+to 225 ps), the top's tree was balanced to it and clocked the top's
+registers 22 ps later, and 1,130 hold buffers grew before the receive
+slices.
+That first top drew 104.53 mW, so the hold buffers took most of the
+replay SRAMs' saving.
+The flow now moves each SRAM gate up the clock tree to the net whose
+arrival plus the gate's delay comes nearest its clock's register mean
+(within 5 to 30 ps), and F25 and D24 have the hold buffers and clock
+latencies of F20 and D20 again.
+Against the estimate, the partition saved 0.61 mW (0.5 estimated) and the
+top 1.14 mW (1.0 estimated).
+
 Where release 1.2 stands
 ========================
 
-The whole sign-off of release 1.2 (development run of commit 9cc995a, layouts
-F20 and D20) gives:
+The whole sign-off of release 1.2 with attempt 6 (development run of
+commit 01a2b51, layouts F25 and D24) gives:
 
-=======================================  ==========  ===========  ======
-Figure (mW)                              Release     Release      Run
-                                         1.1 (C3)    1.2
-=======================================  ==========  ===========  ======
-Partition                                65.41       57.13        F20
-Top, own cells and replay SRAMs          106.22      104.75       D20
-Bridge (top's own and 4 partitions)      367.86      333.27       D20
-=======================================  ==========  ===========  ======
+=======================================  ==========  ===========  ===========  ======
+Figure (mW)                              Release     Release 1.2  Release 1.2  Run
+                                         1.1 (C3)    before A6    (A6)
+=======================================  ==========  ===========  ===========  ======
+Partition                                65.41       57.13        56.52        F25
+Top, own cells and replay SRAMs          106.22      104.75       103.61       D24
+Bridge (top's own and 4 partitions)      367.86      333.27       329.67       D24
+=======================================  ==========  ===========  ===========  ======
 
-The bridge draws 34.6 mW (9.4%) less than release 1.1, and the goal of
-331 mW is missed by 2.3 mW; it stands open in ``signoff/pending``.
-F20 differs from F17 by the layout fixes that sign-off asked for (the
-scan-enable tree and the packed history array, see the layout runs), which
-moved its power from 57.31 to 57.13 mW.
+The bridge draws 38.2 mW (10.4%) less than release 1.1, and meets the goal
+of 331 mW with 1.3 mW to spare.
+The column before A6 is the development run of commit 9cc995a (layouts F20
+and D20), which clean build C4 repeated exactly.
 The breakdown of release 1.2 by the same rules as release 1.1's is in
-``runs/power_release_1.2.rst`` (``make power-breakdown`` on the same run).
+``runs/power_release_1.2.rst`` (``make power-breakdown`` on the run of
+attempt 6).
 
-What limits the saving: 203.6 mW of the bridge's 333.3 mW is in the
-SRAMs' clock pins and the SRAM power that the requirements assume, and
-every SRAM is enabled in over 95% of the workload's cycles, so a clock gate
-on a macro would save under 2 mW; of the standard cells, most of what is
-left is in registers, logic and buffers on data that changes every cycle
-(the six 960-bit pipeline registers of the top, the partition's transmit
-and receive words), and registers behind a clock gate still draw the power
-of their data pins when their inputs change (2.4 mW in the top's
-transmit buffer).
-The candidates that remain and were not tried: smaller port buffers (about
-0.2 mW a partition by the Liberty of BUFx2 against BUFx4, but they change
-both levels' port timing), gating the replay SRAMs' clock with their chip
-enable (about 0.9 mW), and the top's static register block registers
-(about 0.4 mW).
+What limits the saving further: 203.6 mW of the bridge is in the SRAMs'
+clock pins and the SRAM power that the requirements assume, and every SRAM
+is enabled in over 95% of the workload's cycles, so gating their clocks
+can save only about 1.6 mW (A6's estimate for them; A6 was not measured
+part by part); of the standard cells, most of what is left is in
+registers, logic and buffers on data that changes every cycle (the six
+960-bit pipeline registers of the top, the partition's transmit and
+receive words), and registers behind a clock gate still draw the power
+of their data pins when their inputs change (2.4 mW in the top's transmit
+buffer).
+The candidate that remains untried is smaller port buffers (about 0.2 mW a
+partition by the Liberty of BUFx2 against BUFx4, but they change both
+levels' port timing).

@@ -158,3 +158,32 @@ Run D20, on the partition F20, in the development run of commit 9cc995a
 Setup slack 16.6 ps, hold slack 8.5 ps, drop 1.44%, 8,200.8 um2 of
 standard cells, mutants 26 of 30 and 16 of 20 in control logic.
 The goal that stays open is the bridge's power (see the power record).
+
+Release 1.2 with attempt 6 (D24)
+================================
+
+Run D24, on the partition F25, in the top's sign-off of commit 01a2b51
+(``make signoff-level-lulua_d2d``, which gives the top ``--record``; the
+run inside ``make signoff`` had been killed for memory) took 97 minutes:
+
+.. code-block:: text
+
+   PASS  rtl          6 of 6 items passed, 377 s
+   PASS  electrical   13 of 13 items passed, 1819 s
+   PASS  slack        42 of 42 items passed, 1825 s
+   PASS  power        7 of 7 items passed, 2388 s
+   PASS  mutants      2 of 2 items passed, 2610 s
+   PASS  drc          3 of 3 items passed, 3832 s
+   PASS  ir           2 of 2 items passed, 5130 s
+   PASS  routing      6 of 6 items passed, 5762 s
+   PASS  levels       1 of 1 items passed, 0 s
+   FAIL  goals        6 of 7 items passed, 0 s
+           fail pending/power_mw: nothing fails under the pending row lulua_d2d:goals:power_mw: remove the row
+   SIGNOFF FAIL lulua_d2d (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Power of the bridge 329.67 mW (goal at most 331 mW), setup slack 15.3 ps,
+hold slack 6.0 ps, drop 1.42%, 8,210.2 um2 of standard cells, mutants 26
+of 30 and 17 of 20 in control logic.
+The one failed item is the pending row of the power goal, which the goal's
+pass made stale; the row is removed, and the top's sign-off runs again
+without it (not ended when this record was written).
