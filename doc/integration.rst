@@ -677,11 +677,11 @@ At commit 0cd22f7, ``make handoff`` does the same from the final layout of
 release 1.1 (the ECO's) and ``make handoff-1.0`` from that of release 1.0,
 under ``build/handoff_1.0/``.
 ``make handoff-check`` compares each corner's model of the bridge with the
-bridge's own timing of its ports (within 2.0 ps; release 1.2's models ask
-up to 2.73 ps more setup at ``s_axi_awaddr[5]`` to ``[8]``, a listed miss:
-the models characterize each input with the others at the top of their
-slew axis, which slows the register block's address decode, where these
-bits meet) and reads the views back: the abstracts into a chip floorplan
+bridge's own timing of its ports (within 2.0 ps; run D24's models are
+within 1.18 ps, but the models characterize each input with the others at
+the top of their slew axis, so where inputs meet in logic they ask for
+more setup than the bridge needs: 2.73 ps at ``s_axi_awaddr[5]`` to
+``[8]`` on run D20) and reads the views back: the abstracts into a chip floorplan
 with two bridges, the GDS into KLayout, and each timing model, netlist and
 set of parasitics into OpenSTA.
 

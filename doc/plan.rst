@@ -1095,7 +1095,7 @@ Releases
 Release 1.0 is the frozen RTL above, laid out and signed off at both
 levels.
 
-Release 1.2 is to draw at least 10% less than release 1.1 (it draws 9.4%
+Release 1.2 is to draw at least 10% less than release 1.1 (it draws 10.4%
 less, see the Lulua-D2D power record) and replaces it without any change at
 its ports: the same function cycle for cycle, the
 same outline and pins at both levels, and the partitions at the same
