@@ -186,4 +186,4 @@ hold slack 6.0 ps, drop 1.42%, 8,210.2 um2 of standard cells, mutants 26
 of 30 and 17 of 20 in control logic.
 The one failed item is the pending row of the power goal, which the goal's
 pass made stale; the row is removed, and the top's sign-off runs again
-without it (not ended when this record was written).
+without it; that run had not ended when this record was written.
