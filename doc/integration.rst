@@ -16,8 +16,11 @@ Release 1.1 gives the figures of that release.
 Release 1.2
 ===========
 
-Release 1.2 is in progress and not yet signed off; release 1.1 stays the
-release that is handed off until it is.
+Release 1.2 (commit c0eea6e) is signed off at both levels: its clean
+build C5 gave ``SIGNOFF PASS`` for ``lulua_fec`` and ``lulua_d2d`` under
+the release bars, with the bridge at 329.67 mW against release 1.1's
+367.86 mW, and its hand-off views passed their read-back and their
+model comparison in that build (see the clean builds record).
 It is a drop-in replacement for release 1.1 that draws less power: the
 function is the same cycle for cycle at every port of both levels, and the
 outline, every pin (name, layer, shape and place), the pin order and the

@@ -721,7 +721,8 @@ delay line); the RTL of commit c3547e8 (with the clock-gated deskew history
 as well) gave the same comparison counts and no mismatch in every run, in
 the whole development run of release 1.2, and so did the RTL of commit
 01a2b51 (with the SRAM clocks gated by their enables, attempt 6 of the
-power record) in its development run.
+power record) in its development run and again in clean build C5 of
+commit c0eea6e.
 
 =====================  ============  ===========  ==========
 Run                    Comparisons   Mismatches   Result

@@ -276,11 +276,67 @@ Under the release bars the pending list does not count, so the open power
 goal failed the top, as expected; the hand-off's model comparison failed
 as it had on D20.
 
+Build C5, commit c0eea6e (release 1.2)
+======================================
+
+``make signoff RELEASE=1`` in a fresh clone of commit c0eea6e with an
+empty build folder took 2 hours 18 minutes (8,285 s) and ended with 26
+steps passed and none failed.
+The commit holds attempt 6 of the power record and the layout flow of the
+development run of commit 01a2b51 (layouts F25 and D24); the top's
+sign-off ran with no other top sign-off beside it.
+
+=================================  ======  =======  =============================================
+Step                               Result  Time     Figures
+=================================  ======  =======  =============================================
+views-fec, final-top               pass    165 s,   both levels synthesized and laid out to GDS
+                                           400 s
+signoff-level-lulua_fec            pass    1208 s   ``SIGNOFF PASS`` under the release bars,
+                                                    28 passed, record 22 of 22; 56.52 mW
+signoff-level-lulua_d2d            pass    5792 s   ``SIGNOFF PASS`` under the release bars,
+                                                    29 passed, goals 6 of 6, record 22 of 22;
+                                                    bridge 329.67 mW
+handoff                            pass    109 s
+handoff-check                      pass    179 s    models against own port timing within
+                                                    1.18 ps (tolerance 2.0 ps); every
+                                                    read-back passed
+handoff-cases, check-cases,        pass    6 s,     every own check on its bad inputs
+layout-check-cases, unit-cases,            242 s,
+spare-map-cases,                           655 s,
+power-breakdown-cases,                     0 s,
+lockstep-cases                             0 s,
+                                           37 s,
+                                           21 s
+flat-timing, clock-report,         pass    514 s,   flat setup +13.5 ps (SS), hold +6.0 ps (FF);
+area-checks, size-report,                  280 s,   core_clk 402.4 ps, skew 50.4 ps, pin spread
+scan-shift-final, footprint-check          45 s,    7.4 ps (SS); hold buffers 3.04/5.57/3.66%;
+                                           54 s,    footprint 0 differences at both levels
+                                           71 s,
+                                           12 s
+ir-tsv-only                        pass    1118 s   56.11% (VDD) with the TSV field alone,
+                                                    1.36% with the bumps and the field
+reset-xcheck, reset-random,        pass    3 s,     lockstep: 12 of 12 bench runs equal
+unit, lockstep, power-breakdown            196 s,
+                                           27 s,
+                                           30 s,
+                                           60 s
+=================================  ======  =======  =============================================
+
+Both levels' synthesized netlists, final netlists and final DEF files
+equal those of the development run of commit 01a2b51 byte for byte (the
+GDS files differ only in the dates of their library and cell records).
+Every figure of both levels equals its record in ``runs/signoff.csv`` to
+the record's six significant digits, and the power breakdown equals the
+committed power breakdown of release 1.2 below its header.
+Times are the whole seconds that the build's log prints; the cases of the
+unit bench and of the spare map each took under a second.
+
 Release 1.2
 ===========
 
-No clean build of release 1.2 with attempt 6 of the power record has been
-made yet.
-Its figures were recorded by the development run of commit 01a2b51
-(layouts F25 and D24, see the layout runs table and the README), in which
-the bridge meets the power goal (329.67 mW) and the pending list is empty.
+Clean build C5 of commit c0eea6e gave ``SIGNOFF PASS`` at both levels
+under the release bars, with the bridge at 329.67 mW (the goal is at most
+331 mW, 10.4% under release 1.1's 367.86 mW), the hand-off check and
+every own step passing.
+Its figures equal the development run of commit 01a2b51 (layouts F25 and
+D24), which recorded them.

@@ -105,3 +105,24 @@ gave the partition ``--record``) took 22 minutes:
 Setup slack 63.1 ps, hold slack 9.5 ps, power 56.52 mW, drop 0.68%,
 6,273.6 um2 of standard cells, mutants 28 of 30 and 15 of 20 in control
 logic.
+
+Release 1.2 in clean build C5
+=============================
+
+The partition's sign-off in clean build C5 of commit c0eea6e (``make
+signoff RELEASE=1`` in a fresh clone, with the release bars) ran on a
+layout equal to F25 byte for byte and took 1,208 s.
+The last lines that sign-off printed:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1197 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS lulua_fec: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every check passed and every figure equalled its record of F25: setup
+slack 63.1 ps, hold slack 9.5 ps, power 56.52 mW, drop 0.68%, 6,273.6 um2
+of standard cells, mutants 28 of 30 and 15 of 20 in control logic.

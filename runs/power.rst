@@ -191,7 +191,9 @@ Bridge (top's own and 4 partitions)      367.86      333.27       329.67       D
 The bridge draws 38.2 mW (10.4%) less than release 1.1, and meets the goal
 of 331 mW with 1.3 mW to spare.
 The column before A6 is the development run of commit 9cc995a (layouts F20
-and D20), which clean build C4 repeated exactly.
+and D20), which clean build C4 repeated exactly; clean build C5 of commit
+c0eea6e repeated the column A6 exactly, with ``SIGNOFF PASS`` at both
+levels under the release bars.
 The breakdown of release 1.2 by the same rules as release 1.1's is in
 ``runs/power_release_1.2.rst`` (``make power-breakdown`` on the run of
 attempt 6).

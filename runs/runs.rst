@@ -158,6 +158,12 @@ Notes on the runs:
 * C3: the clean build of release 1.1, commit 0cd22f7; all 32 steps passed,
   with ``SIGNOFF PASS`` for the partition, the top of release 1.0 and the
   ECO configuration (see the clean build record).
+* C4: the clean build of commit 151dfb0, release 1.2 before attempt 6 of
+  the power record; layouts equal to F20 and D20, the top failed under the
+  release bars on the power goal (333.27 mW) (see the clean build record).
+* C5: the clean build of release 1.2, commit c0eea6e; all 26 steps passed,
+  with layouts equal to F25 and D24 and ``SIGNOFF PASS`` at both levels
+  under the release bars (see the clean build record).
 * E1: release 1.1, the corrected-byte counter added by ECO to the routed
   top of D10 before fill, with 381 cells and no released cell moved,
   resized or removed (see the release 1.1 ECO record).

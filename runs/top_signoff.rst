@@ -185,5 +185,29 @@ Power of the bridge 329.67 mW (goal at most 331 mW), setup slack 15.3 ps,
 hold slack 6.0 ps, drop 1.42%, 8,210.2 um2 of standard cells, mutants 26
 of 30 and 17 of 20 in control logic.
 The one failed item is the pending row of the power goal, which the goal's
-pass made stale; the row is removed, and the top's sign-off runs again
-without it; that run had not ended when this record was written.
+pass made stale; the row is removed, and the clean build below ran the
+top's sign-off without it.
+
+Release 1.2 in clean build C5
+=============================
+
+The top's sign-off in clean build C5 of commit c0eea6e (``make signoff
+RELEASE=1`` in a fresh clone, with the release bars and an empty pending
+list) ran on layouts equal to D24 and F25 byte for byte and took 5,792 s.
+The last lines that sign-off printed:
+
+.. code-block:: text
+
+   PASS  sdc          24 of 24 items passed, 4644 s
+   PASS  ir           2 of 2 items passed, 4975 s
+   PASS  routing      6 of 6 items passed, 5770 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS lulua_d2d: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every check passed and every figure equalled its record of D24: power of
+the bridge 329.67 mW (goal at most 331 mW), setup slack 15.3 ps, hold
+slack 6.0 ps, drop 1.42%, 8,210.2 um2 of standard cells, mutants 26 of
+30 and 17 of 20 in control logic.
