@@ -161,7 +161,10 @@ Every register and counter is reset by ``core_rst_n`` and by nothing else.
 Offset   Name                      Type  Reset          Fields
 =======  ========================  ====  =============  ==============================================
 0x000    ``CTRL``                  RW    0x0000_0000    [1] ``retrain``: writing 1 starts link training;
-                                                        reads 0
+                                                        reads 0; [2] ``hold_counters``: while 1, the
+                                                        counters take no event (from release 1.3);
+                                                        [3] ``clear_counters``: writing 1 clears all
+                                                        eight counters, reads 0 (from release 1.3)
 0x004    ``LANE_EN_LO``            RW    0xFFFF_FFFF    [15:0] lanes of module 0, [31:16] module 1
 0x008    ``LANE_EN_HI``            RW    0xFFFF_FFFF    [15:0] lanes of module 2, [31:16] module 3
 0x00C    ``REPLAY``                RW    0x0200_0008    [7:0] ``limit``: counted rewinds of one flit
@@ -208,6 +211,37 @@ the replay state.
 the partner's training words then say kept = 0.
 Reserved bits read as zero and are not writable.
 A write of any value to a counter (type RC) clears it.
+
+From release 1.3, ``CTRL`` holds two fields for reading the counters as
+one consistent set.
+Firmware writes ``hold_counters`` = 1, reads the counters, and writes
+``CTRL`` again with ``hold_counters`` = 0, with ``clear_counters`` = 1 as
+well if the set is to start again from zero.
+While ``hold_counters`` is 1, no event changes a counter, and the events of
+those cycles are dropped, never counted later.
+A clear while held still clears, and the counter then stays at zero.
+``clear_counters`` is not stored: a write of ``CTRL`` with it at 1 clears
+all eight counters in the cycle in which a write to each counter would
+clear it.
+Both fields are written only with byte strobe 0 set, and a write of
+``CTRL`` without it changes neither.
+``hold_counters`` reads back as written, and is 0 after a core reset.
+A write that leaves both fields at 0 does exactly what it did in release
+1.2.
+
+=================  ==================  ==================================================
+``hold_counters``  ``clear_counters``  Outcome of one write of ``CTRL``
+=================  ==================  ==================================================
+0                  0                   counting runs; a counter that was held counts again
+1                  0                   counters keep their values from the next cycle on
+0                  1                   all counters cleared, counting runs on
+1                  1                   all counters cleared, then held
+=================  ==================  ==================================================
+
+``retrain`` acts in each of these writes as it does alone.
+A clear in the write that sets ``hold_counters`` keeps that cycle's
+increment, as every clear does, so a counter can be held at a small value
+rather than at zero; firmware that needs zeros clears again while held.
 Byte strobes select the bytes written in RW registers; a write to
 ``STATUS`` is ignored and answered OKAY.
 
@@ -216,7 +250,12 @@ Where requests meet
 
 * A counter increment in the same cycle as its clear leaves the counter at
   the increment's value, so no event is lost. A read in that cycle returns
-  the value before both.
+  the value before both. The same holds for ``clear_counters``, unless
+  ``hold_counters`` is 1 in that cycle, and then the counter is zero.
+* ``hold_counters`` takes effect from the next core cycle, like every
+  field that drives the link. In the cycle of the write that sets it, the
+  counters still take that cycle's events, and in the cycle of the write
+  that clears it they still drop them.
 * Several modules' events in one slot add to a counter together.
 * A write to a field that drives the link takes effect from the next core
   cycle. ``LANE_EN`` written during the data phase retrains the link when

@@ -1104,6 +1104,31 @@ Both levels are laid out again from the RTL of release 1.1 with the power
 changes above, and both carry spare cells for later metal-only ECOs
 (Lulua-D2D integration notes, section Release 1.2).
 
+Release 1.3 adds ``hold_counters`` and ``clear_counters`` to ``CTRL``
+(Lulua-D2D interface, section Registers), so that firmware can stop the
+eight error counters, read them as one consistent set while traffic runs,
+and clear them in one write.
+The chip keeps the base layers of release 1.2, so the change is a
+metal-only ECO on the routed top of release 1.2 that rewires its spare
+cells and changes only the wiring on M1 to M7.
+The RTL of release 1.2 stays as it is, and the change is a patch that the
+build applies to a copy.
+In that RTL the register block drops the increments that it registers for
+the counters while ``hold_counters`` will be 1 in the next cycle, the cycle
+in which the counters take them, and ORs the clear of ``clear_counters``
+into the clear of each counter.
+The counters' own clears leave too little time in a core cycle for a
+whole decode of ``write_word`` ahead of them, so the low four bits of the
+word, byte strobe 0 and data bit 3 of a write are decoded as the write is
+offered, into two registers beside ``write_word``, and the high six bits
+come from the strobe that the counters' clears already decode.
+The register of ``hold_counters`` stands in the top and takes the name of
+the spare flop that holds it in the layout (``spare_flop_20``), since the
+equivalence proofs pair a register whose next state reads itself only by
+its name.
+The partition, its views and every other function are those of release
+1.2.
+
 Release 1.1 adds the counter ``CNT_BYTES_CORRECTED`` (Lulua-D2D interface,
 section Registers), which gives link margining the number of corrected
 bytes and so an estimate of the raw symbol error rate.
