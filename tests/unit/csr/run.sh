@@ -10,26 +10,36 @@ simulator=${SIM:-verilator}
 mkdir -p "$work"
 rm -f "$work/run.log"
 
-# release 1.1 adds the byte counter and its input count_bytes
+# release 1.1 adds the byte counter and its input count_bytes, release 1.3 the CTRL
+# fields hold_counters and clear_counters
 csr=$(cd "$root" && cd "${RTL_DIR:-rtl}" 2>/dev/null && pwd)/d2d/d2d_csr.sv || true
 if [ ! -f "$csr" ]; then
   echo "no register block in ${RTL_DIR:-rtl}"
   echo "0 passed, 1 failed"
   exit 1
 fi
+defines=()
 if grep -Eq '^\s*input\s+logic\s+\[3:0\]\s+count_bytes\b' "$csr"; then
   release=1.1
-  define=+define+CSR_BYTE_COUNTER
+  defines+=(+define+CSR_BYTE_COUNTER)
 else
   release=1.0
-  define=
+fi
+if grep -Eq '\bhold_counters\b' "$csr"; then
+  if [ "$release" != 1.1 ]; then
+    echo "register block $csr has hold_counters but no byte counter"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+  release=1.3
+  defines+=(+define+CSR_CTRL_COUNTERS)
 fi
 echo "register block $csr, release $release"
 
 {
-  if [ -n "$define" ]; then
+  for define in "${defines[@]}"; do
     echo "$define"
-  fi
+  done
   echo "+incdir+$here/../common"
   echo "$csr"
   echo "$here/tb_csr.sv"

@@ -71,6 +71,15 @@ module tb;
 
   assign axi_clk = core_clk & gate_enable;
 
+`ifdef CSR_CTRL_COUNTERS
+  // from release 1.3 the top registers hold_counters for the register block
+  logic hold_counters;
+  logic hold_counters_next;
+
+  always_ff @(posedge core_clk)
+    hold_counters <= hold_counters_next;
+`endif
+
   d2d_csr dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
@@ -99,6 +108,10 @@ module tb;
     .cfg_replay_timer(cfg_replay_timer),
     .cfg_loss_limit(cfg_loss_limit),
     .ctrl_retrain(ctrl_retrain),
+`ifdef CSR_CTRL_COUNTERS
+    .hold_counters(hold_counters),
+    .hold_counters_next(hold_counters_next),
+`endif
     .status(11'h0),
     .count_corrected(count_corrected),
     .count_uncorrectable(count_uncorrectable),
@@ -331,6 +344,363 @@ module tb;
   endtask
 `endif
 
+`ifdef CSR_CTRL_COUNTERS
+  // CTRL fields of release 1.3
+  localparam logic [11:0] CTRL = 12'h000;
+  localparam logic [31:0] HOLD = 32'h4;
+  localparam logic [31:0] CLEAR = 32'h8;
+  localparam int STEP [8] = '{3, 5, 6, 1, 1, 1, 1, 8};
+
+  typedef logic [31:0] counter_set_t [8];
+
+  int retrain_cycles = 0;
+
+  always @(posedge core_clk)
+    if (ctrl_retrain === 1'b1)
+      retrain_cycles++;
+
+  // every counter's step, or none
+  task automatic drive_all(input bit on);
+    for (int index = 0; index < COUNTERS; index++)
+      drive(index, on ? STEP[index] : 0);
+  endtask
+
+  task automatic deposit_all(input counter_set_t values);
+    @(negedge core_clk);
+    for (int index = 0; index < COUNTERS; index++)
+      dut.counter[index] = values[index];
+  endtask
+
+  task automatic expect_all(input counter_set_t values, input string what);
+    for (int index = 0; index < COUNTERS; index++)
+      expect_read(counter_address(index), values[index], OKAY, $sformatf("%s: %s", what, NAMES[index]));
+  endtask
+
+  task automatic set_hold(input bit hold);
+    expect_write(CTRL, hold ? HOLD : 32'h0, OKAY, "CTRL");
+    expect_read(CTRL, hold ? HOLD : 32'h0, OKAY, "CTRL read back");
+  endtask
+
+  // a write with every counter's step driven for one cycle, offset cycles after the handshake is seen
+  // at offset 0 the steps meet write_strobe, the cycle in which a write clears its counter, and the
+  // counters are sampled on either side of the edge that ends that cycle
+  bit race_on = 0;
+  int race_offset = 0;
+  int race_step = -1;
+  bit race_strobe;
+  counter_set_t race_before;
+  counter_set_t race_after;
+
+  always @(negedge core_clk)
+    if (race_on) begin
+      if (race_step < 0 && s_axi_awvalid && s_axi_awready && axi_clk_phase)
+        race_step = 0;
+      if (race_step >= 0) begin
+        if (race_step == race_offset)
+          drive_all(1);
+        if (race_step == race_offset + 1)
+          drive_all(0);
+        if (race_step == 1) begin
+          race_strobe = dut.write_strobe;
+          for (int index = 0; index < COUNTERS; index++)
+            race_before[index] = dut.counter[index];
+        end
+        if (race_step == 2)
+          for (int index = 0; index < COUNTERS; index++)
+            race_after[index] = dut.counter[index];
+        if (race_step >= race_offset + 1 && race_step >= 2)
+          race_on = 0;
+        race_step++;
+      end
+    end
+
+  task automatic write_race(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                            input int offset, output counter_set_t before_edge, output counter_set_t after_edge,
+                            output bit strobe);
+    logic [1:0] response;
+
+    race_offset = offset;
+    race_step = -1;
+    race_on = 1;
+    axi_write(address, data, strobes, response);
+    while (race_on)
+      @(negedge core_clk);
+    before_edge = race_before;
+    after_edge = race_after;
+    strobe = race_strobe;
+    check(response == OKAY, $sformatf("write 0x%08h to 0x%03h answered %0d", data, address, response));
+  endtask
+
+  // one write of CTRL from a start state, with the steps offset cycles after it
+  // a step in the write's own cycle is taken unless the counters were held in it, a later one unless
+  // the write leaves them held; a clear keeps the step of its own cycle
+  task automatic ctrl_case(input counter_set_t start, input bit held, input logic [31:0] data,
+                           input logic [3:0] strobes, input int offset);
+    counter_set_t before_edge, after_edge, expected;
+    string what;
+    bit hold, clear, retrain, counted, strobe;
+    int pulses;
+
+    hold = strobes[0] ? data[2] : held;
+    clear = strobes[0] && data[3];
+    retrain = strobes[0] && data[1];
+    counted = offset == 0 ? !held : !hold;
+    what = $sformatf("CTRL 0x%08h strobes %b held %0d, steps %0d cycles on", data, strobes, held, offset);
+
+    set_hold(held);
+    deposit_all(start);
+    pulses = retrain_cycles;
+    write_race(CTRL, data, strobes, offset, before_edge, after_edge, strobe);
+    repeat (4)
+      @(negedge core_clk);
+
+    check(strobe, $sformatf("%s: no write_strobe in the cycle after the handshake", what));
+    check(retrain_cycles - pulses == int'(retrain), $sformatf("%s: ctrl_retrain high for %0d cycles", what,
+                                                              retrain_cycles - pulses));
+    expect_read(CTRL, hold ? HOLD : 32'h0, OKAY, {what, ": CTRL"});
+    for (int index = 0; index < COUNTERS; index++)
+      expected[index] = saturated(clear ? 32'h0 : start[index], counted ? STEP[index] : 0);
+    if (offset == 0)
+      for (int index = 0; index < COUNTERS; index++)
+        check(before_edge[index] == start[index] && after_edge[index] == expected[index],
+              $sformatf("%s: %s 0x%08h before the edge that ends the write's cycle, 0x%08h after, expected 0x%08h",
+                        what, NAMES[index], before_edge[index], after_edge[index], expected[index]));
+    expect_all(expected, what);
+
+    // the state the write leaves: held counters ignore a step, counting ones take it
+    pulse(0, STEP[0], 1);
+    pulse(7, STEP[7], 1);
+    if (!hold) begin
+      expected[0] = saturated(expected[0], STEP[0]);
+      expected[7] = saturated(expected[7], STEP[7]);
+    end
+    expect_all(expected, {what, ": then a step"});
+    set_hold(0);
+  endtask
+
+  function automatic counter_set_t start_values(input logic [31:0] base);
+    counter_set_t values;
+    for (int index = 0; index < COUNTERS; index++)
+      values[index] = base - 32'(index);
+    return values;
+  endfunction
+
+  // reset value, read-back and the reserved bits
+  task automatic test_ctrl_read_back();
+    expect_read(CTRL, 32'h0, OKAY, "CTRL after reset");
+    expect_write(CTRL, 32'hFFFF_FFF5, OKAY, "CTRL");
+    expect_read(CTRL, HOLD, OKAY, "CTRL after 0xFFFFFFF5");
+    expect_write(CTRL, 32'h0000_00F1, OKAY, "CTRL");
+    expect_read(CTRL, 32'h0, OKAY, "CTRL after 0x000000F1");
+    expect_write(CTRL, 32'hFFFF_FFFF, OKAY, "CTRL");
+    expect_read(CTRL, HOLD, OKAY, "CTRL after 0xFFFFFFFF, clear_counters reads 0");
+    expect_write(CTRL, CLEAR, OKAY, "CTRL");
+    expect_read(CTRL, 32'h0, OKAY, "CTRL after clear_counters alone");
+  endtask
+
+  // held counters take no step, alone or with every other counter in the same cycle
+  task automatic test_hold_drops();
+    counter_set_t start;
+    int largest;
+
+    start = start_values(32'h0000_1000);
+    deposit_all(start);
+    set_hold(1);
+    for (int index = 0; index < COUNTERS; index++) begin
+      largest = (1 << INPUT_WIDTH[index]) - 1;
+      pulse(index, 1, 1);
+      pulse(index, largest, 5);
+      expect_all(start, $sformatf("held, %s stepped alone", NAMES[index]));
+    end
+    @(negedge core_clk);
+    drive_all(1);
+    repeat (12)
+      @(negedge core_clk);
+    drive_all(0);
+    repeat (3)
+      @(negedge core_clk);
+    expect_all(start, "held, every counter stepped for 12 cycles");
+
+    // the dropped steps never come back
+    set_hold(0);
+    repeat (10)
+      @(negedge core_clk);
+    expect_all(start, "released");
+    @(negedge core_clk);
+    drive_all(1);
+    repeat (2)
+      @(negedge core_clk);
+    drive_all(0);
+    repeat (3)
+      @(negedge core_clk);
+    for (int index = 0; index < COUNTERS; index++)
+      start[index] += 32'(2 * STEP[index]);
+    expect_all(start, "released, every counter stepped for 2 cycles");
+
+    // a hold at saturation's edge neither moves nor saturates a counter
+    start = start_values(32'hFFFF_FFFE);
+    deposit_all(start);
+    set_hold(1);
+    pulse(7, 8, 4);
+    pulse(0, 7, 4);
+    expect_all(start, "held next to saturation");
+    set_hold(0);
+  endtask
+
+  // the edge at which a hold starts and ends, and a counter's own clear while held
+  task automatic test_hold_edges();
+    counter_set_t start, before_edge, after_edge, expected;
+    bit strobe;
+
+    start = start_values(32'h0000_2000);
+    for (int offset = 0; offset <= 2; offset++) begin
+      ctrl_case(start, 0, HOLD, 4'hF, offset);
+      ctrl_case(start, 1, 32'h0, 4'hF, offset);
+    end
+
+    // a counter cleared by its own write while held is zero, and stays there
+    for (int index = 0; index < COUNTERS; index++) begin
+      set_hold(1);
+      deposit_all(start);
+      write_race(counter_address(index), 32'hFFFF_FFFF, 4'hF, 0, before_edge, after_edge, strobe);
+      check(strobe && after_edge[index] == 32'h0,
+            $sformatf("%s cleared while held with a step in the clear's cycle: 0x%08h", NAMES[index],
+                      after_edge[index]));
+      expected = start;
+      expected[index] = 32'h0;
+      pulse(index, 1, 3);
+      expect_all(expected, $sformatf("%s cleared while held", NAMES[index]));
+      set_hold(0);
+    end
+  endtask
+
+  // clear_counters against a write to each counter: both clear in the cycle of write_strobe, and both
+  // keep the step of that cycle unless the counters are held
+  task automatic test_clear_all();
+    counter_set_t start, before_edge, after_edge, zero;
+    bit strobe;
+
+    zero = '{default: 0};
+    start = start_values(32'h0000_3000);
+    for (int index = 0; index < COUNTERS; index++) begin
+      deposit_all(start);
+      write_race(counter_address(index), 32'h0, 4'hF, 0, before_edge, after_edge, strobe);
+      check(strobe && before_edge[index] == start[index] && after_edge[index] == 32'(STEP[index]),
+            $sformatf("%s cleared by its own write: 0x%08h before the edge, 0x%08h after", NAMES[index],
+                      before_edge[index], after_edge[index]));
+    end
+
+    // cleared from every state, with the step in the clear's cycle and after it
+    for (int held = 0; held < 2; held++)
+      for (int offset = 0; offset <= 1; offset++) begin
+        ctrl_case(start, 1'(held), CLEAR, 4'hF, offset);
+        ctrl_case(start, 1'(held), CLEAR | HOLD, 4'hF, offset);
+      end
+
+    // at saturation, and with no step at all
+    start = '{default: 32'hFFFF_FFFF};
+    for (int held = 0; held < 2; held++) begin
+      ctrl_case(start, 1'(held), CLEAR, 4'hF, 0);
+      ctrl_case(start, 1'(held), CLEAR | HOLD, 4'hF, 0);
+      set_hold(1'(held));
+      deposit_all(start);
+      expect_write(CTRL, held ? CLEAR | HOLD : CLEAR, OKAY, "clear_counters at saturation");
+      expect_all(zero, $sformatf("cleared at saturation with no step, held %0d", held));
+      pulse(3, 1, 1);
+      expect_read(counter_address(3), held ? 32'h0 : 32'h1, OKAY, "CNT_NAK after clear_counters at saturation");
+      set_hold(0);
+    end
+
+    // a clear while held stays at zero until the release
+    set_hold(1);
+    deposit_all(start_values(32'h0000_4000));
+    expect_write(CTRL, CLEAR | HOLD, OKAY, "clear_counters while held");
+    @(negedge core_clk);
+    drive_all(1);
+    repeat (8)
+      @(negedge core_clk);
+    drive_all(0);
+    repeat (3)
+      @(negedge core_clk);
+    expect_all(zero, "cleared while held, then stepped");
+    set_hold(0);
+  endtask
+
+  // retrain, hold and clear in every combination, from either hold, also without byte strobe 0
+  task automatic test_ctrl_combinations();
+    counter_set_t start;
+    logic [3:0] strobes [3] = '{4'b1111, 4'b0001, 4'b1110};
+
+    for (int near_top = 0; near_top < 2; near_top++) begin
+      start = start_values(near_top ? 32'hFFFF_FFFF : 32'h0000_5000);
+      for (int choice = 0; choice < 3; choice++)
+        for (int held = 0; held < 2; held++)
+          for (int value = 0; value < 8; value++)
+            for (int offset = 0; offset <= (near_top ? 0 : 1); offset++)
+              ctrl_case(start, 1'(held), (32'(value) << 1) | (choice == 2 ? 32'hFFFF_FF00 : 32'h0), strobes[choice],
+                        offset);
+    end
+
+    // the hold and a clear need byte strobe 0 even when the other strobes carry them
+    start = start_values(32'h0000_6000);
+    ctrl_case(start, 0, CLEAR | HOLD, 4'b0000, 0);
+    ctrl_case(start, 1, 32'h0, 4'b0000, 0);
+    ctrl_case(start, 1, 32'h0, 4'b0010, 1);
+  endtask
+
+  // a core reset ends a hold, an axi reset alone keeps it
+  task automatic test_hold_reset();
+    counter_set_t zero, start;
+
+    zero = '{default: 0};
+    start = start_values(32'h0000_7000);
+    deposit_all(start);
+    set_hold(1);
+    @(negedge core_clk);
+    axi_rst_n = 1'b0;
+    repeat (6)
+      @(negedge core_clk);
+    axi_rst_n = 1'b1;
+    repeat (6)
+      @(negedge core_clk);
+    expect_read(CTRL, HOLD, OKAY, "CTRL after an axi reset");
+    pulse(0, 1, 1);
+    expect_all(start, "held after an axi reset");
+
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (6)
+      @(negedge core_clk);
+    core_rst_n = 1'b1;
+    repeat (10)
+      @(negedge core_clk);
+    expect_read(CTRL, 32'h0, OKAY, "CTRL after a core reset while held");
+    expect_all(zero, "counters after a core reset");
+    @(negedge core_clk);
+    drive_all(1);
+    @(negedge core_clk);
+    drive_all(0);
+    repeat (3)
+      @(negedge core_clk);
+    for (int index = 0; index < COUNTERS; index++)
+      start[index] = 32'(STEP[index]);
+    expect_all(start, "counting after a core reset while held");
+    for (int index = 0; index < COUNTERS; index++)
+      expect_write(counter_address(index), 32'h0, OKAY, "clear");
+  endtask
+`else
+  // CTRL bits 2 and 3 are reserved before release 1.3
+  task automatic test_ctrl_reserved();
+    expect_write(CNT_BASE, 32'h0, OKAY, "CNT_CORRECTED clear");
+    pulse(0, 2, 1);
+    expect_write(12'h000, 32'h0000_000C, OKAY, "CTRL bits 2 and 3");
+    expect_read(12'h000, 32'h0, OKAY, "CTRL after bits 2 and 3");
+    pulse(0, 3, 1);
+    expect_read(CNT_BASE, 32'd5, OKAY, "CNT_CORRECTED after CTRL bits 2 and 3");
+    expect_write(CNT_BASE, 32'h0, OKAY, "CNT_CORRECTED clear");
+  endtask
+`endif
+
   // address map edge
   task automatic test_map();
 `ifdef CSR_BYTE_COUNTER
@@ -366,6 +736,18 @@ module tb;
     expect_read(CNT_BYTES_CORRECTED, 32'd3, OKAY, "after the read race, delay 0");
     test_byte_read_race(1, 32'd3);
     expect_read(CNT_BYTES_CORRECTED, 32'd6, OKAY, "after the read race, delay 1");
+`endif
+
+`ifdef CSR_CTRL_COUNTERS
+    expect_write(CNT_BYTES_CORRECTED, 32'h0, OKAY, "CNT_BYTES_CORRECTED clear");
+    test_ctrl_read_back();
+    test_hold_drops();
+    test_hold_edges();
+    test_clear_all();
+    test_ctrl_combinations();
+    test_hold_reset();
+`else
+    test_ctrl_reserved();
 `endif
 
     $display("%0d passed, %0d failed", passed, failed);
