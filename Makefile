@@ -190,8 +190,9 @@ unit:
 	    BUILD_DIR=$(BUILD)/unit/$$(basename $$(dirname $$bench)) $$bench || status=1; \
 	done; exit $$status
 
-# the register block's bench on each of its bad inputs, where it must fail
-UNIT_CASES := $(wildcard tests/cases/unit_csr_*.patch)
+# the register block's bench on each of its bad inputs, where it must fail; the cases of the
+# CTRL fields of release 1.3 apply to its RTL alone
+UNIT_CASES := $(filter-out tests/cases/unit_csr_ctrl_%,$(wildcard tests/cases/unit_csr_*.patch))
 
 unit-cases:
 	@status=0; \
@@ -212,6 +213,9 @@ unit-cases:
 model:
 	@command -v rumur > /dev/null || { apt-get update -q && apt-get install -y -q rumur; }
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
+
+# release 1.3, the ECO of the CTRL fields
+include scripts/ctrl.mk
 
 # sign-off
 # mutants run the bench once for each drawn mutant, so they take most of the
@@ -237,11 +241,11 @@ early: early-lulua_fec early-lulua_d2d
 # with its figures recorded, the project's own checks on the final layouts,
 # the hand-off views, and every own check on its bad inputs; steps run side
 # by side as they become ready, and the count of those that passed and failed
-# ends the output
+# ends the output. release 1.3's ECO and its own checks follow on the top's final layout
 SIGNOFF_STEPS := bench-sources views-fec final-top signoff-level-lulua_fec signoff-level-lulua_d2d reset-xcheck \
   reset-random scan-shift-final size-report flat-timing clock-report area-checks ir-tsv-only check-cases \
   handoff-cases layout-check-cases unit unit-cases handoff handoff-check footprint-check lockstep lockstep-cases \
-  power-breakdown power-breakdown-cases spare-map-cases
+  power-breakdown power-breakdown-cases spare-map-cases $(CTRL_SIGNOFF_STEPS)
 
 # cores of each level's whole run; a run records its figures, and with
 # RELEASE=1 it applies the release bars and compares its figures with the
@@ -278,8 +282,10 @@ signoff:
 
 # what CI runs: every step is tried, and the count of those that passed and
 # failed ends the output
-TEST_STEPS := bench-sources signoff-function-lulua_d2d signoff-function-lulua_fec place-fec early-lulua_d2d \
-  reset-random unit unit-cases reset-xcheck equiv-fec early-lulua_fec check-fec scan-shift-fec lockstep lockstep-cases
+# the three function runs take longest, so they come first
+TEST_STEPS := bench-sources ctrl-sources signoff-function-lulua_d2d signoff-function-lulua_fec \
+  signoff-function-lulua_d2d_ctrl place-fec early-lulua_d2d reset-random unit unit-cases unit-ctrl unit-ctrl-cases \
+  reset-xcheck equiv-fec early-lulua_fec check-fec scan-shift-fec lockstep lockstep-cases lockstep-ctrl
 
 step-equiv-fec step-early-lulua_fec step-check-fec step-scan-shift-fec: step-place-fec
 step-signoff-function-lulua_d2d step-signoff-function-lulua_fec step-early-lulua_d2d step-reset-random \

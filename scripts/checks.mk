@@ -13,8 +13,9 @@ SCAN_SHIFT = $(CHECKS_ENV) python3 scripts/scan_shift.py
 SCAN_NETLIST_FEC ?= $(BUILD)/lulua_fec/place.v
 SCAN_NETLIST_TOP ?= $(BUILD)/lulua_d2d/place.v
 SCAN_FEC = $(SCAN_SHIFT) lulua_fec --netlist $(SCAN_NETLIST_FEC) --build $(CHECKS_BUILD)
+# an ECO's table of the spares that it used lets its spare flops stand on the top's chains
 SCAN_TOP = $(SCAN_SHIFT) lulua_d2d --netlist $(SCAN_NETLIST_TOP) --partition-netlist $(SCAN_NETLIST_FEC) \
-  --build $(CHECKS_BUILD) $(if $(SCAN_REPORT_TOP),--report $(SCAN_REPORT_TOP))
+  --build $(CHECKS_BUILD) $(if $(SCAN_REPORT_TOP),--report $(SCAN_REPORT_TOP)) $(if $(SCAN_SPARES_TOP),--spares $(SCAN_SPARES_TOP))
 
 .PHONY: reset-xcheck reset-xcheck-fec reset-xcheck-top reset-random reset-random-fec reset-random-top scan-shift \
   scan-shift-fec scan-shift-top check-cases
@@ -195,19 +196,28 @@ spare-maps:
 	    --out $(SPARE_MAP_DIR)/spares_$$level.tsv || status=1; \
 	done; exit $$status
 
-# every case must make the map refuse its layout: exit 1 with the fault named
+# every case must make the map refuse its layout: exit 1 with the fault named. a case with a
+# table of an ECO's spares beside it runs with that table, and every other case runs both
+# alone and with a table in which the ECO used no spare
 SPARE_MAP_CASES := $(wildcard tests/cases/spare_map_*.def)
+SPARE_MAP_NO_ECO = $(CHECKS_BUILD)/spare_map_no_eco.tsv
 
 spare-map-cases:
 	@mkdir -p $(CHECKS_BUILD)
+	@printf 'spare\tmaster\trole\n' > $(SPARE_MAP_NO_ECO)
 	@status=0; for case in $(SPARE_MAP_CASES); do \
-	  log=$(CHECKS_BUILD)/$$(basename $$case .def).log; \
-	  echo "== $$case"; \
-	  $(SPARE_MAP) --def $$case --out $(CHECKS_BUILD)/$$(basename $$case .def).tsv > $$log 2>&1; \
-	  result=$$?; \
-	  if [ $$result -eq 1 ] && grep -q FAILED $$log; then \
-	    head -3 $$log; echo "PASS $$case: the map found the fault"; \
-	  else \
-	    tail -5 $$log; echo "FAIL $$case: exit $$result, the fault went unseen"; status=1; \
-	  fi; \
+	  tables="none $(SPARE_MAP_NO_ECO)"; [ -f $${case%.def}.tsv ] && tables=$${case%.def}.tsv; \
+	  for table in $$tables; do \
+	    name=$$(basename $$case .def); [ $$table = $(SPARE_MAP_NO_ECO) ] && name=$${name}_no_eco; \
+	    log=$(CHECKS_BUILD)/$$name.log; \
+	    echo "== $$case$$([ $$table = none ] || echo " with $$table")"; \
+	    $(SPARE_MAP) --def $$case $$([ $$table = none ] || echo --patch $$table) --out $(CHECKS_BUILD)/$$name.tsv \
+	      > $$log 2>&1; \
+	    result=$$?; \
+	    if [ $$result -eq 1 ] && grep -q FAILED $$log; then \
+	      head -3 $$log; echo "PASS $$case: the map found the fault"; \
+	    else \
+	      tail -5 $$log; echo "FAIL $$case: exit $$result, the fault went unseen"; status=1; \
+	    fi; \
+	  done; \
 	done; exit $$status

@@ -1,9 +1,17 @@
-# hand-off views of the final layouts, collected in one folder with a manifest
+# hand-off views of the final layouts, collected in one folder with a manifest. the top's
+# final layout, and the target that makes it, are release 1.2's, or with HANDOFF_RELEASE=1.3
+# those of the ECO, whose hand-off goes to a folder of its own
+HANDOFF_RELEASE ?= 1.2
+ifeq ($(HANDOFF_RELEASE),1.3)
+HANDOFF := $(BUILD)/handoff_1.3
+TOP_LAYOUT := $(BUILD)/lulua_d2d_ctrl
+TOP_FINAL_STEP := final-ctrl
+else
 HANDOFF := $(BUILD)/handoff
-HANDOFF_CHECK := $(HANDOFF)/check
-# the top's final layout, and the target that makes it
 TOP_LAYOUT := $(BUILD)/lulua_d2d
 TOP_FINAL_STEP := final-top
+endif
+HANDOFF_CHECK := $(HANDOFF)/check
 TOP_VIEWS := $(TOP_LAYOUT)/views
 TOP_CORNERS := slow typical fast
 
@@ -18,7 +26,7 @@ $(TOP_VIEWS)/inputs.sha: $(TOP_LAYOUT)/final.odb $(foreach corner,$(FEC_CORNERS)
 
 $(TOP_VIEWS)/lulua_d2d.%.lib: $(TOP_VIEWS)/inputs.sha
 	$(call layout,flow/lulua_d2d/views.tcl,$(TOP_VIEWS)/logs/$*.log,BUILD=$(TOP_LAYOUT) \
-	  NETLIST=$(BUILD)/lulua_d2d/synth/synth.v SDC=constraints/lulua_d2d.func.sdc CORNER=$* FEC_LIB=$(FEC_VIEWS)/lulua_fec.$*.lib)
+	  NETLIST=$(TOP_LAYOUT)/synth/synth.v SDC=constraints/lulua_d2d.func.sdc CORNER=$* FEC_LIB=$(FEC_VIEWS)/lulua_fec.$*.lib)
 	git describe --always --dirty > $(TOP_VIEWS)/lulua_d2d.$*.commit
 
 $(TOP_VIEWS)/lulua_d2d.lef: $(TOP_VIEWS)/lulua_d2d.slow.lib
@@ -80,10 +88,10 @@ handoff-cases:
 # the layout runs that the final layouts of build/ come from, as the layout runs table
 # names them; the manifest takes each run's commit from that table
 HANDOFF_RUN_FEC ?= F25
-HANDOFF_RUN_TOP ?= D24
-HANDOFF_RELEASE ?= 1.2
+HANDOFF_RUN_TOP ?= $(if $(filter 1.3,$(HANDOFF_RELEASE)),K16,D24)
 
 handoff-folder: $(TOP_FINAL_STEP) views-fec views-top
+	@test -n "$(HANDOFF_RUN_TOP)" || { echo "handoff: HANDOFF_RUN_TOP must name the top's run in the layout runs table"; false; }
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(TOP_LAYOUT)/final.gds $(HANDOFF)/lulua_d2d.gds

@@ -36,8 +36,8 @@ def read_design(path):
     return json.loads(path.read_text())
 
 
-# release 1.2 is the design's own file list, read from the given copy of rtl/; the
-# simulator hook adds models/ itself
+# the release under test is the design's own file list, read from the given copy of rtl/;
+# the simulator hook adds models/ itself
 def new_sources(description, rtl, copy):
     files = []
     for name in description["files"]:
@@ -53,8 +53,8 @@ def new_sources(description, rtl, copy):
     return files
 
 
-# release 1.1 is every file of its rtl/ and models/, packages first, with each of its
-# module and package names prefixed wherever it stands
+# the reference release is every file of its rtl/ and models/, packages first, with each of
+# its module and package names prefixed wherever it stands
 def old_sources(reference, copy):
     sources = sorted(reference.glob("rtl/**/*.sv")) + sorted(reference.glob("models/*.sv"))
     if not sources:
@@ -91,7 +91,7 @@ def declaration(width):
     return f"[{width - 1}:0] " if width > 1 else ""
 
 
-def write_wrapper(path, top, ports, partitions, clocks):
+def write_wrapper(path, top, ports, partitions, clocks, releases):
     outputs = [(name, width) for direction, width, name in ports if direction == "output"]
     compared = [(name, name, f"old_{name}", width) for name, width in outputs]
     for instance, module_ports in partitions:
@@ -99,8 +99,8 @@ def write_wrapper(path, top, ports, partitions, clocks):
             if direction == "output":
                 compared.append((f"{instance}.{name}", f"u_new.{instance}.{name}", f"u_old.{instance}.{name}", width))
 
-    lines = [f"// written by scripts/lockstep.py: {NEW}{top} (release 1.2) drives the ports, "
-             f"{OLD}{top} (release 1.1) runs beside it",
+    lines = [f"// written by scripts/lockstep.py: {NEW}{top} (release {releases[0]}) drives the ports, "
+             f"{OLD}{top} (release {releases[1]}) runs beside it",
              f"module {top} ("]
     lines += [f"  {direction:<6} logic {declaration(width)}{name}{',' if index < len(ports) - 1 else ''}"
               for index, (direction, width, name) in enumerate(ports)]
@@ -169,7 +169,7 @@ def write_wrapper(path, top, ports, partitions, clocks):
     return top_count, partition_count
 
 
-def prepare(build, rtl, reference, design):
+def prepare(build, rtl, reference, design, releases):
     description = read_design(design)
     top = description["top"]
     bench = description.get("bench") or {}
@@ -228,8 +228,8 @@ def prepare(build, rtl, reference, design):
         compared += [(name, new_ports) for name in names]
 
     wrapper = build / "lockstep_wrapper.sv"
-    top_count, partition_count = write_wrapper(wrapper, top, ports, compared, clocks)
-    print(f"lockstep: {top} of {rtl} against release 1.1 of {reference}")
+    top_count, partition_count = write_wrapper(wrapper, top, ports, compared, clocks, releases)
+    print(f"lockstep: {top} of release {releases[0]} in {rtl} against release {releases[1]} of {reference}")
     print(f"lockstep: {top_count} outputs of {top} and {partition_count} outputs of "
           f"{' '.join(name for name, _ in compared)}, compared with !== before every edge of {' '.join(clocks)}")
 
@@ -292,14 +292,16 @@ def judge(text, status, seconds):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="release 1.2 in lockstep with release 1.1 on every bench run",
+    parser = argparse.ArgumentParser(description="one release in lockstep with an earlier one on every bench run",
                                      epilog="exit 0 when every run passes, 1 when a run fails or differs, "
                                             "2 when the check could not run")
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "lockstep")
     parser.add_argument("--name", default="lockstep", help="folder under the build folder")
-    parser.add_argument("--rtl", type=Path, default=ROOT / "rtl", help="RTL of release 1.2")
+    parser.add_argument("--rtl", type=Path, default=ROOT / "rtl", help="RTL of the release under test")
     parser.add_argument("--reference", type=Path, default=ROOT / "release" / "1.1",
-                        help="folder with rtl/ and models/ of release 1.1")
+                        help="folder with rtl/ and models/ of the reference release")
+    parser.add_argument("--release", default="1.2", help="the release under test, for the output")
+    parser.add_argument("--reference-release", default="1.1", help="the reference release, for the output")
     parser.add_argument("--design", type=Path, default=ROOT / "designs" / "lulua_d2d.json")
     parser.add_argument("--runs", nargs="+", help="names of the runs to make, such as test=random,seed=2")
     parser.add_argument("--hook", default=os.environ.get("SIM_CHECK_HOOK"),
@@ -315,7 +317,7 @@ def main():
         if args.hook is None or not Path(args.hook).is_file():
             raise CannotRun("no simulator hook: set SIM_CHECK_HOOK or --hook")
         bench, file_list, runs, seconds = prepare(build, args.rtl.resolve(), args.reference.resolve(),
-                                                  args.design.resolve())
+                                                  args.design.resolve(), (args.release, args.reference_release))
         if args.runs:
             known = dict(runs)
             unknown = [name for name in args.runs if name not in known]

@@ -7,6 +7,9 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import spare_map  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 PARTITION = "lulua_fec"
 LEVELS = ("lulua_fec", "lulua_d2d")
@@ -148,9 +151,10 @@ def next_steps(netlist, net, scan_outputs):
     return found
 
 
-# {"cells", "own", "inverted", "end", "error"} of the chain from a scan input net
+# {"cells", "own", "spares", "inverted", "end", "error"} of the chain from a scan input net,
+# where own counts the level's scan cells and spares names the spare flops on the way
 def trace(netlist, start, scan_outputs, partition_chains):
-    result = {"cells": 0, "own": 0, "inverted": 0, "end": None, "error": None}
+    result = {"cells": 0, "own": 0, "spares": [], "inverted": 0, "end": None, "error": None}
     net = start
     seen = set()
     while True:
@@ -173,7 +177,10 @@ def trace(netlist, start, scan_outputs, partition_chains):
         seen.add(instance)
         if kind == "cell":
             result["cells"] += 1
-            result["own"] += 1
+            if instance.startswith("spare_"):
+                result["spares"].append(instance)
+            else:
+                result["own"] += 1
             result["inverted"] ^= 1
         elif kind == "partition":
             chain = partition_chains[bit]
@@ -360,6 +367,23 @@ def run(level, args):
     if scan_cells != stitched:
         problems["level"] = f"{scan_cells - stitched} scan cells reached from no scan input"
 
+    # a spare flop belongs on a chain only where an ECO made it a register
+    used = set()
+    if args.spares:
+        try:
+            used = {name for name, (master, _) in spare_map.read_patch(args.spares).items() if master.startswith("SDF")}
+        except spare_map.CannotRun as problem:
+            raise CannotRun(str(problem))
+        print(f"{level}: {len(used)} spare scan flops used by the ECO of {args.spares}")
+    on_chains = {spare: number for number, chain in enumerate(chains) for spare in chain["spares"]}
+    for spare, number in sorted(on_chains.items()):
+        if spare in used:
+            print(f"{level}: chain {number} passes {spare}, which the ECO used")
+        else:
+            problems[spare] = f"spare {spare} is on chain {number}, and no ECO lists it as used"
+    for spare in sorted(used - set(on_chains)):
+        problems[spare] = f"{spare}, a scan flop that the ECO used, is on no chain"
+
     lengths = report_lengths(reports[level], needed=args.report is not None)
     if level != PARTITION:
         partition_lengths = report_lengths(reports[PARTITION])
@@ -374,6 +398,9 @@ def run(level, args):
         lengths = [chain["cells"] if not chain["error"] else None for chain in chains]
     elif len(lengths) != len(chains):
         raise CannotRun(f"the reports give {len(lengths)} chains, the netlist has {len(chains)}")
+    else:
+        # the reports are those of the released layout, which the ECO's flops lengthen
+        lengths = [length + len(used & set(chain["spares"])) for length, chain in zip(lengths, chains)]
 
     # shift
     longest = max(length or chain["cells"] for length, chain in zip(lengths, chains))
@@ -452,6 +479,8 @@ def main():
     parser.add_argument("--hook", default=os.environ.get("SIM_CHECK_HOOK"),
                         help="simulator hook in tools/sim, taking FILELIST TOP")
     parser.add_argument("--case", type=Path, help="Python file whose edit(text) breaks the level's netlist")
+    parser.add_argument("--spares", type=Path,
+                        help="an ECO's table of the spares that it used, whose scan flops may stand on the chains")
     args = parser.parse_args()
 
     try:

@@ -79,16 +79,49 @@ def read_def(path):
     return components, nets, units
 
 
-# spares left for an ECO, spares that an ECO has used, and what is wrong with the rest
-def inspect(components, nets, placed):
+# an ECO's table of the spares that it used, {name: (master, role)}, with a header line that
+# names the columns spare (or name), master and role, and optionally the function that the
+# spare was made to give, which the role then carries
+def read_patch(path):
+    if not path.is_file():
+        raise CannotRun(f"no table of used spares {path}")
+    rows = [line.rstrip("\n").split("\t") for line in path.read_text().splitlines()
+            if line.strip() and not line.startswith("#")]
+    if not rows:
+        raise CannotRun(f"{path} has no header line")
+    header = rows[0]
+    name_column = next((header.index(key) for key in ("spare", "name") if key in header), None)
+    if name_column is None or "master" not in header or "role" not in header:
+        raise CannotRun(f"{path} names no columns spare, master and role: {header}")
+    columns = (name_column, header.index("master"), header.index("role"))
+    spares = {}
+    for number, row in enumerate(rows[1:], 2):
+        if len(row) <= max(columns):
+            raise CannotRun(f"{path}: row {number} has {len(row)} columns")
+        name, master, role = (row[column] for column in columns)
+        if not SPARE.match(name) or name in spares:
+            raise CannotRun(f"{path}: row {number} names {name}, not a spare used once")
+        if "function" in header and len(row) > header.index("function"):
+            role = f"{role} ({row[header.index('function')]})"
+        spares[name] = (master, role)
+    return spares
+
+
+# spares left for an ECO, spares that an ECO has used, and what is wrong with the rest; with
+# the ECO's table, only its spares may leave their ties, and with the placed layout's nets,
+# every pin of a free spare that was tied there must still be tied
+def inspect(components, nets, placed, patch=None, placed_nets=None):
     problems = []
     used = set()
+    strays = {}
     for net, pins in sorted(nets.items()):
         members = [instance for instance, _ in pins if instance != "PIN"]
         ties = [instance for instance in members if TIE.match(instance)]
         tie_net = TIE_NET.match(net)
         if tie_net:
             strangers = [instance for instance in members if not SPARE.match(instance)]
+            if patch is not None and ties and all(tie in patch for tie in ties):
+                strangers = []
             if strangers or len(pins) != len(members):
                 problems.append(f"tie net {net} reaches {', '.join(strangers) or 'a port'}")
             if ties != [f"spare_tie_{tie_net.group(1)}"]:
@@ -100,6 +133,27 @@ def inspect(components, nets, placed):
                         problems.append(f"{instance} drives {net}, not its own tie net")
                     else:
                         used.add(instance)
+                        if patch is not None and instance not in patch:
+                            strays.setdefault(instance, net)
+    for instance, net in sorted(strays.items()):
+        problems.append(f"{instance} lost its tie: it is on {net}, and the ECO did not use it")
+    if patch is not None:
+        for name, (master, role) in sorted(patch.items()):
+            if name not in components:
+                problems.append(f"{name}, used as {role}, is not in the layout")
+            elif components[name][0] != master:
+                problems.append(f"{name}, used as {role}, is {components[name][0]}, the ECO's table says {master}")
+            elif name not in used and not TIE.match(name):
+                problems.append(f"{name}, used as {role}, is still on its tie alone")
+    if placed_nets is not None:
+        tied = {pin for net, pins in nets.items() if TIE_NET.match(net) for pin in pins}
+        for net, pins in sorted(placed_nets.items()):
+            if not TIE_NET.match(net):
+                continue
+            for instance, pin in pins:
+                free = instance not in used and (patch is None or instance not in patch)
+                if free and not TIE.match(instance) and instance in components and (instance, pin) not in tied:
+                    problems.append(f"{instance} lost its tie: pin {pin} was on {net} at placement")
     for name, (master, status, *_) in sorted(components.items()):
         if SPARE.match(name) and status == "UNPLACED":
             problems.append(f"{name} is not placed")
@@ -125,12 +179,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", type=Path, required=True, help="a level's final DEF")
     parser.add_argument("--placed", type=Path, help="the level's placed DEF, whose spares must all be left")
+    parser.add_argument("--patch", type=Path, help="an ECO's table of the spares that it used and what they became")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
     try:
         components, nets, units = read_def(args.def_path)
-        placed = read_def(args.placed)[0] if args.placed else None
+        placed, placed_nets, _ = read_def(args.placed) if args.placed else (None, None, None)
+        patch = read_patch(args.patch) if args.patch else None
     except (CannotRun, OSError) as error:
         print(f"spare_map: cannot run, {error}")
         return 2
@@ -140,22 +196,37 @@ def main():
     if not spares:
         print(f"spare_map: cannot run, {args.def_path} holds no spares")
         return 2
-    used, problems = inspect(components, nets, placed)
+    used, problems = inspect(components, nets, placed, patch, placed_nets)
     for problem in problems[:20]:
         print(f"spare_map: {problem}")
     if problems:
         print(f"spare_map: FAILED, {len(problems)} problems with the spares of {args.def_path}")
         return 1
 
+    # an ECO's map lists every spare with what it became, the others only the unused ones
     args.out.parent.mkdir(parents=True, exist_ok=True)
     with open(args.out, "w") as out:
-        out.write(f"# generated by scripts/spare_map.py from {args.def_path}; unused spares, cell origin in um\n")
-        out.write("name\tmaster\tx\ty\torientation\n")
+        if patch is None:
+            out.write(f"# generated by scripts/spare_map.py from {args.def_path}; unused spares, cell origin in um\n")
+            out.write("name\tmaster\tx\ty\torientation\n")
+        else:
+            out.write(f"# generated by scripts/spare_map.py from {args.def_path} and {args.patch}; every spare, "
+                      f"cell origin in um, and the role of each that the ECO used\n")
+            out.write("name\tmaster\tx\ty\torientation\tuse\n")
         for name in spares:
-            if name in used:
+            if name in used and patch is None:
                 continue
             master, _, x, y, orientation = components[name]
-            out.write(f"{name}\t{master}\t{x / units:.3f}\t{y / units:.3f}\t{orientation}\n")
+            use = "" if patch is None else "\t" + (patch[name][1] if name in patch else "free")
+            out.write(f"{name}\t{master}\t{x / units:.3f}\t{y / units:.3f}\t{orientation}{use}\n")
+
+    kinds = {}
+    for name in spares:
+        counts = kinds.setdefault(components[name][0], [0, 0])
+        counts[name in used] += 1
+    print(f"spare_map: {'kind':24} {'free':>5} {'used':>5}")
+    for master, (free, taken) in sorted(kinds.items()):
+        print(f"spare_map: {master:24} {free:5} {taken:5}")
     print(f"spare_map: {len(spares) - len(used)} spares left and {len(used)} used, {len(ties)} tie cells, "
           f"written to {args.out}")
     return 0

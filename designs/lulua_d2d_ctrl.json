@@ -1,0 +1,75 @@
+{
+  "top": "lulua_d2d",
+  "files": [
+    "rtl/fec/fec_gf_pkg.sv",
+    "models/fakeregfile_64x64.sv",
+    "rtl/common/sram_rf64x64.sv",
+    "rtl/common/sram_sp256x128.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/clock_mux.sv",
+    "rtl/common/sync_bit.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/fec/fec_tx_crc.sv",
+    "rtl/fec/fec_rs_enc.sv",
+    "rtl/fec/fec_tx_lanes.sv",
+    "rtl/fec/fec_rx_capture.sv",
+    "rtl/fec/fec_deskew.sv",
+    "rtl/fec/fec_syndrome.sv",
+    "rtl/fec/fec_locator.sv",
+    "rtl/fec/fec_search.sv",
+    "rtl/fec/fec_correct.sv",
+    "rtl/fec/lulua_fec.sv",
+    "build/ctrl/src/rtl/d2d/d2d_clkrst.sv",
+    "build/ctrl/src/rtl/d2d/d2d_csr.sv",
+    "build/ctrl/src/rtl/d2d/d2d_train.sv",
+    "build/ctrl/src/rtl/d2d/d2d_fab_tx.sv",
+    "build/ctrl/src/rtl/d2d/d2d_replay.sv",
+    "build/ctrl/src/rtl/d2d/d2d_link_tx.sv",
+    "build/ctrl/src/rtl/d2d/d2d_link_rx.sv",
+    "build/ctrl/src/rtl/d2d/lulua_d2d.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "phy0_rx_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "phy1_rx_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "phy2_rx_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "phy3_rx_clk", "period_ns": 1.0, "target_ns": 1.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "axi_rst_n", "active": "low", "sync": false},
+    {"port": "phy0_rx_rst_n", "active": "low", "sync": false},
+    {"port": "phy1_rx_rst_n", "active": "low", "sync": false},
+    {"port": "phy2_rx_rst_n", "active": "low", "sync": false},
+    {"port": "phy3_rx_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "lulua_tb",
+    "files": ["build/ctrl/src/tb/lulua_ref_pkg.sv", "build/ctrl/src/tb/lulua_bench_pkg.sv", "build/ctrl/src/tb/lulua_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=nak",
+      "+test=errors",
+      "+test=skew",
+      "+test=stall",
+      "+test=axi",
+      "+test=resets",
+      "+test=loopback",
+      "+test=random +seed=2",
+      "+test=random +seed=8",
+      "+test=corners",
+      "+test=counters"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/ctrl/src/tb/lulua_ref_pkg.sv",
+  "macros": ["fakeram_256x128", "fakeregfile_64x64", "lulua_fec"],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/lulua_d2d.func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": ["doc/plan.rst", "doc/interface.rst"]}
+}
