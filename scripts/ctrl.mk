@@ -12,7 +12,7 @@ CTRL_SYNTH := $(BUILD)/$(CTRL)/synth
 CTRL_BUILD := $(BUILD)/$(CTRL)
 CTRL_CHECKS_BUILD = $(BUILD)/checks_ctrl
 
-.PHONY: ctrl-sources synth-ctrl patch-ctrl final-ctrl early-lulua_d2d_ctrl unit-ctrl unit-ctrl-cases lockstep-ctrl \
+.PHONY: pictures-ctrl ctrl-sources synth-ctrl patch-ctrl final-ctrl early-lulua_d2d_ctrl unit-ctrl unit-ctrl-cases lockstep-ctrl \
   lockstep-ctrl-cases reset-xcheck-ctrl reset-random-ctrl scan-shift-ctrl footprint-check-ctrl spare-map-ctrl \
   flat-timing-ctrl clock-report-ctrl area-checks-ctrl ir-tsv-only-ctrl handoff-ctrl handoff-check-ctrl
 
@@ -199,3 +199,10 @@ step-lockstep-ctrl step-lockstep-ctrl-cases: step-ctrl-sources step-bench-source
 # the two hand-offs share the partition's views and run one after the other
 step-handoff-ctrl: step-final-ctrl step-synth-ctrl step-handoff
 step-handoff-check-ctrl: step-handoff-ctrl
+
+# pictures of the ECO top under runs/: the spares used and the nets rewired over the released
+# placement, and the routed layout, drawn by openroad since the router draws none
+pictures-ctrl:
+	python3 flow/lulua_d2d_ctrl/picture.py --def $(CTRL_FINAL_DEF) --patch $(CTRL_PATCH) \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FEC_VIEWS)/lulua_fec.lef --out runs/$(CTRL).png
+	BUILD=$(CTRL_BUILD) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/lulua_d2d_ctrl/picture.tcl
