@@ -124,26 +124,31 @@ lockstep: bench-sources
 # every case is applied to its own copy of rtl/, and the check must end with exit 1
 # and name the ports that differ. the short runs spend most of their time building, which
 # takes a third thread, so they go one at a time
+# $(call lockstep_cases,COMMAND,RTL,BUILD)
+define lockstep_cases
+@passed=0; failed=0; \
+for case in $(LOCKSTEP_CASES); do \
+  name=$$(basename $$case .patch); work=$(3)/cases/$$name; \
+  rm -rf $$work; mkdir -p $$work; cp -r $(2) $$work/; \
+  if ! patch -s -d $$work -p1 < $$case; then \
+    echo "FAIL $$case: does not apply to $(2)"; failed=$$((failed + 1)); continue; \
+  fi; \
+  $(1) --rtl $$work/rtl --name cases/$$name/check --jobs 1 --runs $(LOCKSTEP_CASE_RUNS) > $$work/lockstep.log 2>&1; \
+  result=$$?; \
+  if [ $$result -eq 1 ] && grep -q '^  lockstep: .* differs before' $$work/lockstep.log; then \
+    grep -E '^(FAIL|PASS) |^  lockstep: .* differs before' $$work/lockstep.log; \
+    echo "PASS $$case: the check found the fault"; passed=$$((passed + 1)); \
+  else \
+    tail -5 $$work/lockstep.log; \
+    echo "FAIL $$case: exit $$result, the fault went unseen"; failed=$$((failed + 1)); \
+  fi; \
+done; \
+echo "$$passed passed, $$failed failed"; \
+test $$failed -eq 0 -a $$passed -gt 0
+endef
+
 lockstep-cases: bench-sources
-	@passed=0; failed=0; \
-	for case in $(LOCKSTEP_CASES); do \
-	  name=$$(basename $$case .patch); work=$(LOCKSTEP_BUILD)/cases/$$name; \
-	  rm -rf $$work; mkdir -p $$work; cp -r rtl $$work/; \
-	  if ! patch -s -d $$work -p1 < $$case; then \
-	    echo "FAIL $$case: does not apply"; failed=$$((failed + 1)); continue; \
-	  fi; \
-	  $(LOCKSTEP) --rtl $$work/rtl --name cases/$$name/check --jobs 1 --runs $(LOCKSTEP_CASE_RUNS) > $$work/lockstep.log 2>&1; \
-	  result=$$?; \
-	  if [ $$result -eq 1 ] && grep -q '^  lockstep: .* differs before' $$work/lockstep.log; then \
-	    grep -E '^(FAIL|PASS) |^  lockstep: .* differs before' $$work/lockstep.log; \
-	    echo "PASS $$case: the check found the fault"; passed=$$((passed + 1)); \
-	  else \
-	    tail -5 $$work/lockstep.log; \
-	    echo "FAIL $$case: exit $$result, the fault went unseen"; failed=$$((failed + 1)); \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0 -a $$passed -gt 0
+	$(call lockstep_cases,$(LOCKSTEP),rtl,$(LOCKSTEP_BUILD))
 
 # power of both levels by kind, by unit and by register group, from their sign-off folders
 POWER_BUILD = $(BUILD)/power

@@ -67,7 +67,7 @@ CTRL_LAYOUT_SETTINGS := BUILD=$(CTRL_BUILD) START_DB=$(CTRL_START) PATCH=$(CTRL_
   SDC=constraints/lulua_d2d.func.sdc NETLIST=$(BUILD)/lulua_d2d/final.v
 
 $(CTRL_BUILD)/final.sha: $(CTRL_START) $(CTRL_PATCH) flow/lulua_d2d_ctrl/eco.tcl $(FEC_VIEW_FILES) FORCE
-	$(call stamp,$(CTRL_START) $(CTRL_PATCH) $(wildcard flow/lulua_d2d_ctrl/*.tcl) flow/lulua_d2d/setup.tcl \
+	$(call stamp,$(CTRL_START) $(CTRL_PATCH) flow/lulua_d2d_ctrl/eco.tcl flow/lulua_d2d/setup.tcl \
 	  flow/lulua_d2d/final.tcl $(wildcard flow/common/*.tcl) $(FEC_VIEW_FILES) constraints/lulua_d2d.func.sdc,$(LAYOUT_SETTINGS) $(CTRL_LAYOUT_SETTINGS))
 
 $(CTRL_BUILD)/final.odb: $(CTRL_BUILD)/final.sha
@@ -123,26 +123,7 @@ lockstep-ctrl: bench-sources ctrl-sources
 	@$(LOCKSTEP_CTRL) --rtl $(CTRL_SRC)/rtl
 
 lockstep-ctrl-cases: bench-sources ctrl-sources
-	@passed=0; failed=0; \
-	for case in $(LOCKSTEP_CASES); do \
-	  name=$$(basename $$case .patch); work=$(LOCKSTEP_CTRL_BUILD)/cases/$$name; \
-	  rm -rf $$work; mkdir -p $$work; cp -r $(CTRL_SRC)/rtl $$work/; \
-	  if ! patch -s -d $$work -p1 < $$case; then \
-	    echo "FAIL $$case: does not apply to release 1.3"; failed=$$((failed + 1)); continue; \
-	  fi; \
-	  $(LOCKSTEP_CTRL) --rtl $$work/rtl --name cases/$$name/check --jobs 1 --runs $(LOCKSTEP_CASE_RUNS) \
-	    > $$work/lockstep.log 2>&1; \
-	  result=$$?; \
-	  if [ $$result -eq 1 ] && grep -q '^  lockstep: .* differs before' $$work/lockstep.log; then \
-	    grep -E '^(FAIL|PASS) |^  lockstep: .* differs before' $$work/lockstep.log; \
-	    echo "PASS $$case: the check found the fault"; passed=$$((passed + 1)); \
-	  else \
-	    tail -5 $$work/lockstep.log; \
-	    echo "FAIL $$case: exit $$result, the fault went unseen"; failed=$$((failed + 1)); \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0 -a $$passed -gt 0
+	$(call lockstep_cases,$(LOCKSTEP_CTRL),$(CTRL_SRC)/rtl,$(LOCKSTEP_CTRL_BUILD))
 
 # own checks of the ECO. the partition is untouched, so only the top's resets run again, on
 # the patched RTL, and the scan shift takes the released top's chain lengths, which each
