@@ -39,6 +39,26 @@ lulua_d2d_bytes,setup_slack_ns,0.035325
 lulua_d2d_bytes,synth_cells,29313
 lulua_d2d_bytes,timed_endpoints,67217
 lulua_d2d_bytes,wire_length_um,557974
+lulua_d2d_ctrl,bench_codeword_interval,4
+lulua_d2d_ctrl,bench_cycles,4798
+lulua_d2d_ctrl,bench_flit_interval_rx,4
+lulua_d2d_ctrl,bench_flit_interval_tx,4
+lulua_d2d_ctrl,bench_nak_to_replay,6
+lulua_d2d_ctrl,bench_power_from_ns,651
+lulua_d2d_ctrl,bench_power_to_ns,4651
+lulua_d2d_ctrl,cell_area_um2,8210.22
+lulua_d2d_ctrl,core_area_um2,121774
+lulua_d2d_ctrl,die_area_um2,123512
+lulua_d2d_ctrl,excepted_endpoints,26
+lulua_d2d_ctrl,exceptions,9
+lulua_d2d_ctrl,hold_slack_ns,0.006035
+lulua_d2d_ctrl,max_delays_ns,1
+lulua_d2d_ctrl,period_ns,1
+lulua_d2d_ctrl,power_mw,329.675
+lulua_d2d_ctrl,setup_slack_ns,0.013688
+lulua_d2d_ctrl,synth_cells,28982
+lulua_d2d_ctrl,timed_endpoints,67311
+lulua_d2d_ctrl,wire_length_um,557745
 lulua_fec,bench_codeword_interval,4
 lulua_fec,bench_cycles,4798
 lulua_fec,bench_flit_interval_rx,4
