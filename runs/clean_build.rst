@@ -340,3 +340,18 @@ under the release bars, with the bridge at 329.67 mW (the goal is at most
 every own step passing.
 Its figures equal the development run of commit 01a2b51 (layouts F25 and
 D24), which recorded them.
+
+In C2 to C5, sign-off's ``lock`` check was not applicable, since the
+fresh clone had no locked files beside it.
+``signoff lock`` run on commit c0eea6e in a checkout beside the locked
+files gives:
+
+.. code-block:: text
+
+   pass files: 0 of 8 locked files are missing or changed
+   pass pending: 0 pending rows are not on the locked list
+   LOCK PASS
+
+Release 1.3 has no clean build recorded yet: the development run of
+commit 319c5cb (layout K16) recorded the ECO configuration's figures
+(commit 46e522a), and its whole run is in the release 1.3 ECO record.

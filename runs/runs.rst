@@ -9,6 +9,9 @@ Overflow counts gcell edges over the adjusted capacity after the repairs on
 global routes, and markers are those of the router's checker.
 Area is the standard cell area without taps and fill.
 E1 is the ECO of release 1.1 on the routed top of D10.
+K1 to K16 are the metal-only ECO of release 1.3 on the routed and filled
+top of D24 (see the release 1.3 ECO record); only K16, the recorded one,
+has a row.
 F10 on and D11 on are release 1.2: the RTL of release 1.1 with the
 clock-gated delay line (and from F17 on the clock-gated deskew history),
 laid out again at both levels.
@@ -101,6 +104,8 @@ D23   lulua_d2d  final, GDS   -2.2        \-   6.6 (FF)         0         0     
 F25   lulua_fec  final, GDS,  52.4        0    9.9 (FF)         0         0        6,273.6       01a2b51
                  views
 D24   lulua_d2d  final, GDS   19.5        0    8.3 (FF)         0         0        8,210.2       01a2b51
+K16   lulua_d2d  ECO, final,  19.5        0    8.4 (FF)         0         0        8,210.2       319c5cb
+                 GDS
 ====  =========  ===========  ==========  ===  ===============  ========  =======  ============  =======
 
 Notes on the runs:
@@ -252,3 +257,8 @@ Notes on the runs:
 * F25 and D24: each SRAM gate moves up the tree to the net whose arrival
   plus the gate's delay comes nearest its clock's register mean (5 to
   30 ps from it); the layouts of the development run of attempt 6.
+* K1 to K15 tried the patch of release 1.3 on D24 (see the release 1.3 ECO
+  record, section Trials); their worst setup slack ran from -673.4 to
+  +19.4 ps, and K16 is the recorded layout: first run at commit fc68cca,
+  and recorded in the development run of commit 319c5cb, on a build made
+  from empty, with the same figures and spare map.
