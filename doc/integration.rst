@@ -13,6 +13,66 @@ Layout figures are those of the final layouts of runs F9 (partition) and
 D10 (top), as the layout runs table names them, except where the section
 Release 1.1 gives the figures of that release.
 
+Release 1.3
+===========
+
+Release 1.3 adds two fields to ``CTRL``, ``hold_counters`` and
+``clear_counters`` (Lulua-D2D interface, section Registers), so that
+firmware can read the eight error counters as one consistent set and
+clear them in one write.
+It is a metal-only ECO on the routed and filled top of release 1.2
+(layout D24): 41 spare gates and 3 spare flops of release 1.2's top are
+rewired, and only the signal wiring on M2 to M7 of 106 nets changes.
+The chip keeps release 1.2's base layers: no cell is added, removed,
+resized or moved, fill included, the M8 and M9 mesh with its vias V7 and
+V8 is unchanged, and the outline, every pin, the pin order, the partitions
+(those of F25, with their GDS and views) and every other function, latency
+and register are those of release 1.2.
+An access that leaves ``CTRL[3:2]`` at 0 behaves as in release 1.2 at
+every port, cycle for cycle, which the lockstep comparison with release
+1.2 checks (Lulua-D2D verification, section Release 1.3).
+
+The three spare flops enter the top's chain 18, which now holds 3,610
+scan cells instead of 3,607 and no longer inverts, so a load takes 3,610
+shift cycles; the other chains are unchanged.
+``hold_counters`` is the spare flop ``spare_flop_20``, which keeps its
+name in the netlist and the RTL.
+The spares that release 1.3 used and the 432 left are listed by ``make
+spare-map-ctrl``, which marks each used spare with what it became.
+
+Release 1.3's figures come from the development run of commit 319c5cb
+(layout K16; see the release 1.3 ECO record).
+The figures below change with release 1.3, or are those that a chip team
+checks after a metal-only change; every other figure in these notes holds
+for releases 1.2 and 1.3.
+
+==========================================  ======================  ======================
+Figure                                      Release 1.2 (D24)       Release 1.3 (K16)
+==========================================  ======================  ======================
+Setup and hold slack, top (sign-off)        +15.3 ps (SS),          +13.7 ps (SS),
+                                            +6.0 ps (FF)            +6.0 ps (FF)
+Flat timing across both levels              +13.5 ps (SS),          +12.7 ps (SS),
+                                            +6.0 ps (FF)            +6.0 ps (FF)
+Largest ``core_clk`` arrival, skew (SS)     402.4 ps, 50.4 ps       402.4 ps, 50.3 ps
+Partition clock-pin spread (SS)             7.4 ps                  7.4 ps
+Power of one bridge (sign-off)              329.67 mW               329.68 mW
+Static drop, worst rail (sign-off)          1.42% (VDD)             1.42% (VDD)
+Standard cells of the top, area             50,802, 8,210.2 um2     50,802, 8,210.2 um2
+Free spare cells of the top                 476                     432
+Registers in chains 16 to 19                3,607 and 3,608         3,607, 3,608, 3,610
+                                                                    (chain 18), 3,608
+Shift cycles for one load                   3,608                   3,610
+Bridge models against own port timing       up to 1.18 ps           up to 1.17 ps
+==========================================  ======================  ======================
+
+The largest AXI clock arrival of release 1.3, 413.9 ps at the slow corner,
+is that of ``spare_flop_15``, one of the two new registers on the gated
+clock of ``write_word``; its paths cross to the core domain with 0.5 ns or
+more to spare.
+The hand-off of release 1.3 (``make handoff-ctrl``, under
+``build/handoff_1.3/``) holds the same kinds of views as release 1.2's,
+written from the ECO top; the partition's views are F25's.
+
 Release 1.2
 ===========
 
@@ -94,9 +154,10 @@ Level              Spares and tie cells     Area                    Run
 Release 1.1
 ===========
 
-Release 1.1 (tag ``v1.1``) is the release that is handed off.
-Its figures come from its clean build C3 of commit 0cd22f7 (see the clean
-builds record), whose build files the tag holds unchanged.
+Release 1.1 (commit 0cd22f7) was handed off before release 1.2 replaced
+it.
+Its figures come from its clean build C3 of that commit (see the clean
+builds record), whose build files the commit holds unchanged.
 It adds the counter ``CNT_BYTES_CORRECTED`` at 0x03C (Lulua-D2D interface,
 section Registers), where release 1.0 answered SLVERR, and changes no port,
 pin, outline, layer use, partition or other register.
@@ -106,7 +167,7 @@ sites of the north strip, their nets routed on the top's signal layers (M2
 to M7), and the fill was placed again.
 No cell of release 1.0 was moved, resized or removed, and the partitions,
 their GDS and their views are those of release 1.0.
-Release 1.0 (commit 9b11463, tag ``v1.0``) still builds from release
+Release 1.0 (commit 9b11463) still builds from release
 1.1's checkout (commit 0cd22f7): there ``make signoff`` builds both
 releases, ``make handoff`` writes the hand-off of release 1.1 and ``make
 handoff-1.0`` that of release 1.0.
@@ -541,7 +602,23 @@ Chains                          Scan cells   Data
 ==============================  ===========  ==============
 
 A load therefore takes 3,598 shift cycles.
+In release 1.3 (layout K16) chain 18 holds 3,610 scan cells and does not
+invert, and a load takes 3,610 shift cycles (see the section Release
+1.3).
 Only the shift mode is timed, and there is no capture at speed.
+
+No SRAM is in a scan chain and the block carries no memory test (no BIST
+and no test port to the SRAMs).
+Each SRAM clock pin has its own clock gate, opened by the SRAM's enable,
+with its test pin tied low, so in shift and capture an SRAM is clocked
+only when the scan data in the registers that drive its enable happens to
+open the gate, and it may then be written with that data.
+The SRAMs' read data therefore holds no known value in capture, and
+pattern generation must take every register that an SRAM output reaches
+in one cycle as unknown in the captured state.
+A chip test of the replay SRAMs and of the partitions' register files has
+to go through the functional ports (the replay path and the receive
+deskew), as the testbench does.
 
 Port budgets
 ============

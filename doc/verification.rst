@@ -740,3 +740,77 @@ test=random, seed 8    5,618,419     0            pass
 test=random, seed 9    5,414,739     0            pass
 test=corners           5,396,783     0            pass
 =====================  ============  ===========  ==========
+
+Release 1.3
+===========
+
+Release 1.3 adds ``hold_counters`` and ``clear_counters`` to ``CTRL``
+(Lulua-D2D interface, section Registers).
+Its bench is the locked bench (``tb/`` with ``eco/tb.patch``) with
+``eco/ctrl/tb.patch`` on top, which adds the run ``test=counters`` and
+changes no other run.
+Sign-off takes at most 12 runs of a bench, so release 1.3's design
+description lists the locked runs without ``test=random`` of seed 9 and
+adds ``test=counters``; seed 9 runs on release 1.3 in the lockstep
+comparison below, where it passes with no mismatch.
+
+The run ``test=counters`` checks through the AXI port:
+
+* the reset value of ``CTRL``, the read-back of ``hold_counters``, and
+  that ``clear_counters`` and the reserved bits read 0;
+* hold with events of one module and of several modules in one flit
+  (corrected and uncorrectable codewords, CRC errors, rewinds, two
+  corrected bytes in each of the four modules), counters that stay put
+  while 24 error events run with reads between them, and held events
+  that are never counted after the release;
+* ``clear_counters`` held and not held, a clear while held that stays
+  at zero, and the clear with hold set or released in the same write;
+* all eight combinations of ``retrain``, ``hold_counters`` and
+  ``clear_counters`` in one write, from counting and from held;
+* that a write of ``CTRL`` without byte strobe 0 changes nothing, that
+  an AXI reset keeps the hold and that a core reset ends it;
+* sweeps of the write over the cycle in which a probe codeword counts,
+  at both AXI clock phases, whose outcome must match that of a counter's
+  own clear at the same offset (on ``CNT_CORRECTED``).
+
+Saturation cannot be reached at the top, since it takes 2^32 events and
+the bench also runs on netlists, where it cannot deposit a value, so
+clear-all at saturation is left to the unit bench.
+``CNT_REWIND`` is left unchecked after a retrain that is not held,
+since a training that keeps the replay state may rewind.
+
+The register block's unit bench covers both fields when the block has
+them: read-back, hold with single and all-counter increments (byte
+counter included) and next to saturation, the exact cycle at which a hold
+starts and ends, a counter's own clear while held, clear-all on both
+sides of the clock edge against each counter's own clear, the increment
+in the cycle of clear-all kept when not held and dropped when held,
+clear-all at saturation, all eight combinations of the three bits under
+three strobe patterns, and the reset of ``hold_counters`` by
+``core_rst_n`` and not by ``axi_rst_n``.
+It gives 5,441 passed checks on release 1.3 and still passes on release
+1.2, whose ``CTRL`` bits 2 and 3 it checks as reserved.
+``make unit-ctrl-cases`` applies each fault under
+``tests/cases/unit_csr_ctrl_*.patch`` to a copy of release 1.3's RTL and
+must see the bench fail:
+
+========================================  ===============================
+Fault                                     Failed checks
+========================================  ===============================
+hold ignored                              1,882
+``CNT_STATE_LOSS`` left out of clear-all  163
+increment in the cycle of clear-all       480
+dropped while not held
+hold not reset by ``core_rst_n``          10
+========================================  ===============================
+
+Lockstep comparison with release 1.2
+------------------------------------
+
+``make lockstep-ctrl`` runs release 1.3's RTL beside release 1.2's (the
+RTL of the checkout) on the 12 runs of the locked bench, which never sets
+``CTRL[3:2]``, and compares every output of both levels in every cycle as
+the comparison with release 1.1 does.
+All 12 runs passed with no mismatch and the same comparison counts as in
+the table above, and ``make lockstep-ctrl-cases`` saw both bad inputs
+fail it on release 1.3's copy.
