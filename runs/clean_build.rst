@@ -352,6 +352,81 @@ files gives:
    pass pending: 0 pending rows are not on the locked list
    LOCK PASS
 
-Release 1.3 has no clean build recorded yet: the development run of
-commit 319c5cb (layout K16) recorded the ECO configuration's figures
-(commit 46e522a), and its whole run is in the release 1.3 ECO record.
+Build C6, commit b2fe709 (release 1.3)
+======================================
+
+``make signoff RELEASE=1`` in a fresh clone of commit b2fe709 with an
+empty build folder and an empty HOME and environment (``PATH`` and
+``FLOW_HOME`` alone) took 2 hours 33 minutes (9,203 s) and ended with 45
+steps passed and none failed.
+The clone stood beside the locked files, so sign-off's ``lock`` check
+applied and passed at all three levels.
+The commit holds release 1.2's design and flow unchanged, release 1.3's
+patches and ECO stage, and the figures that the development run of commit
+319c5cb recorded for the ECO configuration (layout K16); the three
+sign-off runs ran one after another.
+A first try on commit 46e522a was stopped 14 minutes in, when
+``handoff-ctrl`` failed: the manifest of the hand-off names the top's run
+from the layout runs table, and that commit's table had no row K16 yet.
+
+=================================  ======  =======  =============================================
+Step                               Result  Time     Figures
+=================================  ======  =======  =============================================
+views-fec, final-top               pass    154 s,   both levels of release 1.2 synthesized and
+                                           220 s    laid out to GDS
+synth-ctrl, final-ctrl             pass    4 s,     release 1.3's netlist and the ECO stage on
+                                           144 s    release 1.2's final top
+signoff-level-lulua_fec            pass    761 s    ``SIGNOFF PASS`` under the release bars,
+                                                    29 passed, record 22 of 22
+signoff-level-lulua_d2d            pass    3426 s   ``SIGNOFF PASS`` under the release bars,
+                                                    30 passed, goals 6 of 6, record 22 of 22;
+                                                    bridge 329.67 mW
+signoff-level-lulua_d2d_ctrl       pass    3838 s   ``SIGNOFF PASS`` under the release bars,
+                                                    31 passed, frozen 9 of 9, goals 10 of 10,
+                                                    record 22 of 22; bridge 329.68 mW
+handoff, handoff-check             pass    59 s,    release 1.2: models within 1.18 ps
+                                           121 s
+handoff-ctrl, handoff-check-ctrl   pass    45 s,    release 1.3: models within 1.17 ps
+                                           112 s    (tolerance 2.0 ps); every read-back passed
+flat-timing, flat-timing-ctrl      pass    352 s,   setup +13.5 and +12.7 ps (SS), hold +6.0
+                                           383 s    and +6.0 ps (FF)
+clock-report, clock-report-ctrl    pass    184 s,   core_clk 402.4 ps, skew 50.4 and 50.3 ps;
+                                           198 s    axi_clk 395.8 and 413.9 ps (SS)
+area-checks, area-checks-ctrl      pass    26 s,    hold buffers 3.04/5.57/3.66% in both
+                                           32 s
+scan-shift-final, scan-shift-ctrl  pass    37 s,    20 of 20 chains each; chain 18 of release
+                                           24 s     1.3 holds 3,610 cells
+footprint-check,                   pass    6 s,     0 differences at both levels, both releases
+footprint-check-ctrl                       7 s
+spare-map-ctrl                     pass    14 s     44 spares used, 432 left
+ir-tsv-only, ir-tsv-only-ctrl      pass    730 s,   56.11% (VDD) with the TSV field alone,
+                                           797 s    1.36% with the bumps and the field, in both
+lockstep, lockstep-ctrl            pass    21 s,    12 of 12 bench runs equal, each
+                                           27 s
+unit-ctrl, unit-ctrl-cases         pass    1 s,     5,441 checks passed; the four faults failed
+                                           1 s      1,882, 163, 480 and 10 checks
+reset-xcheck, reset-random and     pass    1 to     both releases
+their -ctrl steps                          145 s
+size-report, power-breakdown,      pass    1 to     the size report, the power breakdown, the
+unit, the cases of each own check          520 s    unit benches, and every own check on its
+                                                    bad inputs
+=================================  ======  =======  =============================================
+
+The synthesized netlists, final netlists and final DEF files of both
+levels of release 1.2 and of the ECO top equal those of the development
+run of commit 319c5cb byte for byte.
+Every figure of the three levels equals its record in ``runs/signoff.csv``
+to the record's six significant digits.
+Times are the whole seconds that the build's log prints;
+``bench-sources`` and ``ctrl-sources``, which apply the patches, took 1
+and 0 s.
+
+Release 1.3
+===========
+
+Clean build C6 of commit b2fe709 gave ``SIGNOFF PASS`` under the release
+bars for ``lulua_fec`` and ``lulua_d2d`` (release 1.2) and for the ECO
+configuration ``lulua_d2d_ctrl`` (release 1.3), with 0 cells added,
+removed, resized or moved, the bridge at 329.68 mW (goal at most 331 mW)
+and every own step of both releases passing; its figures equal the
+development run of commit 319c5cb, which recorded them.

@@ -181,7 +181,7 @@ The bench ran the 12 runs of release 1.3's design description, including
 
 ==========================================  ==============  ==============
 Figure (sign-off and own checks)            Release 1.2     Release 1.3
-                                            (D24, C5)       (K16, 319c5cb)
+                                            (D24, C5, C6)   (K16, 319c5cb)
 ==========================================  ==============  ==============
 Setup slack, SS (function)                  +15.3 ps        +13.7 ps
 Hold slack, FF (function and shift)         +6.0 ps         +6.0 ps
@@ -195,16 +195,27 @@ NAK to replay (at most 8 cycles)            6               6
 Mutants, recorded draw                      26/30, 17/20    26/30, 17/20
 Core clock insertion and skew (SS)          402.4, 50.4 ps  402.4, 50.3 ps
 Partition clock-pin spread (SS)             7.4 ps          7.4 ps
+AXI clock insertion and skew (SS)           395.8, 26.4 ps  413.9, 44.4 ps
 Receive clock insertion and skew (SS)       197.3, 17.3 ps  197.3, 17.3 ps
 Hold buffers, top and flat                  5.57%, 3.66%    5.57%, 3.66%
 SLVT share, top                             2.31%           2.31%
 Models against own port timing              1.18 ps         1.17 ps
 ==========================================  ==============  ==============
 
-The worst setup path of both releases is an input port budget into a
-partition's scan input, which the ECO does not touch: in release 1.3 it
-runs from ``scan_in[14]`` to ``u_fec3``, with the input delay taken from
-the clock arrival of a transmit register.
+The worst setup path of both releases runs from ``scan_in[14]`` to
+``u_fec3``'s scan input, through the same two buffers with the same
+delays; the ECO does not rewire it.
+The port's input delay counts from the clock pin of the core register
+whose arrival lies nearest the core clock's mean arrival, as the
+constraints choose it from the layout.
+The ECO's new sinks and loads moved that mean, so the reference moved from
+``u_fab_tx.g_beat[2].data[453]`` (late arrival 393.5 ps at SS) in release
+1.2 to ``u_fab_tx.g_beat[5].data[892]`` (395.1 ps) in release 1.3, and the
+slack fell by those 1.6 ps (C6's sign-off of release 1.2 against the
+development run's of release 1.3).
+Flat timing's worst path, from ``scan_in[12]`` into ``u_fec3``, is an
+input budget too and fell by 0.8 ps; its reference register was not
+compared.
 The worst hold path, inside the training unit, is the release's.
 The AXI clock's largest insertion, 413.9 ps (SS), is now at
 ``spare_flop_15``, one of the two offered flops on the gated leaf of
