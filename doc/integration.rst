@@ -10,8 +10,12 @@ towards the fabric.
 These notes give what the chip needs beyond the interface document to
 place, supply, clock and time the block.
 Layout figures are those of the final layouts of runs F9 (partition) and
-D10 (top), as the layout runs table names them, except where the section
-Release 1.1 gives the figures of that release.
+D10 (top), as the layout runs table names them, except where the sections
+Release 1.3, Release 1.2 and Release 1.1 give the figures of those
+releases.
+Release 1.3 is the latest release; since it keeps release 1.2's base
+layers, a chip built with release 1.2 takes it by a change of its metal
+and via masks alone.
 
 Release 1.3
 ===========
@@ -40,8 +44,12 @@ name in the netlist and the RTL.
 The spares that release 1.3 used and the 432 left are listed by ``make
 spare-map-ctrl``, which marks each used spare with what it became.
 
-Release 1.3's figures come from the development run of commit 319c5cb
-(layout K16; see the release 1.3 ECO record).
+Release 1.3 (commit b2fe709) is signed off: its clean build C6 gave
+``SIGNOFF PASS`` under the release bars for the ECO configuration and for
+both levels of release 1.2, and its hand-off views passed their read-back
+and their model comparison in that build (see the clean builds record).
+Its figures come from the development run of commit 319c5cb (layout K16;
+see the release 1.3 ECO record), which C6 repeated byte for byte.
 The figures below change with release 1.3, or are those that a chip team
 checks after a metal-only change; every other figure in these notes holds
 for releases 1.2 and 1.3.
@@ -54,6 +62,7 @@ Setup and hold slack, top (sign-off)        +15.3 ps (SS),          +13.7 ps (SS
 Flat timing across both levels              +13.5 ps (SS),          +12.7 ps (SS),
                                             +6.0 ps (FF)            +6.0 ps (FF)
 Largest ``core_clk`` arrival, skew (SS)     402.4 ps, 50.4 ps       402.4 ps, 50.3 ps
+Largest ``axi_clk`` arrival, skew (SS)      395.8 ps, 26.4 ps       413.9 ps, 44.4 ps
 Partition clock-pin spread (SS)             7.4 ps                  7.4 ps
 Power of one bridge (sign-off)              329.67 mW               329.68 mW
 Static drop, worst rail (sign-off)          1.42% (VDD)             1.42% (VDD)
