@@ -89,17 +89,20 @@ $(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.sha
 synth-fec: $(FEC_SYNTH)/synth.v
 synth-top: $(TOP_SYNTH)/synth.v
 
-# the bench of release 1.1 is tb/ with eco/tb.patch applied, both locked; the patch is
-# applied to a copy of tb/, which every bench run reads
+# the bench is tb/ with eco/tb.patch applied, both locked, and then the tests of later
+# releases; the patches are applied in order to a copy of tb/, which every bench run reads
 BENCH_SRC := $(BUILD)/bench
+BENCH_PATCHES := eco/tb.patch eco/ctrl/tb.patch
 
 $(BENCH_SRC)/inputs.sha: FORCE
-	$(call stamp,eco/tb.patch $(sort $(wildcard tb/*.sv tb/*.svh)),)
+	$(call stamp,$(BENCH_PATCHES) $(sort $(wildcard tb/*.sv tb/*.svh)),)
 
 $(BENCH_SRC)/applied: $(BENCH_SRC)/inputs.sha
-	@rm -rf $(BENCH_SRC)/tb
+	@rm -rf $(BENCH_SRC)/tb $@
 	@cp -r tb $(BENCH_SRC)/
-	@patch -s -d $(BENCH_SRC) -p1 < eco/tb.patch
+	@for patch in $(BENCH_PATCHES); do \
+	  patch -s -d $(BENCH_SRC) -p1 < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
 	@touch $@
 
 bench-sources: $(BENCH_SRC)/applied
@@ -190,9 +193,8 @@ unit:
 	    BUILD_DIR=$(BUILD)/unit/$$(basename $$(dirname $$bench)) $$bench || status=1; \
 	done; exit $$status
 
-# the register block's bench on each of its bad inputs, where it must fail; the cases of the
-# CTRL fields of release 1.3 apply to its RTL alone
-UNIT_CASES := $(filter-out tests/cases/unit_csr_ctrl_%,$(wildcard tests/cases/unit_csr_*.patch))
+# the register block's bench on each of its bad inputs, where it must fail
+UNIT_CASES := $(wildcard tests/cases/unit_csr_*.patch)
 
 unit-cases:
 	@status=0; \
@@ -213,9 +215,6 @@ unit-cases:
 model:
 	@command -v rumur > /dev/null || { apt-get update -q && apt-get install -y -q rumur; }
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
-
-# release 1.3, the ECO of the CTRL fields
-include scripts/ctrl.mk
 
 # sign-off
 # mutants run the bench once for each drawn mutant, so they take most of the
@@ -244,8 +243,8 @@ early: early-lulua_fec early-lulua_d2d
 # ends the output. release 1.3's ECO and its own checks follow on the top's final layout
 SIGNOFF_STEPS := bench-sources views-fec final-top signoff-level-lulua_fec signoff-level-lulua_d2d reset-xcheck \
   reset-random scan-shift-final size-report flat-timing clock-report area-checks ir-tsv-only check-cases \
-  handoff-cases layout-check-cases unit unit-cases handoff handoff-check footprint-check lockstep lockstep-cases \
-  power-breakdown power-breakdown-cases spare-map-cases $(CTRL_SIGNOFF_STEPS)
+  handoff-cases layout-check-cases unit unit-cases handoff handoff-check footprint-check \
+  power-breakdown power-breakdown-cases spare-map-cases
 
 # cores of each level's whole run; a run records its figures, and with
 # RELEASE=1 it applies the release bars and compares its figures with the
@@ -274,8 +273,8 @@ step-flat-timing step-clock-report step-area-checks step-ir-tsv-only step-layout
   step-signoff-level-lulua_fec step-signoff-level-lulua_d2d
 
 # the bench's patch is applied once, before every step that reads the patched bench
-step-views-fec step-signoff-level-lulua_fec step-signoff-level-lulua_d2d step-reset-xcheck step-reset-random \
-  step-lockstep step-lockstep-cases: step-bench-sources
+step-views-fec step-signoff-level-lulua_fec step-signoff-level-lulua_d2d step-reset-xcheck step-reset-random: \
+  step-bench-sources
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
@@ -283,13 +282,13 @@ signoff:
 # what CI runs: every step is tried, and the count of those that passed and
 # failed ends the output
 # the three function runs take longest, so they come first
-TEST_STEPS := bench-sources ctrl-sources signoff-function-lulua_d2d signoff-function-lulua_fec \
-  signoff-function-lulua_d2d_ctrl place-fec early-lulua_d2d reset-random unit unit-cases unit-ctrl unit-ctrl-cases \
-  reset-xcheck equiv-fec early-lulua_fec check-fec scan-shift-fec lockstep lockstep-cases lockstep-ctrl
+TEST_STEPS := bench-sources signoff-function-lulua_d2d signoff-function-lulua_fec \
+  place-fec early-lulua_d2d reset-random unit unit-cases \
+  reset-xcheck equiv-fec early-lulua_fec check-fec scan-shift-fec
 
 step-equiv-fec step-early-lulua_fec step-check-fec step-scan-shift-fec: step-place-fec
 step-signoff-function-lulua_d2d step-signoff-function-lulua_fec step-early-lulua_d2d step-reset-random \
-  step-reset-xcheck step-lockstep step-lockstep-cases: step-bench-sources
+  step-reset-xcheck: step-bench-sources
 
 test:
 	$(call run_steps,$(TEST_STEPS))

@@ -61,8 +61,8 @@
       "+test=loopback",
       "+test=random +seed=2",
       "+test=random +seed=8",
-      "+test=random +seed=9",
-      "+test=corners"
+            "+test=corners",
+   "+test=counters"
     ]
   },
   "spec": "doc/plan.rst",

@@ -28,6 +28,8 @@ module d2d_csr (
   output logic [15:0] cfg_replay_timer,
   output logic [3:0]  cfg_loss_limit,
   output logic        ctrl_retrain,
+  input  logic        hold_counters,
+  output logic        hold_counters_next,
 
   input  logic [10:0] status,
   input  logic [2:0]  count_corrected,
@@ -82,6 +84,11 @@ module d2d_csr (
   logic [31:0] counter [COUNTERS];
   logic [2:0]  increment [COUNTERS - 1];
   logic [3:0]  bytes_increment;
+  logic        ctrl_offered;
+  logic        clear_offered;
+  logic        ctrl_write;
+  logic        hold_next;
+  logic        clear_all;
 
   function automatic logic mapped(input logic [11:0] address);
     logic [9:0] word;
@@ -129,6 +136,8 @@ module d2d_csr (
             write_word <= s_axi_awaddr[11:2];
             write_data <= s_axi_wdata;
             write_strb <= s_axi_wstrb;
+            ctrl_offered <= s_axi_awaddr[5:2] == WORD_CTRL[3:0] && s_axi_wstrb[0];
+            clear_offered <= s_axi_awaddr[5:2] == WORD_CTRL[3:0] && s_axi_wstrb[0] && s_axi_wdata[3];
             access_error <= !mapped(s_axi_awaddr);
             write_pending <= mapped(s_axi_awaddr);
             access <= WRITE_APPLY;
@@ -191,6 +200,7 @@ module d2d_csr (
   always_comb begin
     read_value = '0;
     case (read_word)
+      WORD_CTRL: read_value = {29'h0, hold_counters, 2'b00};
       WORD_LANE_EN_LO: read_value = lane_en_lo;
       WORD_LANE_EN_HI: read_value = lane_en_hi;
       WORD_REPLAY: read_value = {replay_timer, 8'h00, replay_limit};
@@ -208,6 +218,15 @@ module d2d_csr (
   // core side
   // an accepted write is held for one axi cycle and is applied in its first core cycle only
   assign write_strobe = write_pending && !axi_clk_phase;
+
+  // CTRL: retrain [1], hold_counters [2] and clear_counters [3] are written with byte
+  // strobe 0; clear_counters is not stored and reads 0. the low word bits of a write of CTRL
+  // are decoded as it is offered and the high ones with the strobe, as for a counter's own
+  // clear, since the counters' clears leave no time for a whole decode of write_word
+  assign ctrl_write = write_strobe && write_word[9:4] == 6'd0 && ctrl_offered;
+  assign clear_all = write_strobe && write_word[9:4] == 6'd0 && clear_offered;
+  assign hold_next = ctrl_write ? write_data[2] : hold_counters;
+  assign hold_counters_next = core_rst_n && hold_next;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -242,8 +261,11 @@ module d2d_csr (
   end
 
   // error counters
+  // a counter takes each increment one cycle after it is registered here, so an increment
+  // is dropped as it is registered when hold_counters will be 1 in the cycle that takes it;
+  // the counters then see no event in a held cycle, their clears included
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n || hold_next) begin
       for (int i = 0; i < COUNTERS - 1; i++)
         increment[i] <= 3'd0;
       bytes_increment <= 4'd0;
@@ -271,10 +293,10 @@ module d2d_csr (
       assign step = {1'b0, increment[i]};
     end
 
-    assign clear = write_strobe && write_word == WORD_COUNTER + 10'(i);
+    assign clear = (write_strobe && write_word == WORD_COUNTER + 10'(i)) || clear_all;
     assign sum = {1'b0, counter[i]} + {29'd0, step};
 
-    // an increment in the cycle of a clear is kept
+    // an increment in the cycle of a clear is kept; a held cycle has none
     always_ff @(posedge core_clk) begin
       if (!core_rst_n)
         counter[i] <= '0;

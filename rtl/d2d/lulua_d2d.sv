@@ -66,6 +66,8 @@ module lulua_d2d (
   logic [15:0]  cfg_replay_timer;
   logic [3:0]   cfg_loss_limit;
   logic         ctrl_retrain;
+  logic         hold_counters_next;
+  logic         spare_flop_20;
 
   logic [1:0]   phase;
   logic         choose;
@@ -138,6 +140,13 @@ module lulua_d2d (
   );
 
   // registers
+  // hold_counters of the register block, from release 1.3; the ECO makes it from this spare
+  // flop of release 1.2's top, and the register takes the flop's name so that the proofs of
+  // the ECO pair the two
+  always_ff @(posedge core_clk) begin
+    spare_flop_20 <= hold_counters_next;
+  end
+
   d2d_csr u_csr (
     .core_clk(core_clk),
     .core_rst_n(core_rst_sync_n),
@@ -166,6 +175,8 @@ module lulua_d2d (
     .cfg_replay_timer(cfg_replay_timer),
     .cfg_loss_limit(cfg_loss_limit),
     .ctrl_retrain(ctrl_retrain),
+    .hold_counters(spare_flop_20),
+    .hold_counters_next(hold_counters_next),
     .status({partner_lost, lanes_disabled, partner_locked, lk_rx_lock, fab_link_up, rx_data_phase, link_state}),
     .count_corrected(count_corrected),
     .count_uncorrectable(count_uncorrectable),
