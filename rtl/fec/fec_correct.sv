@@ -148,11 +148,11 @@ module fec_correct #(
   end
 
   always_ff @(posedge clk) begin
-    if (rd_valid && rd_first) begin
+    if (rd_valid && rd_first)
       held_slot <= rd_slot;
-      held_train <= rd_train;
-    end
+    // the training mark comes with word 2, once the deskew has compared the flags of every lane
     if (rd_valid && entry_index == 2'd2) begin
+      held_train <= rd_train;
       held_peer_slot <= rd_peer_slot;
       held_peer_flags <= rd_peer_flags;
     end

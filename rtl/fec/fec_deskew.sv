@@ -163,18 +163,22 @@ module fec_deskew (
       state_q <= 5'(1 << READ);
   end
 
-  // history settling after an address jump
-  logic [2:0] search_age_q;
+  // words present at a restart
+  // the search reads from 4 words below the synchronized pointer, which trails the
+  // pins by about 6 words, so the words read first were in the fifos before the
+  // restart. detect waits until age 15, when the oldest history word reached the pins
+  // after the request, so a stopped stream is never aligned on
+  logic [3:0] search_age_q;
   logic       detect;
 
   always_ff @(posedge core_clk) begin
     if (restart)
-      search_age_q <= 3'd0;
-    else if (search_age_q != 3'd7)
-      search_age_q <= search_age_q + 3'd1;
+      search_age_q <= 4'd0;
+    else if (search_age_q != 4'd15)
+      search_age_q <= search_age_q + 4'd1;
   end
 
-  assign detect = (state_q[SEARCH] || state_q[CHECK]) && (search_age_q == 3'd7) && !restart;
+  assign detect = (state_q[SEARCH] || state_q[CHECK]) && (search_age_q == 4'd15) && !restart;
 
   // read addresses
   logic [5:0]   read_address_q [4];
@@ -246,8 +250,8 @@ module fec_deskew (
   // the sram output register holds the newest, so three more are kept here.
   // while the link runs, a lane reads only the word at its own delay, so each word of
   // the history has a clock gate and runs only below the lane's delay; the delays change
-  // only in the lock check, and the search waits seven cycles after any restart, by which
-  // time every word has been loaded again
+  // only in the lock check, and the search waits fifteen cycles after any restart, by
+  // which time every word has been loaded again
   logic [15:0] window [16][4];
   // packed, since the gated words are written from 48 always blocks on their own clocks,
   // which an unpacked array would make a memory with 48 write ports
@@ -581,7 +585,9 @@ module fec_deskew (
   logic [15:0] aligned [16];
   logic [15:0] marker_lanes;
   logic [15:0] reference_word;
+  logic [15:0] agreeing_lanes;
   logic [7:0]  peer_slot_q;
+  logic        marker_q;
 
   always_comb begin
     for (int l = 0; l < 16; l++) begin
@@ -591,6 +597,19 @@ module fec_deskew (
   end
 
   assign reference_word = aligned[reference_lane_q];
+
+  // training mark
+  // a codeword is training only with the marker in word 0 and the same word 2 on every
+  // enabled lane, so the mark comes with word 2, beside the flags
+  always_comb begin
+    for (int l = 0; l < 16; l++)
+      agreeing_lanes[l] = (aligned[l] == reference_word) || !lane_enable_q[l];
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (streaming && (word_position_q == 2'd0))
+      marker_q <= &marker_lanes;
+  end
 
   // a codeword cut by a restart or a receive reset is finished with filler words, because the
   // decoder takes whole codewords only
@@ -613,7 +632,7 @@ module fec_deskew (
     end else begin
       rd_valid <= streaming || (tail_count_q != 2'd0);
       rd_first <= streaming && (word_position_q == 2'd0);
-      rd_train <= streaming && (word_position_q == 2'd0) && (&marker_lanes);
+      rd_train <= streaming && (word_position_q == 2'd2) && marker_q && (&agreeing_lanes);
     end
   end
 

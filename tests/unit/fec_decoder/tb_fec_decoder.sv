@@ -491,7 +491,7 @@ module tb_fec_decoder;
         rd_first = index == 0;
         rd_data = lane_word(received[id], index);
         rd_slot = (index == 0) ? slot[id] : random_byte(1'b0);
-        rd_train = (index == 0) ? train[id] : 1'($urandom_range(1));
+        rd_train = (index == 2) ? train[id] : 1'($urandom_range(1));
         rd_peer_slot = (index == 2) ? peer_slot[id] : random_byte(1'b0);
         rd_peer_flags = (index == 2) ? peer_flags[id] : 3'($urandom_range(7));
       end

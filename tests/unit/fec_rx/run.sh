@@ -2,6 +2,7 @@
 # SIM is the simulator command, one that compiles and runs a file list with
 # -f, --top and plusargs, or verilator, or the name of a hook in tools/sim
 # that takes FILELIST TOP PLUSARGS and adds the cell and macro models itself.
+# RTL_DIR selects the copy of rtl/ under test.
 # usage: SIM=... tests/unit/fec_rx/run.sh [seed ...]
 set -uo pipefail
 
@@ -10,6 +11,7 @@ root=$(cd "$here/../../.." && pwd)
 work=${WORK_DIR:-$root/build/rx/unit}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 top=tb_fec_rx
+rtl=$(cd "$root" && cd "${RTL_DIR:-rtl}" && pwd) || { echo "0 passed, 1 failed"; exit 1; }
 
 if [ -z "${SIM:-}" ]; then
   echo "set SIM to the simulator command"
@@ -35,13 +37,13 @@ mkdir -p "$work"
 files=$work/files.f
 cat > "$files" <<LIST
 $here/tb_fec_rx.sv
-$root/rtl/fec/fec_rx_capture.sv
-$root/rtl/fec/fec_deskew.sv
-$root/rtl/common/clock_mux.sv
-$root/rtl/common/clock_gate.sv
-$root/rtl/common/reset_sync.sv
-$root/rtl/common/sync_bit.sv
-$root/rtl/common/sram_rf64x64.sv
+$rtl/fec/fec_rx_capture.sv
+$rtl/fec/fec_deskew.sv
+$rtl/common/clock_mux.sv
+$rtl/common/clock_gate.sv
+$rtl/common/reset_sync.sv
+$rtl/common/sync_bit.sv
+$rtl/common/sram_rf64x64.sv
 LIST
 if [ $mode != hook ]; then
   cat >> "$files" <<LIST

@@ -119,6 +119,9 @@ module tb_fec_rx;
   endfunction
 
   // far end
+  // a stop puts zeros on every lane at the pins from word quiet_from of the far end's
+  // count, and the stream resumes at word quiet_until moved on by jump words, so at
+  // another slot number and slot phase
   int          tx_index = -1;
   int          slot_origin;
   bit          tx_training = 1'b1;
@@ -128,13 +131,34 @@ module tb_fec_rx;
   int          lowest_lane;
   int          back_limit;
   longint      drive_time [MAX_SLOTS * 4];
+  int          quiet_from = -1;
+  int          quiet_until = -1;
+  int          jump = 0;
+  bit          quiet = 1'b0;
+  int          damaged_slot [2] = '{-1, -1};
+  int          damaged_lane [2];
 
   function automatic logic [7:0] slot_number(input int slot);
     return 8'(slot_origin + slot);
   endfunction
 
-  function automatic logic [2:0] training_flags(input int slot, input int lane);
-    return 3'(slot + lane);
+  function automatic logic [2:0] training_flags(input int slot);
+    return 3'(3 * slot + 1);
+  endfunction
+
+  function automatic bit damaged(input int slot);
+    return slot == damaged_slot[0] || slot == damaged_slot[1];
+  endfunction
+
+  // one flag bit of word 2 flipped on one lane
+  function automatic logic [2:0] lane_flags(input int slot, input int lane);
+    logic [2:0] flags;
+    flags = training_flags(slot);
+    for (int i = 0; i < 2; i++) begin
+      if (slot == damaged_slot[i] && lane == damaged_lane[i])
+        flags[slot % 3] = !flags[slot % 3];
+    end
+    return flags;
   endfunction
 
   function automatic logic [15:0] data_word(input int slot, input int word, input int lane);
@@ -154,7 +178,7 @@ module tb_fec_rx;
     case (word)
       0: return 16'hB38F;
       1: return {8'h00, slot_number(slot)};
-      2: return {13'd0, training_flags(slot, lane)};
+      2: return {13'd0, lane_flags(slot, lane)};
       default: return {8'h00, ~slot_number(slot)};
     endcase
   endfunction
@@ -163,13 +187,20 @@ module tb_fec_rx;
     forever begin
       @(negedge rx_clk);
       tx_index++;
+      if (tx_index == quiet_from)
+        quiet = 1'b1;
+      if (tx_index == quiet_until) begin
+        quiet = 1'b0;
+        tx_index += jump;
+        slot_training[tx_index / 4] = tx_training;
+      end
       drive_time[tx_index] = $time;
       if (tx_index % 4 == 0)
         slot_training[tx_index / 4] = tx_training;
       for (int l = 0; l < 16; l++) begin
         int n;
         n = tx_index - lane_skew[l];
-        phy_rx_data[16 * l +: 16] = (n < 0) ? 16'h0000 : lane_word(n / 4, n % 4, l);
+        phy_rx_data[16 * l +: 16] = (n < 0 || quiet) ? 16'h0000 : lane_word(n / 4, n % 4, l);
       end
     end
   end
@@ -204,7 +235,9 @@ module tb_fec_rx;
   int     stream_slot;
   int     stream_word;
   bit     codeword_ok;
+  bit     train_seen;
   int     codewords_checked;
+  int     damaged_checked;
   longint latency_min = 64'h7FFF_FFFF_FFFF_FFFF;
   longint latency_max = 0;
 
@@ -219,7 +252,10 @@ module tb_fec_rx;
           check(rd_valid && rd_first, "first word at the fixed start latency");
           stream_word = 0;
           codeword_ok = 1'b1;
+          train_seen = 1'b0;
         end
+        if (rd_train === 1'b1)
+          train_seen = 1'b1;
         if (!rd_valid || (rd_first != (stream_word == 0)))
           codeword_ok = 1'b0;
         for (int l = 0; l < 16; l++) begin
@@ -237,21 +273,28 @@ module tb_fec_rx;
         if (stream_word == 0) begin
           if (rd_slot !== slot_number(stream_slot))
             codeword_ok = 1'b0;
-          if (rd_train !== slot_training[stream_slot])
-            codeword_ok = 1'b0;
         end
-        if (stream_word == 2 && slot_training[stream_slot]) begin
+        if (stream_word == 2 && slot_training[stream_slot] && !damaged(stream_slot)) begin
           if (rd_peer_slot !== slot_number(stream_slot))
             codeword_ok = 1'b0;
-          if (rd_peer_flags !== training_flags(stream_slot, lowest_lane))
+          if (rd_peer_flags !== training_flags(stream_slot))
             codeword_ok = 1'b0;
         end
         if (stream_word == 3) begin
+          // a flag word that one lane damaged is never taken for training
+          if (damaged(stream_slot)) begin
+            check(!train_seen, $sformatf("slot %0d, flags damaged on lane %0d: not training", stream_slot,
+                                         (stream_slot == damaged_slot[0]) ? damaged_lane[0] : damaged_lane[1]));
+            damaged_checked++;
+          end else if (train_seen !== slot_training[stream_slot]) begin
+            codeword_ok = 1'b0;
+          end
           check(codeword_ok, $sformatf("aligned codeword of slot %0d", stream_slot));
           codewords_checked++;
           stream_slot++;
           stream_word = 0;
           codeword_ok = 1'b1;
+          train_seen = 1'b0;
         end else begin
           stream_word++;
         end
@@ -349,6 +392,48 @@ module tb_fec_rx;
     cycles(3);
   endtask
 
+  // a stream that stops, and a new one at another slot phase; the search is requested
+  // delay cycles after the lanes carry zeros at the pins, or before it when delay is
+  // negative, in which case at most one old codeword arrives after the request, which
+  // is too few to find a lane
+  task automatic stopped_stream(input int delay, input string what);
+    int  search_cycle;
+    bit  lock_seen;
+    int  stop_words;
+
+    stream_armed = 1'b0;
+    tx_training = 1'b1;
+    cycles(48);
+
+    // zeros from a codeword boundary of the lowest lane, then the search
+    quiet_from = tx_index + 20;
+    while ((quiet_from - lane_skew[lowest_lane]) % 4 != 0)
+      quiet_from++;
+    stop_words = 40;
+    quiet_until = quiet_from + stop_words;
+    jump = 64 + 1 + random_below(3);
+    while (tx_index < quiet_from + delay)
+      cycles(1);
+    lk_tx_search = 1'b1;
+    cycles(1);
+    lk_tx_search = 1'b0;
+    search_cycle = core_cycle;
+
+    // the old codewords are still in the fifos, but no lock comes before two new ones
+    lock_seen = 1'b0;
+    cycles(4);
+    while (tx_index < quiet_until + jump + 8) begin
+      if (lk_rx_lock || lk_rx_ready)
+        lock_seen = 1'b1;
+      cycles(1);
+    end
+    check(!lock_seen, $sformatf("%s: no lock on the old codewords (search %0d cycles after the stop)",
+                                what, delay));
+    acquire(what);
+    stream_for(8, what);
+    stream_armed = 1'b0;
+  endtask
+
   // scenario
   initial begin
     int group_base [4];
@@ -416,9 +501,17 @@ module tb_fec_rx;
 
     // training, then data
     acquire("first training");
+    damaged_slot[0] = tx_index / 4 + 2;
+    damaged_lane[0] = lowest_lane;
+    damaged_slot[1] = tx_index / 4 + 5;
+    for (int l = 0; l < 16; l++) begin
+      if (lane_enable[l])
+        damaged_lane[1] = l;
+    end
     stream_for(10, "training");
     tx_training = 1'b0;
     stream_for(30, "data");
+    check(damaged_checked == 2, "both codewords with a damaged flag read");
 
     // loss of lock after three bad codewords in a row
     cfg_loss_limit = 4'd3;
@@ -499,6 +592,15 @@ module tb_fec_rx;
     acquire("after the spread is mended");
     stream_for(8, "after the spread is mended");
     stream_armed = 1'b0;
+
+    // stopped streams, at the seed's skew and with every lane at the same skew
+    for (int delay = -4; delay < 6; delay++)
+      stopped_stream(delay, "stopped stream");
+    for (int l = 0; l < 16; l++)
+      lane_skew[l] = lowest_skew;
+    back_limit = 16 / 4 + 1;
+    for (int delay = -4; delay < 6; delay++)
+      stopped_stream(delay, "stopped stream, equal skew");
 
     $display("codewords checked %0d, phy to rd_data %0d to %0d ps", codewords_checked, latency_min, latency_max);
     $display("%0d passed, %0d failed", passed, failed);
