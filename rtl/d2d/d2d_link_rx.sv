@@ -44,12 +44,15 @@ module d2d_link_rx (
   logic [3:0]   first;
   logic [3:0]   train;
   logic [3:0]   status [4];
+  logic [3:0]   failed;
+  logic [3:0]   train_mark;
 
   gap_t         gap;
   logic [7:0]   expected;
   logic         nak_request;
   logic         nak_hold;
-  logic [7:0]   credits;
+  logic [15:0]  credits;
+  logic         credit_held;
   logic [1:0]   beats_left;
 
   logic [31:0]  header;
@@ -91,17 +94,18 @@ module d2d_link_rx (
 
   // flit check
   assign header = slice_data[31:0];
-  // a slot that every module marks as training is left to the training logic, and a partial
-  // mark makes the flit bad
-  assign slot = first[0] && rx_data_phase && train != 4'hF;
 
+  // a payload may carry the marker, so in the data phase a module's training mark counts only
+  // with a failed decode or crc, and a flit with a partial mark is bad through that failure
   always_comb begin
-    flagged = first != 4'hF || valid != 4'hF || train != 4'h0;
-    for (int m = 0; m < 4; m++) begin
-      if (status[m][2] || status[m][3])
-        flagged = 1'b1;
-    end
+    for (int m = 0; m < 4; m++)
+      failed[m] = status[m][2] || status[m][3];
   end
+
+  assign train_mark = train & (rx_data_phase ? failed : 4'hF);
+  // a slot that every module marks as training is left to the training logic
+  assign slot = first[0] && rx_data_phase && train_mark != 4'hF;
+  assign flagged = first != 4'hF || valid != 4'hF || failed != 4'h0;
 
   assign bad = flagged || header[1];
   assign good_data = !bad && header[0];
@@ -110,7 +114,7 @@ module d2d_link_rx (
   assign ahead = !in_order && !seq_offset[7];
   // a credit pulse counts for a flit whose decision is made in the same cycle, because the
   // fabric may return it as late as the cycle before that flit's first beat
-  assign credit_ok = credits != 8'd0 || fab_rx_credit;
+  assign credit_ok = credit_held || fab_rx_credit;
 
   assign deliver = slot && good_data && in_order && credit_ok;
   assign refuse = slot && good_data && in_order && !credit_ok;
@@ -170,14 +174,20 @@ module d2d_link_rx (
   end
 
   // fabric receive credit
+  // credit_held is credits != 0 kept in a flop, so the wider count adds nothing to the path
+  // into deliver
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits <= 8'd0;
+      credits <= 16'd0;
+      credit_held <= 1'b0;
     end else begin
-      if (fab_rx_credit && !deliver && credits != 8'hFF)
-        credits <= credits + 8'd1;
-      else if (deliver && !fab_rx_credit)
-        credits <= credits - 8'd1;
+      if (fab_rx_credit && !deliver && credits != 16'hFFFF) begin
+        credits <= credits + 16'd1;
+        credit_held <= 1'b1;
+      end else if (deliver && !fab_rx_credit) begin
+        credits <= credits - 16'd1;
+        credit_held <= credits != 16'd1;
+      end
     end
   end
 
@@ -214,7 +224,7 @@ module d2d_link_rx (
     crc_sum = 3'd0;
     bytes_sum = 4'd0;
     for (int m = 0; m < 4; m++) begin
-      if (rx_data_phase && first[m] && !train[m]) begin
+      if (rx_data_phase && first[m] && !train_mark[m]) begin
         corrected_sum = corrected_sum + {2'd0, status[m][1:0] != 2'd0};
         uncorrectable_sum = uncorrectable_sum + {2'd0, status[m][2]};
         crc_sum = crc_sum + {2'd0, status[m][3]};

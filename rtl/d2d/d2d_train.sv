@@ -9,6 +9,7 @@ module d2d_train (
   input  logic [31:0] rx_ready_slot,
   input  logic [3:0]  rx_first,
   input  logic [3:0]  rx_train,
+  input  logic [15:0] rx_status,
   input  logic [2:0]  rx_peer_flags,
   output logic [3:0]  tx_search,
   output logic [3:0]  tx_rd_start,
@@ -62,13 +63,16 @@ module d2d_train (
   logic [3:0]  holdoff;
   logic        first_search;
   logic        kept;
-  logic        partner_kept;
+  logic        loss_taken;
+  logic        loss_this_training;
 
   logic [3:0]  lock_q;
   logic [3:0]  ready_q;
   logic [7:0]  ready_slot_q [4];
   logic        rx_first_q;
-  logic        rx_train_q;
+  logic [3:0]  rx_train_q;
+  logic [3:0]  rx_failed_q;
+  logic [3:0]  train_mark;
   logic [2:0]  peer_flags_q;
   logic [7:0]  candidate_slot [4];
   logic [3:0]  oldest;
@@ -78,6 +82,12 @@ module d2d_train (
   logic        all_locked;
   logic        all_ready;
   logic        train_slot;
+  logic        stream_seen;
+  logic        lost_stream;
+  logic        peer_read;
+  logic        peer_lost;
+  logic        take_loss;
+  logic        lost_now;
   logic        retrain;
   logic [63:0] lane_en_q;
   logic        lanes_changed;
@@ -88,24 +98,40 @@ module d2d_train (
       lock_q <= 4'h0;
       ready_q <= 4'h0;
       rx_first_q <= 1'b0;
-      rx_train_q <= 1'b0;
+      rx_train_q <= 4'h0;
     end else begin
       lock_q <= rx_lock;
       ready_q <= rx_ready;
       rx_first_q <= &rx_first;
-      rx_train_q <= &rx_train;
+      rx_train_q <= rx_train;
     end
   end
 
   always_ff @(posedge clk) begin
     peer_flags_q <= rx_peer_flags;
     for (int m = 0; m < 4; m++)
+      rx_failed_q[m] <= rx_status[4*m + 2] || rx_status[4*m + 3];
+    for (int m = 0; m < 4; m++)
       ready_slot_q[m] <= rx_ready_slot[8*m +: 8];
   end
 
   assign all_locked = &lock_q;
   assign all_ready = &ready_q;
-  assign train_slot = rx_first_q && rx_train_q;
+  // in the data phase a payload may carry the marker, and only a codeword that also fails its
+  // decode or crc is taken as training
+  assign train_mark = rx_train_q & (rx_data_phase ? rx_failed_q : 4'hF);
+  assign train_slot = rx_first_q && &train_mark;
+  // codewords that leave the decoders after a retrain may be data with a marker payload, and
+  // their flags are never taken
+  assign peer_read = state != TRAIN && train_slot;
+  assign peer_lost = peer_read && !peer_flags_q[1] && state == ALIGNED;
+  assign take_loss = peer_lost && !loss_taken;
+  assign lost_now = loss_this_training || take_loss;
+  // the read can start a few slots ahead of the partner's training, on the tail of the stream
+  // that it sent before it fell back, and codewords ahead of the first training one are passed
+  // over. after it, any codeword start that is not training until data_next means that the
+  // partner's stream was lost.
+  assign lost_stream = state != TRAIN && !rx_data_phase && stream_seen && rx_first_q && !(&rx_train_q);
   assign lanes_disabled = ~&lane_en;
 
   // the partitions search again after any change of their lane enables, so the pick of the
@@ -122,6 +148,8 @@ module d2d_train (
     if (state != TRAIN && (!all_locked || lanes_disabled || replay_limit))
       retrain = 1'b1;
     if (rx_data_phase && train_slot)
+      retrain = 1'b1;
+    if (lost_stream)
       retrain = 1'b1;
     // a partner that falls back to training before its data_next would otherwise leave this
     // end sending data to a receiver that never enters the data phase
@@ -156,8 +184,10 @@ module d2d_train (
       holdoff <= 4'(SEARCH_HOLDOFF);
       first_search <= 1'b1;
       kept <= 1'b0;
+      stream_seen <= 1'b0;
+      loss_taken <= 1'b0;
+      loss_this_training <= 1'b0;
       partner_locked <= 1'b0;
-      partner_kept <= 1'b0;
       partner_lost <= 1'b0;
       rx_data_phase <= 1'b0;
       tx_search <= 4'h0;
@@ -181,11 +211,31 @@ module d2d_train (
       first_search <= 1'b0;
       link_up <= state == DATA && rx_data_phase;
 
-      if (state != TRAIN && rx_first_q && rx_train_q) begin
+      if (state == TRAIN)
+        stream_seen <= 1'b0;
+      else if (peer_read)
+        stream_seen <= 1'b1;
+
+      if (peer_read) begin
         partner_locked <= peer_flags_q[0];
-        partner_kept <= peer_flags_q[1];
-        if (peer_flags_q[2])
+        if (peer_flags_q[2]) begin
           rx_data_phase <= 1'b1;
+          kept <= 1'b1;
+        end
+      end
+
+      // loss of state: kept = 0 from the partner is taken once, while this end has sent and
+      // delivered nothing since, and then both ends are fresh
+      if (peer_read && peer_flags_q[1])
+        loss_taken <= 1'b0;
+      if (peer_lost)
+        kept <= 1'b1;
+      if (take_loss) begin
+        loss_taken <= 1'b1;
+        loss_this_training <= 1'b1;
+        partner_lost <= 1'b1;
+        state_loss <= 1'b1;
+        state_loss_event <= 1'b1;
       end
 
       if (retrain) begin
@@ -213,12 +263,17 @@ module d2d_train (
                   end
                 end
 
+                // slots apart mean that a module locked on another stream, so every
+                // module searches again rather than reporting the same slot for ever
                 PICK_COMPARE: begin
                   oldest_q <= oldest;
-                  if (oldest == 4'h0)
+                  if (oldest == 4'h0) begin
                     pick <= PICK_WAIT;
-                  else
+                    holdoff <= 4'(SEARCH_HOLDOFF);
+                    tx_search <= 4'hF;
+                  end else begin
                     pick <= PICK_SELECT;
+                  end
                 end
 
                 PICK_SELECT: begin
@@ -243,24 +298,19 @@ module d2d_train (
             end
           end
 
+          // a loss taken in this training left nothing to resume
           ALIGNED: begin
-            if (partner_locked) begin
+            if (partner_locked && kept) begin
               state <= DATA_NEXT;
-              partner_lost <= !partner_kept;
-              if (partner_kept) begin
-                resume <= 1'b1;
-              end else begin
-                state_loss <= 1'b1;
-                state_loss_event <= 1'b1;
-              end
+              resume <= !lost_now;
+              partner_lost <= lost_now;
+              loss_this_training <= 1'b0;
             end
           end
 
           DATA_NEXT: begin
-            if (choose) begin
+            if (choose)
               state <= DATA;
-              kept <= 1'b1;
-            end
           end
 
           default: begin

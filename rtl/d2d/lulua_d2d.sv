@@ -199,6 +199,7 @@ module lulua_d2d (
     .rx_ready_slot(lk_rx_ready_slot),
     .rx_first(lk_rx_first),
     .rx_train(lk_rx_train),
+    .rx_status(lk_rx_status),
     .rx_peer_flags(lk_rx_peer_flags[2:0]),
     .tx_search(lk_tx_search),
     .tx_rd_start(lk_tx_rd_start),

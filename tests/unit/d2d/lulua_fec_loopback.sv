@@ -45,6 +45,7 @@ module lulua_fec (
   int           train_seen;
   int           lock_wait;
   int           last_first;
+  int           trains_read;
   logic [7:0]   last_slot;
 
   // the instance name gives the module number
@@ -89,7 +90,7 @@ module lulua_fec (
         last_first <= last_first + 1;
       end
       if (last_first == 2)
-        lk_rx_ready_slot <= last_slot;
+        lk_rx_ready_slot <= last_slot + 8'(ready_offset[index]);
 
       if (!lk_rx_lock && train_seen >= 2 && lock_wait < 0)
         lock_wait <= ready_delay[index];
@@ -117,6 +118,8 @@ module lulua_fec (
   // read side with a fixed start-to-first latency
   always @(posedge core_clk) begin
     if (!core_rst_n || lk_tx_search) begin
+      if (lk_tx_search)
+        ready_offset[index] <= 0;
       reading <= 1'b0;
       countdown <= 0;
       lk_rx_valid <= 1'b0;
@@ -125,6 +128,7 @@ module lulua_fec (
       lk_rx_status <= 4'h0;
     end else begin
       if (lk_tx_rd_start) begin
+        trains_read <= 0;
         reading <= 1'b1;
         countdown <= rx_latency - 2;
         read_pointer <= slot_start[lk_tx_rd_slot];
@@ -146,6 +150,27 @@ module lulua_fec (
         if (history[read_pointer][241] && !history[read_pointer][242] && corrupt_slots[index] > 0) begin
           lk_rx_status <= 4'h8;
           corrupt_slots[index] <= corrupt_slots[index] - 1;
+        end
+
+        // a training codeword never decodes clean
+        if (history[read_pointer][241] && history[read_pointer][242]) begin
+          lk_rx_status <= 4'hC;
+          trains_read <= trains_read + 1;
+          if (untrain_at[index] == trains_read) begin
+            lk_rx_train <= 1'b0;
+            untrain_at[index] <= -1;
+          end
+        end
+
+        if (history[read_pointer][241] && !history[read_pointer][242]) begin
+          if (marker_slots[index] > 0) begin
+            lk_rx_train <= 1'b1;
+            marker_slots[index] <= marker_slots[index] - 1;
+          end else if (training_slots[index] > 0) begin
+            lk_rx_train <= 1'b1;
+            lk_rx_status <= 4'hC;
+            training_slots[index] <= training_slots[index] - 1;
+          end
         end
       end
     end

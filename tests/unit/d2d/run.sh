@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
-# SIM=verilator is run here, any other simulator through its hook tools/sim/$SIM.sh FILELIST TOP
+# SIM=verilator is run here, any other simulator through its hook tools/sim/$SIM.sh FILELIST TOP;
+# RTL_DIR selects the copy of rtl/ under test, for example a patched one
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-common=${COMMON_DIR:-$root/rtl/common}
+rtl=$(cd "$root" && cd "${RTL_DIR:-rtl}" && pwd)
+common=${COMMON_DIR:-$rtl/common}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 work=${WORK_DIR:-$(mktemp -d)}
 simulator=${SIM:-verilator}
@@ -15,7 +17,7 @@ mkdir -p "$work"
   echo "$common/sram_sp256x128.sv"
   echo "$common/clock_gate.sv"
   echo "$common/reset_sync.sv"
-  ls "$root"/rtl/d2d/*.sv
+  ls "$rtl"/d2d/*.sv
   echo "$here/fakeram_256x128_model.sv"
   echo "$here/d2d_tb_pkg.sv"
   echo "$here/lulua_fec_loopback.sv"

@@ -171,11 +171,12 @@ module tb;
   int rx_first_cycle [$];
   int rx_credit_given = 0;
   int rx_credit_release = 0;
+  int rx_initial_credit = 2;
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       rx_credit_due.delete();
-      rx_initial = 2;
+      rx_initial = rx_initial_credit;
       rx_beat = -1;
       rx_credit_given = 0;
       fab_rx_credit <= 1'b0;
@@ -228,6 +229,10 @@ module tb;
   int hold_headers = 0;
   int hold_naks = 0;
   int timer_rewinds = 0;
+  int searches = 0;
+  int data_next_unkept = 0;
+  int losses_outside_aligned = 0;
+  int fresh_with_state = 0;
 
   always @(posedge core_clk) begin
     if (dut.lk_tx_first[0] && !dut.lk_tx_train[0]) begin
@@ -255,6 +260,16 @@ module tb;
     end
     if (dut.u_replay.timer_rewinds)
       timer_rewinds++;
+    if (dut.lk_tx_search[0])
+      searches++;
+    // kept = 1 in every data_next, a loss taken only in aligned, and nothing sent or delivered
+    // while kept = 0
+    if (dut.lk_tx_first[0] && dut.lk_tx_train[0] && dut.lk_tx_flags[2] && !dut.lk_tx_flags[1])
+      data_next_unkept++;
+    if (dut.state_loss && dut.link_state != 2'd1)
+      losses_outside_aligned++;
+    if (!dut.u_train.kept && (dut.u_replay.next_new != 8'd0 || dut.u_link_rx.expected != 8'd0))
+      fresh_with_state++;
     if (&dut.lk_rx_ready && ready_cycle < 0)
       ready_cycle = cycle;
     if (dut.lk_tx_rd_start[0] && start_cycle < 0)
@@ -303,6 +318,7 @@ module tb;
     hold_headers = 0;
     hold_naks = 0;
     timer_rewinds = 0;
+    searches = 0;
     rx_credit_release = 0;
     repeat (8)
       @(negedge core_clk);
@@ -667,6 +683,126 @@ module tb;
     check(fab_link_up === 1'b1, "limit: link up again");
   endtask
 
+
+  // a payload that carries the marker on every lane of one module, then of all four, is a
+  // normal flit in the data phase
+  task automatic test_marker_payload();
+    logic [31:0] data;
+    logic [1:0] response;
+    reset_all();
+    tx_limit = 60;
+    tx_enable = 1'b1;
+    rx_enable = 1'b1;
+    wait_link_up(400, "marker payload");
+    wait_flits(10, 400);
+    marker_slots[1] = 1;
+    wait_flits(30, 600);
+    for (int m = 0; m < 4; m++)
+      marker_slots[m] = 1;
+    wait_flits(60, 2000);
+    check(rx_count == 60 && rx_errors == 0, $sformatf("marker payload: %0d of 60 flits in order, %0d errors", rx_count, rx_errors));
+    check(marker_slots[0] == 0 && marker_slots[1] == 0, "marker payload: both flits read");
+    expect_read(12'h02C, 32'd0, 2'b00, "marker payload: no NAK");
+    expect_read(12'h034, 32'd0, 2'b00, "marker payload: no retrain");
+    expect_read(12'h030, 32'd0, 2'b00, "marker payload: no rewind");
+    check(fab_link_up === 1'b1, "marker payload: link stays up");
+  endtask
+
+  // a codeword that is training and fails its decode on every module retrains the link, on
+  // one module it is a bad flit
+  task automatic test_training_in_data();
+    reset_all();
+    tx_limit = 60;
+    tx_enable = 1'b1;
+    rx_enable = 1'b1;
+    wait_link_up(400, "training in data");
+    wait_flits(10, 400);
+    training_slots[2] = 1;
+    wait_flits(25, 600);
+    expect_read(12'h034, 32'd0, 2'b00, "training on one module: no retrain");
+    for (int m = 0; m < 4; m++)
+      training_slots[m] = 1;
+    wait_flits(60, 3000);
+    check(rx_count == 60 && rx_errors == 0, $sformatf("training in data: %0d of 60 flits in order, %0d errors", rx_count, rx_errors));
+    expect_read(12'h034, 32'd1, 2'b00, "training on every module retrains");
+    expect_read(12'h038, 32'd1, 2'b00, "training in data: state kept");
+    expect_read(12'h024, 32'd0, 2'b00, "training in data: training codewords are not counted");
+    check(fab_link_up === 1'b1, "training in data: link up again");
+  endtask
+
+  // a codeword start that is not training on every module after the first training one, before
+  // the partner's data_next, retrains; one ahead of the first training one is passed over
+  task automatic test_lost_stream();
+    reset_all();
+    untrain_at[3] = 0;
+    tx_limit = 20;
+    tx_enable = 1'b1;
+    rx_enable = 1'b1;
+    wait_link_up(400, "leading codeword");
+    wait_flits(20, 1000);
+    check(untrain_at[3] == -1, "leading codeword: read");
+    expect_read(12'h034, 32'd0, 2'b00, "leading codeword: no retrain");
+
+    reset_all();
+    untrain_at[0] = 2;
+    tx_limit = 20;
+    tx_enable = 1'b1;
+    rx_enable = 1'b1;
+    wait_link_up(800, "lost stream");
+    wait_flits(20, 1000);
+    check(rx_count == 20 && rx_errors == 0, $sformatf("lost stream: %0d of 20 flits in order, %0d errors", rx_count, rx_errors));
+    check(untrain_at[0] == -1, "lost stream: read");
+    expect_read(12'h034, 32'd1, 2'b00, "lost stream: retrain");
+    expect_read(12'h038, 32'd1, 2'b00, "lost stream: one loss of state");
+    expect_read(12'h014, 32'h0000_05FF, 2'b00, "lost stream: STATUS");
+  endtask
+
+  // ready slots apart: every module searches again and the link comes up
+  task automatic test_pick_apart();
+    reset_all();
+    for (int i = 0; i < 20 && searches == 0; i++)
+      @(negedge core_clk);
+    check(searches == 1, "pick apart: first search done");
+    ready_offset[1] = 100;
+    tx_limit = 20;
+    tx_enable = 1'b1;
+    rx_enable = 1'b1;
+    wait_link_up(1000, "pick apart");
+    check(searches >= 2, $sformatf("pick apart: %0d searches", searches));
+    wait_flits(20, 1000);
+    check(rx_count == 20 && rx_errors == 0, $sformatf("pick apart: %0d of 20 flits in order, %0d errors", rx_count, rx_errors));
+    expect_read(12'h034, 32'd0, 2'b00, "pick apart: not a retrain");
+    ready_offset[1] = 0;
+  endtask
+
+  // credit beyond 255 flits, and saturation of the count
+  task automatic test_credit_wide();
+    rx_initial_credit = 300;
+    reset_all();
+    rx_credit_release = 1 << 30;
+    rx_enable = 1'b1;
+    repeat (320)
+      @(negedge core_clk);
+    tx_limit = 300;
+    tx_enable = 1'b1;
+    wait_flits(300, 4000);
+    check(rx_count == 300 && rx_errors == 0, $sformatf("credit 300: %0d of 300 flits in order, %0d errors", rx_count, rx_errors));
+
+    rx_initial_credit = 65540;
+    reset_all();
+    rx_credit_release = 1 << 30;
+    rx_enable = 1'b1;
+    repeat (65560)
+      @(negedge core_clk);
+    check(dut.u_link_rx.credits == 16'hFFFF && rx_initial == 0,
+          $sformatf("credit count saturates at 65535 (%0d)", dut.u_link_rx.credits));
+    tx_limit = 2;
+    tx_enable = 1'b1;
+    wait_flits(2, 1000);
+    check(rx_count == 2 && dut.u_link_rx.credits == 16'hFFFD, $sformatf("credit: 2 flits from a full count, %0d left", dut.u_link_rx.credits));
+    rx_initial_credit = 2;
+  endtask
+
   initial begin
     repeat (10)
       @(negedge core_clk);
@@ -686,6 +822,14 @@ module tb;
     test_timer();
     test_limit();
     test_counters();
+    test_marker_payload();
+    test_training_in_data();
+    test_lost_stream();
+    test_pick_apart();
+    test_credit_wide();
+    check(data_next_unkept == 0, $sformatf("data_next sent with kept = 0 %0d times", data_next_unkept));
+    check(losses_outside_aligned == 0, $sformatf("loss of state taken outside aligned %0d times", losses_outside_aligned));
+    check(fresh_with_state == 0, $sformatf("kept = 0 with a sequence number past 0 in %0d cycles", fresh_with_state));
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
