@@ -3,7 +3,6 @@ module d2d_csr (
   input  logic        core_rst_n,
   input  logic        axi_clk,
   input  logic        axi_rst_n,
-  input  logic        axi_clk_phase,
 
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -74,6 +73,7 @@ module d2d_csr (
   logic        reset_seen;
   logic [9:0]  read_word;
   logic [31:0] read_value;
+  logic        write_seen;
   logic        write_strobe;
 
   logic [31:0] lane_en_lo;
@@ -132,7 +132,7 @@ module d2d_csr (
         end
 
         WRITE_OFFER: begin
-          if (core_up) begin
+          if (core_up && s_axi_awvalid && s_axi_wvalid) begin
             write_word <= s_axi_awaddr[11:2];
             write_data <= s_axi_wdata;
             write_strb <= s_axi_wstrb;
@@ -161,7 +161,7 @@ module d2d_csr (
         end
 
         READ_OFFER: begin
-          if (core_up) begin
+          if (core_up && s_axi_arvalid) begin
             read_word <= s_axi_araddr[11:2];
             access_error <= !mapped(s_axi_araddr);
             access <= READ_FETCH;
@@ -216,8 +216,14 @@ module d2d_csr (
   end
 
   // core side
-  // an accepted write is held for one axi cycle and is applied in its first core cycle only
-  assign write_strobe = write_pending && !axi_clk_phase;
+  // an accepted write is held for one axi cycle and is applied in its first core cycle only.
+  // the divider's phase pulse at an edge of the axi reset can stretch that axi cycle to three
+  // core cycles, so the first one is found from a core copy of write_pending, not from the phase
+  always_ff @(posedge core_clk) begin
+    write_seen <= write_pending;
+  end
+
+  assign write_strobe = write_pending && !write_seen;
 
   // CTRL: retrain [1], hold_counters [2] and clear_counters [3] are written with byte
   // strobe 0; clear_counters is not stored and reads 0. the low word bits of a write of CTRL

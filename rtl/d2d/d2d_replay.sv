@@ -47,9 +47,13 @@ module d2d_replay (
 
   logic [7:0]  ack;
   logic [7:0]  ack_offset;
+  logic [7:0]  ack_span;
+  logic        ack_room;
   logic        held_valid;
   logic [7:0]  held_ack;
   logic [7:0]  held_offset;
+  logic [7:0]  held_span;
+  logic        held_room;
   logic        held_nak;
   logic        held_hold;
 
@@ -58,6 +62,7 @@ module d2d_replay (
   logic [7:0]  event_offset;
   logic        event_nak;
   logic        event_hold;
+  logic        event_room;
   logic        in_window;
   logic        used;
   logic        moved;
@@ -77,10 +82,14 @@ module d2d_replay (
   logic [7:0]  replay_now;
   logic [7:0]  replay_after;
 
-  // header offset against the window, taken a cycle early from the raw header
+  // header offset against the window, and the room that the window would have with the
+  // header applied, taken a cycle early from the raw header
+  assign ack_span = next_new - header_ack_early;
+
   always_ff @(posedge clk) begin
     ack <= header_ack_early;
     ack_offset <= header_ack_early - oldest;
+    ack_room <= ack_span[7:6] == 2'b00;
   end
 
   always_ff @(posedge clk) begin
@@ -91,8 +100,8 @@ module d2d_replay (
     limit_zero <= rewind_limit == 8'd0;
   end
 
-  // a header that arrives away from the choice cycle waits for it, and its offset is taken
-  // again because a choice in the cycle before may have moved the oldest number
+  // a header that arrives away from the choice cycle waits for it, and its offset and room
+  // are taken again because a choice in the cycle before may have moved both numbers
   always_ff @(posedge clk) begin
     if (!rst_n || state_loss || choose) begin
       held_valid <= 1'b0;
@@ -100,16 +109,20 @@ module d2d_replay (
       held_valid <= 1'b1;
       held_ack <= ack;
       held_offset <= ack - oldest;
+      held_room <= held_span[7:6] == 2'b00;
       held_nak <= header_nak;
       held_hold <= header_hold;
     end
   end
+
+  assign held_span = next_new - ack;
 
   assign event_valid = choose && (header_valid || held_valid);
   assign event_ack = header_valid ? ack : held_ack;
   assign event_offset = header_valid ? ack_offset : held_offset;
   assign event_nak = header_valid ? header_nak : held_nak;
   assign event_hold = header_valid ? header_hold : held_hold;
+  assign event_room = header_valid ? ack_room : held_room;
 
   // header rules
   assign in_window = event_offset <= span;
@@ -153,7 +166,9 @@ module d2d_replay (
     end
   end
 
-  assign window_room = span[7:6] == 2'b00;
+  // an acknowledgement of this choice frees its room for the same choice; one inside the
+  // window never leaves less room than span, so no test of moved is needed
+  assign window_room = span[7:6] == 2'b00 || (used && event_room);
   assign rewinds_base = moved ? 8'd0 : rewinds;
 
   always_ff @(posedge clk) begin

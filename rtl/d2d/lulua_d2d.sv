@@ -152,7 +152,6 @@ module lulua_d2d (
     .core_rst_n(core_rst_sync_n),
     .axi_clk(axi_clk),
     .axi_rst_n(axi_rst_sync_n),
-    .axi_clk_phase(axi_clk_phase),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
     .s_axi_awaddr(s_axi_awaddr),

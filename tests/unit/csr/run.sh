@@ -5,6 +5,7 @@ set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 work=${WORK_DIR:-$(mktemp -d)}
 simulator=${SIM:-verilator}
 mkdir -p "$work"
@@ -36,13 +37,28 @@ if grep -Eq '\bhold_counters\b' "$csr"; then
 fi
 echo "register block $csr, release $release"
 
+# the axi clock, its phase and the axi domain's reset come from the top's clock and reset
+# block, so that the bench sees the divider's phase pulse at each edge of the axi reset
+rtl=$(dirname "$(dirname "$csr")")
+for file in common/reset_sync.sv common/clock_gate.sv d2d/d2d_clkrst.sv; do
+  if [ ! -f "$rtl/$file" ]; then
+    echo "no $file in $rtl"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+
 {
   for define in "${defines[@]}"; do
     echo "$define"
   done
   echo "+incdir+$here/../common"
+  echo "$rtl/common/reset_sync.sv"
+  echo "$rtl/common/clock_gate.sv"
+  echo "$rtl/d2d/d2d_clkrst.sv"
   echo "$csr"
   echo "$here/tb_csr.sv"
+  echo "-v $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 } > "$work/files.f"
 
 status=0

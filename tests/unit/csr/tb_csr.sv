@@ -53,23 +53,23 @@ module tb;
 
   always #0.5 core_clk = ~core_clk;
 
-  // axi clock divided from core_clk as the top does it
-  // the gate's enable is taken at the falling edge, as the clock gate's latch does, so that
-  // axi_clk rises with the core edge that ends a cycle with axi_clk_phase high
-  logic divider_enable = 1'b0;
-  logic axi_clk_phase = 1'b0;
-  logic gate_enable = 1'b0;
+  // axi clock, its phase and the axi domain's reset from the top's block
+  // axi_clk rises with the core edge that ends a cycle with axi_clk_phase high. the core reset
+  // reaches the register block straight from the bench
   logic axi_clk;
+  logic axi_clk_phase;
+  logic axi_rst_sync_n;
 
-  always @(posedge core_clk) begin
-    divider_enable <= !divider_enable;
-    axi_clk_phase <= !divider_enable;
-  end
-
-  always @(negedge core_clk)
-    gate_enable <= divider_enable;
-
-  assign axi_clk = core_clk & gate_enable;
+  d2d_clkrst clkrst (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .axi_rst_n(axi_rst_n),
+    .test_mode(1'b0),
+    .axi_clk(axi_clk),
+    .axi_clk_phase(axi_clk_phase),
+    .core_rst_sync_n(),
+    .axi_rst_sync_n(axi_rst_sync_n)
+  );
 
 `ifdef CSR_CTRL_COUNTERS
   // from release 1.3 the top registers hold_counters for the register block
@@ -84,8 +84,7 @@ module tb;
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .axi_clk(axi_clk),
-    .axi_rst_n(axi_rst_n),
-    .axi_clk_phase(axi_clk_phase),
+    .axi_rst_n(axi_rst_sync_n),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
     .s_axi_awaddr(s_axi_awaddr),
@@ -146,6 +145,19 @@ module tb;
   always @(posedge core_clk)
     if (core_rst_n)
       cycle <= cycle + 1;
+
+  // retrain pulses and axi responses
+  int retrain_cycles = 0;
+  int responses = 0;
+  bit answering = 0;
+
+  always @(posedge core_clk) begin
+    if (ctrl_retrain === 1'b1)
+      retrain_cycles++;
+    if ((s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1) && !answering)
+      responses++;
+    answering <= s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1;
+  end
 
   `include "axi_master.svh"
 
@@ -352,12 +364,6 @@ module tb;
   localparam int STEP [8] = '{3, 5, 6, 1, 1, 1, 1, 8};
 
   typedef logic [31:0] counter_set_t [8];
-
-  int retrain_cycles = 0;
-
-  always @(posedge core_clk)
-    if (ctrl_retrain === 1'b1)
-      retrain_cycles++;
 
   // every counter's step, or none
   task automatic drive_all(input bit on);
@@ -714,6 +720,140 @@ module tb;
     expect_read(12'h03E, 32'h0, SLVERR, "0x03E unaligned");
   endtask
 
+  // an axi reset between the edge that takes an offer and the edge that would commit it
+  // the pin falls in the first (offset 0) or second core cycle after the offer edge, and the master
+  // drops its valids with it or keeps them up to the commit edge. at offset 0 the divider's phase
+  // pulse stretches the axi cycle after the commit edge. every counter takes a step of 1 in the
+  // first core cycle after the commit edge, the cycle of a write's clear. a dropped offer must
+  // neither act nor be answered, a kept one may act once
+  localparam logic [11:0] LOCK = 12'h010;
+
+  task automatic reset_cut(input bit write, input logic [11:0] address, input logic [31:0] data, input int offset,
+                           input bit keep);
+    logic [31:0] start [8];
+    logic [31:0] seen [8];
+    logic [31:0] once [8];
+    logic [31:0] ctrl_seen, lock_seen, ctrl_once, lock_once;
+    logic [1:0] response;
+    int pulses, answers;
+    bit unchanged, acted;
+    string what, state;
+
+    what = $sformatf("%s 0x%03h%s, axi reset %0d core cycles after the offer edge, valids %s", write ? "write" : "read",
+                     address, write ? $sformatf(" of 0x%08h", data) : "", offset,
+                     keep ? "kept to the commit edge" : "dropped with it");
+
+    expect_write(LOCK, 32'h3, OKAY, "LOCK before an axi reset");
+    for (int index = 0; index < COUNTERS; index++)
+      start[index] = 32'h100 + 32'(16 * index);
+    @(negedge core_clk);
+    for (int index = 0; index < COUNTERS; index++)
+      dut.counter[index] = start[index];
+    pulses = retrain_cycles;
+    answers = responses;
+
+    // offer, taken at the edge that ends this cycle
+    axi_cycle();
+    if (write) begin
+      s_axi_awvalid = 1'b1;
+      s_axi_awaddr = address;
+      s_axi_wvalid = 1'b1;
+      s_axi_wdata = data;
+      s_axi_wstrb = 4'hF;
+    end else begin
+      s_axi_arvalid = 1'b1;
+      s_axi_araddr = address;
+    end
+    @(negedge core_clk);
+
+    // the two core cycles up to the commit edge
+    for (int step = 0; step < 2; step++) begin
+      if (step == offset) begin
+        axi_rst_n = 1'b0;
+        if (!keep) begin
+          s_axi_awvalid = 1'b0;
+          s_axi_wvalid = 1'b0;
+          s_axi_arvalid = 1'b0;
+        end
+      end
+      if (step == 1)
+        for (int index = 0; index < COUNTERS; index++)
+          drive(index, 1);
+      @(negedge core_clk);
+    end
+    for (int index = 0; index < COUNTERS; index++)
+      drive(index, 0);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    repeat (14 + offset)
+      @(negedge core_clk);
+    axi_rst_n = 1'b1;
+    repeat (40)
+      @(negedge core_clk);
+    pulses = retrain_cycles - pulses;
+    answers = responses - answers;
+
+    // the state left, against the access not acting and acting once
+    for (int index = 0; index < COUNTERS; index++)
+      axi_read(counter_address(index), seen[index], response);
+    axi_read(12'h000, ctrl_seen, response);
+    axi_read(LOCK, lock_seen, response);
+
+    for (int index = 0; index < COUNTERS; index++)
+      once[index] = address == counter_address(index) ? 32'h1 : start[index] + 1;
+    ctrl_once = 32'h0;
+`ifdef CSR_CTRL_COUNTERS
+    if (address == CTRL) begin
+      ctrl_once = data & HOLD;
+      if (data & CLEAR)
+        once = '{default: 32'h1};
+    end
+`endif
+    lock_once = address == LOCK ? data & 32'hF : 32'h3;
+
+    unchanged = ctrl_seen == 32'h0 && lock_seen == 32'h3 && pulses == 0;
+    acted = ctrl_seen == ctrl_once && lock_seen == lock_once && pulses == int'(address == 12'h000 && data[1]);
+    for (int index = 0; index < COUNTERS; index++) begin
+      unchanged &= seen[index] == start[index] + 1;
+      acted &= seen[index] == once[index];
+    end
+    state = $sformatf("CTRL 0x%08h, LOCK 0x%08h, %0d retrain cycles, counters", ctrl_seen, lock_seen, pulses);
+    for (int index = 0; index < COUNTERS; index++)
+      state = {state, $sformatf(" 0x%08h", seen[index])};
+
+    if (keep) begin
+      check(unchanged || acted, $sformatf("%s: acted other than once or not at all: %s", what, state));
+      $display("%s: %s", what, acted ? "acted once" : "did not act");
+    end else begin
+      check(unchanged, $sformatf("%s: acted without a handshake: %s", what, state));
+      check(answers == 0, $sformatf("%s: %0d responses without a handshake", what, answers));
+    end
+    check(pulses <= 1, $sformatf("%s: ctrl_retrain high for %0d cycles", what, pulses));
+
+    // back to the reset state
+    expect_write(12'h000, 32'h0, OKAY, "CTRL after an axi reset");
+    expect_write(LOCK, 32'h4, OKAY, "LOCK after an axi reset");
+    for (int index = 0; index < COUNTERS; index++)
+      expect_write(counter_address(index), 32'h0, OKAY, "clear after an axi reset");
+  endtask
+
+  task automatic test_reset_cuts();
+    for (int offset = 0; offset < 2; offset++)
+      for (int keep = 0; keep < 2; keep++) begin
+        reset_cut(1, LOCK, 32'h9, offset, 1'(keep));
+        reset_cut(1, 12'h000, 32'h2, offset, 1'(keep));
+        for (int index = 0; index < COUNTERS; index++)
+          reset_cut(1, counter_address(index), 32'h0, offset, 1'(keep));
+`ifdef CSR_CTRL_COUNTERS
+        reset_cut(1, 12'h000, 32'hA, offset, 1'(keep));
+        reset_cut(1, 12'h000, 32'hC, offset, 1'(keep));
+        reset_cut(1, 12'h000, 32'hE, offset, 1'(keep));
+`endif
+        reset_cut(0, LOCK, 32'h0, offset, 1'(keep));
+      end
+  endtask
+
   initial begin
     repeat (20)
       @(negedge core_clk);
@@ -749,6 +889,7 @@ module tb;
 `else
     test_ctrl_reserved();
 `endif
+    test_reset_cuts();
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
