@@ -67,7 +67,7 @@ module lulua_d2d (
   logic [3:0]   cfg_loss_limit;
   logic         ctrl_retrain;
   logic         hold_counters_next;
-  logic         spare_flop_20;
+  logic         hold_counters;
 
   logic [1:0]   phase;
   logic         choose;
@@ -139,12 +139,9 @@ module lulua_d2d (
     .axi_rst_sync_n(axi_rst_sync_n)
   );
 
-  // registers
-  // hold_counters of the register block, from release 1.3; the ECO makes it from this spare
-  // flop of release 1.2's top, and the register takes the flop's name so that the proofs of
-  // the ECO pair the two
+  // counter hold of the register block
   always_ff @(posedge core_clk) begin
-    spare_flop_20 <= hold_counters_next;
+    hold_counters <= hold_counters_next;
   end
 
   d2d_csr u_csr (
@@ -174,7 +171,7 @@ module lulua_d2d (
     .cfg_replay_timer(cfg_replay_timer),
     .cfg_loss_limit(cfg_loss_limit),
     .ctrl_retrain(ctrl_retrain),
-    .hold_counters(spare_flop_20),
+    .hold_counters(hold_counters),
     .hold_counters_next(hold_counters_next),
     .status({partner_lost, lanes_disabled, partner_locked, lk_rx_lock, fab_link_up, rx_data_phase, link_state}),
     .count_corrected(count_corrected),
