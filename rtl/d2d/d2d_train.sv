@@ -16,6 +16,7 @@ module d2d_train (
   output logic [31:0] tx_rd_slot,
 
   input  logic [63:0] lane_en,
+  input  logic [15:0] settle_cycles,
   input  logic        retrain_request,
   input  logic        replay_limit,
 
@@ -61,7 +62,8 @@ module d2d_train (
   link_t       state;
   pick_t       pick;
   logic [3:0]  holdoff;
-  logic        first_search;
+  logic        settling;
+  logic [15:0] settle_count;
   logic        kept;
   logic        loss_taken;
   logic        loss_this_training;
@@ -182,7 +184,8 @@ module d2d_train (
       state <= TRAIN;
       pick <= PICK_WAIT;
       holdoff <= 4'(SEARCH_HOLDOFF);
-      first_search <= 1'b1;
+      settling <= 1'b1;
+      settle_count <= 16'd0;
       kept <= 1'b0;
       stream_seen <= 1'b0;
       loss_taken <= 1'b0;
@@ -202,14 +205,23 @@ module d2d_train (
       for (int m = 0; m < 4; m++)
         candidate_slot[m] <= 8'd0;
     end else begin
-      tx_search <= {4{first_search}};
+      tx_search <= 4'h0;
       tx_rd_start <= 4'h0;
       state_loss <= 1'b0;
       resume <= 1'b0;
       retrain_event <= 1'b0;
       state_loss_event <= 1'b0;
-      first_search <= 1'b0;
       link_up <= state == DATA && rx_data_phase;
+
+      // after a core reset the first search waits a round trip, so that nothing the partner
+      // sent before it read this end's reset is ever aligned on
+      if (settling) begin
+        settle_count <= settle_count + 16'd1;
+        if (settle_count >= settle_cycles) begin
+          settling <= 1'b0;
+          tx_search <= 4'hF;
+        end
+      end
 
       if (state == TRAIN)
         stream_seen <= 1'b0;
@@ -250,6 +262,9 @@ module d2d_train (
         case (state)
           TRAIN: begin
             if (lanes_changed) begin
+              pick <= PICK_WAIT;
+              holdoff <= 4'(SEARCH_HOLDOFF);
+            end else if (settling) begin
               pick <= PICK_WAIT;
               holdoff <= 4'(SEARCH_HOLDOFF);
             end else if (holdoff != 4'd0) begin

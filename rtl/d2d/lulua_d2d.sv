@@ -201,6 +201,7 @@ module lulua_d2d (
     .tx_rd_start(lk_tx_rd_start),
     .tx_rd_slot(lk_tx_rd_slot),
     .lane_en(cfg_lane_en),
+    .settle_cycles(cfg_replay_timer),
     .retrain_request(ctrl_retrain),
     .replay_limit(replay_limit),
     .send_train(send_train),

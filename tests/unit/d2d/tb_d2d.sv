@@ -230,6 +230,7 @@ module tb;
   int hold_naks = 0;
   int timer_rewinds = 0;
   int searches = 0;
+  int settle_wait;
   int data_next_unkept = 0;
   int losses_outside_aligned = 0;
   int fresh_with_state = 0;
@@ -322,6 +323,14 @@ module tb;
     rx_credit_release = 0;
     repeat (8)
       @(negedge core_clk);
+
+    // the first search waits REPLAY.timer cycles (512 from reset) after the core reset
+    settle_wait = 8;
+    while (searches == 0 && settle_wait < 700) begin
+      @(negedge core_clk);
+      settle_wait++;
+    end
+    check(searches == 1 && settle_wait >= 512, $sformatf("first search %0d cycles after the core reset", settle_wait));
   endtask
 
   task automatic wait_link_up(input int limit, input string what);
