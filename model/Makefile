@@ -4,10 +4,13 @@ export BUILD THREADS
 
 link := link_messages.m
 pipeline := replay_pipeline.m
+states := link_states.m
 clean_run := No error found
 
 dr1 := s/^  scenario : 0;/  scenario : 1;/
 stall := s/^  scenario : 0;/  scenario : 2;/
+both_ways := s/^  flits_ab : 2;/  flits_ab : 1;/
+both_ways_back := s/^  flits_ba : 0;/  flits_ba : 1;/
 broken = s/^  broken_$(1) *: false;/  broken_$(1) : true;/
 
 all: check broken
@@ -17,6 +20,8 @@ check:
 	./check.sh $(link) link_dr1 "$(clean_run)" "$(dr1)"
 	./check.sh $(link) link_stall "$(clean_run)" "$(stall)"
 	./check.sh $(pipeline) pipeline "$(clean_run)"
+	./check.sh $(states) states_general "$(clean_run)"
+	./check.sh $(states) states_both "$(clean_run)" "$(both_ways)" "$(both_ways_back)"
 
 # every property must fail on its broken rule; one thread gives the shortest trace
 broken:
@@ -30,6 +35,13 @@ broken:
 	THREADS=1 ./check.sh $(link) link_one_module "delivered payload differs" "$(dr1)" "$(call broken,one_module)"
 	THREADS=1 ./check.sh $(link) link_window "buffer entry reused" "$(stall)" "$(call broken,window)"
 	THREADS=1 ./check.sh $(link) link_tx_forget "ack or nak outside the window" "$(call broken,tx_forget)"
+	THREADS=1 ./check.sh $(states) states_search_at_reset "ack or nak outside the window" "s/^  plan_search_at_reset : false;/  plan_search_at_reset : true;/"
+	THREADS=1 ./check.sh $(states) states_wait_kept "fresh end has sent or delivered a flit" "$(call broken,wait_kept)"
+	THREADS=1 ./check.sh $(states) states_loss_always "loss of state without a partner reset" "$(call broken,loss_always)"
+	THREADS=1 ./check.sh $(states) states_kept_late "fresh end has sent or delivered a flit" "$(call broken,kept_late)"
+	DEADLOCK=off THREADS=1 ./check.sh $(states) states_kept_fresh "both ends reach data" "$(call broken,kept_fresh)"
+	THREADS=1 ./check.sh $(states) states_one_lane "loss of state without a partner reset" "$(call broken,one_lane)"
+	THREADS=1 ./check.sh $(states) states_keep_e "flit taken after a reset lost" "$(call broken,keep_e)"
 	THREADS=1 ./check.sh $(pipeline) pipeline_fast_read "sram read and written in one cycle" "$(call broken,fast_read)"
 	THREADS=1 ./check.sh $(pipeline) pipeline_acks_stored "old acknowledgement" "$(call broken,acks_stored)"
 	THREADS=1 ./check.sh $(pipeline) pipeline_window "overwritten before it was acknowledged" "$(call broken,window)"
