@@ -92,7 +92,7 @@ synth-top: $(TOP_SYNTH)/synth.v
 # the bench is tb/ with eco/tb.patch applied, both locked, and then the tests of later
 # releases; the patches are applied in order to a copy of tb/, which every bench run reads
 BENCH_SRC := $(BUILD)/bench
-BENCH_PATCHES := eco/tb.patch eco/ctrl/tb.patch
+BENCH_PATCHES := eco/tb.patch eco/ctrl/tb.patch eco/link/tb.patch
 
 $(BENCH_SRC)/inputs.sha: FORCE
 	$(call stamp,$(BENCH_PATCHES) $(sort $(wildcard tb/*.sv tb/*.svh)),)
@@ -116,7 +116,8 @@ TOP_LAYOUT_SETTINGS := FEC_LIB=$(FEC_VIEW)
 # $(call layout_stage,LEVEL,STAGE,INPUT,TARGET,SETTINGS)
 define layout_stage
 $(BUILD)/$(1)/$(2).sha: $(3) FORCE
-	$$(call stamp,$(3) flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $$(wildcard flow/common/*.tcl) constraints/$(1).func.sdc,$$(LAYOUT_SETTINGS) $(5))
+	$$(call stamp,$(3) flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $$(wildcard flow/common/*.tcl) constraints/$(1).func.sdc \
+	  constraints/$(1).shift.sdc,$$(LAYOUT_SETTINGS) $(5))
 
 # a stage that passes its input on as it was copies the file with its old time
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
@@ -152,7 +153,8 @@ FEC_VIEWS := $(BUILD)/lulua_fec/views
 FEC_CORNERS := slow typical fast
 
 $(FEC_VIEWS)/inputs.sha: $(BUILD)/lulua_fec/final.odb FORCE
-	$(call stamp,$(BUILD)/lulua_fec/final.odb flow/lulua_fec/views.tcl flow/lulua_fec/setup.tcl $(wildcard flow/common/*.tcl) constraints/lulua_fec.func.sdc,$(LAYOUT_SETTINGS))
+	$(call stamp,$(BUILD)/lulua_fec/final.odb flow/lulua_fec/views.tcl flow/lulua_fec/setup.tcl $(wildcard flow/common/*.tcl) \
+	  constraints/lulua_fec.func.sdc constraints/lulua_fec.shift.sdc,$(LAYOUT_SETTINGS))
 
 $(FEC_VIEWS)/lulua_fec.%.lib: $(FEC_VIEWS)/inputs.sha
 	$(call layout,flow/lulua_fec/views.tcl,$(BUILD)/lulua_fec/logs/views_$*.log,$(call layout_settings,lulua_fec,CORNER=$*))
@@ -206,6 +208,29 @@ unit-cases:
 	    echo "FAIL $$case: the bench passed, the fault went unseen"; status=1; \
 	  else \
 	    echo "PASS $$case: $$(tail -n 1 $$work/run.log)"; \
+	  fi; \
+	done; \
+	exit $$status
+
+# bench runs that sign-off leaves out, since it takes twelve at most: the simulator runs each
+# on the RTL with the patched bench, as sign-off would
+EXTRA_RUNS := test=random,seed=8 test=random,seed=9
+EXTRA_BUILD = $(BUILD)/bench_extra
+
+bench-extra: bench-sources
+	@mkdir -p $(EXTRA_BUILD)
+	@python3 -c 'import json, sys; d = json.load(open("designs/lulua_d2d.json")); \
+	  print("\n".join(f.replace("build/", sys.argv[1] + "/", 1) for f in d["files"] + d["bench"]["files"]))' \
+	  $(BUILD) > $(EXTRA_BUILD)/files.f
+	@status=0; \
+	for run in $(EXTRA_RUNS); do \
+	  log=$(EXTRA_BUILD)/$$run.log; \
+	  SIM_THREADS=2 tools/sim/$(SIM_HOOK)_check.sh $(EXTRA_BUILD)/files.f lulua_tb $$(echo "+$$run" | sed 's/,/ +/g') \
+	    > $$log 2>&1; \
+	  if [ $$? -eq 0 ] && tail -n 1 $$log | grep -qx 'BENCH PASS'; then \
+	    echo "PASS $$run: $$(tail -n 2 $$log | head -n 1)"; \
+	  else \
+	    echo "FAIL $$run: $$(tail -n 2 $$log | tr '\n' ' ')"; status=1; \
 	  fi; \
 	done; \
 	exit $$status
@@ -283,12 +308,12 @@ signoff:
 # failed ends the output
 # the three function runs take longest, so they come first
 TEST_STEPS := bench-sources signoff-function-lulua_d2d signoff-function-lulua_fec \
-  place-fec early-lulua_d2d reset-random unit unit-cases \
+  place-fec early-lulua_d2d reset-random unit unit-cases bench-extra \
   reset-xcheck equiv-fec early-lulua_fec check-fec scan-shift-fec
 
 step-equiv-fec step-early-lulua_fec step-check-fec step-scan-shift-fec: step-place-fec
 step-signoff-function-lulua_d2d step-signoff-function-lulua_fec step-early-lulua_d2d step-reset-random \
-  step-reset-xcheck: step-bench-sources
+  step-reset-xcheck step-bench-extra: step-bench-sources
 
 test:
 	$(call run_steps,$(TEST_STEPS))

@@ -58,9 +58,9 @@
       "+test=resets",
       "+test=loopback",
       "+test=random +seed=2",
-      "+test=random +seed=8",
-            "+test=corners",
-   "+test=counters"
+               "+test=corners",
+   "+test=counters",
+   "+test=repairs"
     ]
   },
   "spec": "doc/plan.rst",
