@@ -17,8 +17,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # test_mode is 1 in shift: the partitions take the core clock in place of
 # their receive clocks, and the reset synchronizers hold their outputs released
 set_case_analysis 1 [get_ports test_mode]
-# every register loads its scan input
-set_case_analysis 1 [get_ports scan_en]
 # the test clock muxes pass the core clock, so the receive clock pins reach
 # nothing in shift and are held low
 set_case_analysis 0 [get_ports phy*_rx_clk]
@@ -42,6 +40,10 @@ set_input_delay {*}$core -min 0 $inputs
 set outputs [get_ports -filter "direction == output" {phy*_tx_data* fab_* s_axi_* axi_clk_phase scan_out*}]
 set_output_delay {*}$core -max 4000 $outputs
 set_output_delay {*}$core -min 0 $outputs
+
+# scan enable, timed into shift and into capture, here and through the partitions' pins
+set_input_delay {*}$core -max 4000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # asynchronous resets
 # each reset reaches only reset synchronizers, which test_mode holds

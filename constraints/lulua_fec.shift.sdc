@@ -11,8 +11,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # test_mode is 1 in shift: the test clock mux gives the receive domain the
 # core clock, and the reset synchronizers hold their outputs released
 set_case_analysis 1 [get_ports test_mode]
-# every register loads its scan input
-set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -33,6 +31,11 @@ set_input_delay {*}$core -min 0 $inputs
 set outputs [get_ports {phy_tx_data* lk_rx_* scan_out*}]
 set_output_delay {*}$core -max 4500 $outputs
 set_output_delay {*}$core -min 0 $outputs
+
+# scan enable, timed into shift and into capture; the delay is the top's budget of
+# 4000 ps and 1500 ps for the top's own tree across the block to this pin
+set_input_delay {*}$core -max 5500 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # asynchronous receive reset
 # rx_rst_n is raw and reaches only the receive reset synchronizer, so it is

@@ -13,10 +13,11 @@ set report $build/reports/cts.rpt
 set port_buffers [buffer_bare_ports BUFx4_ASAP7_75t_R {core_clk rx_clk}]
 set_dont_touch [get_cells port_buffer_*]
 
-# the scan-enable tree stays as placement built it: scan_en is a constant in both modes'
-# constraints, so the timer gives its nets no slew, and the setup repair below had cut the
-# tree's first inverter from INVx4 to INVx1, 0.48 ns of slew at the slow corner, which
-# sign-off's slew check found (run F17)
+# the scan-enable tree stays as placement built it: scan_en is a constant in the functional
+# constraints, and the shift mode is timed here at the fast corner alone, so the timer gives
+# its nets no slew at the slow corner; the setup repair below had cut the tree's first
+# inverter from INVx4 to INVx1, 0.48 ns of slew at the slow corner, which sign-off's slew
+# check found (run F17)
 set scan_enable_tree [port_tree scan_en]
 foreach inst $scan_enable_tree {
   $inst setDoNotTouch 1

@@ -29,9 +29,22 @@ repair_timing -setup -setup_margin 5
 # the slack left over buys power: cells on paths with room are made smaller or of a
 # higher threshold, keeping 20 ps in hand, and hold is mended after them
 repair_timing -recover_power 100 -setup_margin 20
+
+# the scan-enable tree, kept since the clock tree stage, gets the routed wires' slews; only
+# the functional constraints hold scan_en, and they alone are lifted for it
+set tree_cells [repair_constant_tree scan_en [lrange [level_modes $sdc] 0 1]]
+
+# hold, with the scan-enable tree free: in the shift mode scan_en reaches the select pins
+# of the registers beside its port within their hold time
+foreach inst [port_tree scan_en] {
+  $inst setDoNotTouch 0
+}
 repair_hold -hold_margin 5
-# the scan-enable tree, kept since the clock tree stage, gets the routed wires' slews
-report_line $report "scan-enable tree: [repair_constant_tree scan_en [level_modes $sdc]] cells"
+set tree [port_tree scan_en]
+foreach inst $tree {
+  $inst setDoNotTouch 1
+}
+report_line $report "scan-enable tree: $tree_cells cells after its slew repair, [llength $tree] after hold"
 detailed_placement
 file delete $congestion
 global_route -end_incremental -congestion_report_file $congestion
