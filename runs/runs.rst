@@ -9,6 +9,7 @@ Overflow counts gcell edges over the adjusted capacity after the repairs on
 global routes, and markers are those of the router's checker.
 Area is the standard cell area without taps and fill.
 E1 is the ECO of release 1.1 on the routed top of D10.
+F26 and D25 are release 1.4, laid out again at both levels.
 K1 to K16 are the metal-only ECO of release 1.3 on the routed and filled
 top of D24 (see the release 1.3 ECO record); only K16, the recorded one,
 has a row.
@@ -106,6 +107,9 @@ F25   lulua_fec  final, GDS,  52.4        0    9.9 (FF)         0         0     
 D24   lulua_d2d  final, GDS   19.5        0    8.3 (FF)         0         0        8,210.2       01a2b51
 K16   lulua_d2d  ECO, final,  19.5        0    8.4 (FF)         0         0        8,210.2       319c5cb
                  GDS
+F26   lulua_fec  final, GDS,  44.7        0    7.3 (FF)         0         0        6,323.2       62ce088
+                 views
+D25   lulua_d2d  final, GDS   29.6        0    9.2 (FF)         0         0        8,332.1       62ce088
 ====  =========  ===========  ==========  ===  ===============  ========  =======  ============  =======
 
 Notes on the runs:
@@ -262,3 +266,7 @@ Notes on the runs:
   +19.4 ps, and K16 is the recorded layout: first run at commit fc68cca,
   and recorded in the development run of commit 319c5cb, on a build made
   from empty, with the same figures and spare map.
+* F26 and D25 are release 1.4: the repaired RTL, and the shift mode with
+  ``scan_en`` timed, laid out again at both levels with release 1.2's flow
+  (the partition's route stage now repairs hold with the scan-enable tree
+  free); the layouts of the development run of release 1.4.
