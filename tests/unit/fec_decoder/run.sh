@@ -73,7 +73,7 @@ for width in "${widths[@]}"; do
       failed=1
     fi
     echo "width $width seed $seed: $summary"
-    grep -E '^(three or four|FAIL)' "$log" | head -6
+    grep -E '^(three or four|training codewords|FAIL)' "$log" | head -6
     total_passed=$((total_passed + passed))
     total_failed=$((total_failed + failed))
   done

@@ -3,6 +3,9 @@ module tb_fec_decoder;
   parameter int SEARCH_WIDTH = 32;
   parameter int CODEWORDS = 3000;
 
+  localparam int TRAINING = 2048;
+  localparam int WORDS = CODEWORDS + TRAINING;
+
   localparam int HALF_PERIOD = 500;
   localparam int LATENCY = 14 + 128 / SEARCH_WIDTH;
   localparam int STEADY_FIRST = 300;
@@ -20,6 +23,7 @@ module tb_fec_decoder;
     KIND_CRC,
     KIND_SLOT,
     KIND_TRAIN,
+    KIND_MARKER,
     KINDS
   } kind_t;
 
@@ -346,30 +350,31 @@ module tb_fec_decoder;
   );
 
   // codewords and what the reference makes of them
-  codeword_t  sent [CODEWORDS];
-  codeword_t  received [CODEWORDS];
-  decode_t    expected [CODEWORDS];
-  kind_t      kind [CODEWORDS];
-  logic [7:0] slot [CODEWORDS];
-  logic       train [CODEWORDS];
-  logic [7:0] peer_slot [CODEWORDS];
-  logic [2:0] peer_flags [CODEWORDS];
-  int         gap [CODEWORDS];
-  longint     start_cycle [CODEWORDS];
-  bit         bad [CODEWORDS];
-  logic [3:0] seen_status [CODEWORDS];
-  bit         seen_wrong [CODEWORDS];
+  codeword_t  sent [WORDS];
+  codeword_t  received [WORDS];
+  decode_t    expected [WORDS];
+  kind_t      kind [WORDS];
+  logic [7:0] slot [WORDS];
+  logic       train [WORDS];
+  logic [7:0] peer_slot [WORDS];
+  logic [2:0] peer_flags [WORDS];
+  int         gap [WORDS];
+  longint     start_cycle [WORDS];
+  bit         bad [WORDS];
+  logic [3:0] seen_status [WORDS];
+  bit         seen_wrong [WORDS];
   logic [31:0] weight_of [128];
+  logic [31:0] seed_effect [256];
   int         reports = 0;
   int         general_failures = 0;
 
   function automatic void fail(input int id, input string message);
-    if (id >= 0 && id < CODEWORDS)
+    if (id >= 0 && id < WORDS)
       bad[id] = 1'b1;
     else
       general_failures = general_failures + 1;
     if (reports < REPORT_LIMIT)
-      $display("FAIL codeword %0d (kind %0d): %s", id, (id >= 0 && id < CODEWORDS) ? int'(kind[id]) : -1, message);
+      $display("FAIL codeword %0d (kind %0d): %s", id, (id >= 0 && id < WORDS) ? int'(kind[id]) : -1, message);
     reports = reports + 1;
   endfunction
 
@@ -472,9 +477,69 @@ module tb_fec_decoder;
     end
   endtask
 
+  // training codewords on all sixteen lanes, expected slot the sender's own
+  task automatic build_training();
+    logic [3:0][15:0] lane_words;
+    logic [255:0]     bus;
+    int               id;
+    for (int sender_slot = 0; sender_slot < 256; sender_slot++) begin
+      for (int flags = 0; flags < 8; flags++) begin
+        id = CODEWORDS + 8 * sender_slot + flags;
+        kind[id] = KIND_MARKER;
+        slot[id] = 8'(sender_slot);
+        train[id] = 1'b1;
+        peer_slot[id] = 8'(sender_slot);
+        peer_flags[id] = 3'(flags);
+        gap[id] = 0;
+
+        lane_words[0] = 16'hB38F;
+        lane_words[1] = {8'h00, 8'(sender_slot)};
+        lane_words[2] = {13'd0, 3'(flags)};
+        lane_words[3] = {8'h00, ~8'(sender_slot)};
+        for (int index = 0; index < 4; index++) begin
+          for (int lane = 0; lane < 16; lane++) begin
+            received[id][32*index + lane] = lane_words[index][7:0];
+            received[id][32*index + 16 + lane] = lane_words[index][15:8];
+          end
+        end
+        sent[id] = received[id];
+        expected[id] = reference_decode(received[id], slot[id]);
+
+        for (int index = 0; index < 4; index++) begin
+          bus = lane_word(received[id], index);
+          for (int lane = 0; lane < 16; lane++) begin
+            if (bus[16*lane +: 16] != lane_words[index])
+              fail(id, $sformatf("lane %0d word %0d is %h on the bus, expected %h", lane, index, bus[16*lane +: 16], lane_words[index]));
+          end
+        end
+      end
+    end
+  endtask
+
+  // the crc is affine in its seed, so a corrected word passes at some expected
+  // slot only when its crc difference at the sender's slot is in seed_effect
+  task automatic check_training();
+    logic [31:0] difference;
+    for (int x = 0; x < 256; x++)
+      seed_effect[x] = crc32('0, 8'(x)) ^ crc32('0, 8'h00);
+    for (int id = CODEWORDS; id < WORDS; id++) begin
+      if (!expected[id].uncorrectable && !expected[id].crc_error)
+        fail(id, $sformatf("reference passes training codeword slot %0d flags %0d", slot[id], peer_flags[id]));
+      if (!expected[id].uncorrectable) begin
+        difference = crc32(expected[id].corrected, slot[id])
+                     ^ {expected[id].corrected[120], expected[id].corrected[121], expected[id].corrected[122], expected[id].corrected[123]};
+        for (int x = 0; x < 256; x++) begin
+          if (difference == seed_effect[x])
+            fail(id, $sformatf("reference passes training codeword slot %0d flags %0d at expected slot %0d",
+                               slot[id], peer_flags[id], slot[id] ^ 8'(x)));
+        end
+      end
+    end
+  endtask
+
   // stimulus changes on the falling edge
   task automatic drive();
-    for (int id = 0; id < CODEWORDS; id++) begin
+    for (int id = 0; id < WORDS; id++) begin
       for (int idle = 0; idle < gap[id]; idle++) begin
         @(negedge clk);
         rd_valid = 1'b0;
@@ -514,7 +579,7 @@ module tb_fec_decoder;
 
   always @(posedge clk) begin
     if (rst_n && syn_valid) begin
-      if (syndrome_id >= CODEWORDS)
+      if (syndrome_id >= WORDS)
         fail(-1, "extra syndrome");
       else if (syn_value != expected[syndrome_id].syndrome)
         fail(syndrome_id, $sformatf("syndromes %h, expected %h", syn_value, expected[syndrome_id].syndrome));
@@ -525,7 +590,7 @@ module tb_fec_decoder;
   // lambda is checked up to a factor where the register length makes it unique
   always @(posedge clk) begin
     if (rst_n && loc_valid) begin
-      if (locator_id >= CODEWORDS) begin
+      if (locator_id >= WORDS) begin
         fail(-1, "extra locator");
       end else begin
         if (loc_length != expected[locator_id].length)
@@ -545,7 +610,7 @@ module tb_fec_decoder;
 
   always @(posedge clk) begin
     if (rst_n && srch_valid) begin
-      if (search_id >= CODEWORDS) begin
+      if (search_id >= WORDS) begin
         fail(-1, "extra search result");
       end else begin
         if (srch_uncorrectable != expected[search_id].uncorrectable || srch_count != expected[search_id].count)
@@ -580,7 +645,7 @@ module tb_fec_decoder;
       if (lk_rx_first) begin
         if (output_index != 4)
           fail(output_id, "first slice before the last one ended");
-        if (output_id >= CODEWORDS) begin
+        if (output_id >= WORDS) begin
           fail(-1, "extra codeword out");
         end else begin
           if (cycle - start_cycle[output_id] != longint'(LATENCY))
@@ -589,18 +654,18 @@ module tb_fec_decoder;
             fail(output_id, "train flag");
           if (lk_rx_peer_slot != peer_slot[output_id] || lk_rx_peer_flags != peer_flags[output_id])
             fail(output_id, "peer fields");
-          if (!train[output_id] && lk_rx_status != {expected[output_id].crc_error, expected[output_id].uncorrectable, expected[output_id].count})
+          if ((!train[output_id] || kind[output_id] == KIND_MARKER) && lk_rx_status != {expected[output_id].crc_error, expected[output_id].uncorrectable, expected[output_id].count})
             fail(output_id, $sformatf("status %b, expected %b", lk_rx_status,
                                       {expected[output_id].crc_error, expected[output_id].uncorrectable, expected[output_id].count}));
         end
-        if (output_id < CODEWORDS)
+        if (output_id < WORDS)
           seen_status[output_id] = lk_rx_status;
         output_index = 0;
       end else if (output_index >= 4) begin
         fail(output_id, "slice without a first");
       end
-      if (output_id < CODEWORDS && output_index < 4) begin
-        if (!train[output_id] && lk_rx_data != data_slice(expected[output_id].corrected, output_index))
+      if (output_id < WORDS && output_index < 4) begin
+        if ((!train[output_id] || kind[output_id] == KIND_MARKER) && lk_rx_data != data_slice(expected[output_id].corrected, output_index))
           fail(output_id, $sformatf("slice %0d data", output_index));
         if (lk_rx_data != data_slice(sent[output_id], output_index))
           seen_wrong[output_id] = 1'b1;
@@ -620,6 +685,9 @@ module tb_fec_decoder;
   int flagged_uncorrectable;
   int flagged_crc;
   int silent;
+  int training_uncorrectable;
+  int training_crc;
+  int training_good;
   int passed;
   int failed;
   int seed;
@@ -632,6 +700,8 @@ module tb_fec_decoder;
       weight_of[b] = crc_weight(b);
     build_codewords();
     check_reference();
+    build_training();
+    check_training();
 
     repeat (20) @(negedge clk);
     rst_n = 1'b1;
@@ -649,9 +719,9 @@ module tb_fec_decoder;
         longest_run = steady_run;
     end
 
-    if (syndrome_id != CODEWORDS || locator_id != CODEWORDS || search_id != CODEWORDS || output_id != CODEWORDS)
+    if (syndrome_id != WORDS || locator_id != WORDS || search_id != WORDS || output_id != WORDS)
       fail(-1, $sformatf("results seen: %0d syndromes, %0d locators, %0d searches, %0d codewords out of %0d",
-                         syndrome_id, locator_id, search_id, output_id, CODEWORDS));
+                         syndrome_id, locator_id, search_id, output_id, WORDS));
 
     flagged_uncorrectable = 0;
     flagged_crc = 0;
@@ -668,9 +738,24 @@ module tb_fec_decoder;
       end
     end
 
+    // the decoder must flag every training codeword
+    training_uncorrectable = 0;
+    training_crc = 0;
+    training_good = 0;
+    for (int id = CODEWORDS; id < WORDS; id++) begin
+      if (seen_status[id][2] === 1'b1) begin
+        training_uncorrectable = training_uncorrectable + 1;
+      end else if (seen_status[id][3] === 1'b1) begin
+        training_crc = training_crc + 1;
+      end else begin
+        training_good = training_good + 1;
+        fail(id, $sformatf("training codeword slot %0d flags %0d out with status %b", slot[id], peer_flags[id], seen_status[id]));
+      end
+    end
+
     passed = 0;
     failed = general_failures;
-    for (int id = 0; id < CODEWORDS; id++) begin
+    for (int id = 0; id < WORDS; id++) begin
       if (bad[id])
         failed = failed + 1;
       else
@@ -684,6 +769,8 @@ module tb_fec_decoder;
              total[KIND_THREE], total[KIND_FOUR], total[KIND_CRC], total[KIND_SLOT], total[KIND_TRAIN]);
     $display("three or four errors: %0d uncorrectable, %0d crc error, %0d missed of %0d",
              flagged_uncorrectable, flagged_crc, silent, total[KIND_THREE] + total[KIND_FOUR]);
+    $display("training codewords: %0d uncorrectable, %0d crc error, %0d good of %0d",
+             training_uncorrectable, training_crc, training_good, TRAINING);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "decoder bench failed");
