@@ -269,7 +269,7 @@ early: early-lulua_fec early-lulua_d2d
 SIGNOFF_STEPS := bench-sources views-fec final-top signoff-level-lulua_fec signoff-level-lulua_d2d reset-xcheck \
   reset-random scan-shift-final size-report flat-timing clock-report area-checks ir-tsv-only check-cases \
   handoff-cases layout-check-cases unit unit-cases handoff handoff-check footprint-check \
-  power-breakdown power-breakdown-cases spare-map-cases
+  power-breakdown power-breakdown-cases spare-map-cases unloaded-pins unloaded-pins-cases
 
 # cores of each level's whole run; a run records its figures, and with
 # RELEASE=1 it applies the release bars and compares its figures with the
@@ -280,12 +280,27 @@ SIGNOFF_LEVEL_JOBS_lulua_d2d := 12
 signoff-level-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_LEVEL_JOBS_$*) $(if $(RELEASE),--release,--record)
 
+# the stand-in for the top's mutant check, whose equivalence proofs do not finish on the
+# flattened bridge: the peer fields of partitions 1 to 3, which a surviving mutant changes,
+# drive no load in the top's final netlist, and a netlist in which one does must fail
+PEER_PINS := $(foreach m,1 2 3,u_fec$(m).lk_rx_peer_flags u_fec$(m).lk_rx_peer_slot)
+
+unloaded-pins: final-top
+	python3 scripts/unloaded_pins.py --netlist $(BUILD)/lulua_d2d/final.v $(PEER_PINS)
+
+unloaded-pins-cases:
+	@if python3 scripts/unloaded_pins.py --netlist tests/cases/unloaded_pins_loaded.v u_part.flags; then \
+	  echo "FAIL tests/cases/unloaded_pins_loaded.v: a loaded pin went unseen"; false; \
+	else \
+	  echo "PASS tests/cases/unloaded_pins_loaded.v: the loaded pin was found"; \
+	fi
+
 scan-shift-final:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST_FEC=$(BUILD)/lulua_fec/final.v \
 	  SCAN_NETLIST_TOP=$(BUILD)/lulua_d2d/final.v
 
 step-final-top step-signoff-level-lulua_fec: step-views-fec
-step-scan-shift-final step-size-report step-handoff step-check-cases: step-final-top
+step-scan-shift-final step-size-report step-handoff step-check-cases step-unloaded-pins: step-final-top
 
 # the top's levels and power checks read the partition's own whole run
 step-signoff-level-lulua_d2d: step-final-top step-signoff-level-lulua_fec
