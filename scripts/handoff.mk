@@ -1,16 +1,8 @@
-# hand-off views of the final layouts, collected in one folder with a manifest. the top's
-# final layout, and the target that makes it, are release 1.2's, or with HANDOFF_RELEASE=1.3
-# those of the ECO, whose hand-off goes to a folder of its own
-HANDOFF_RELEASE ?= 1.2
-ifeq ($(HANDOFF_RELEASE),1.3)
-HANDOFF := $(BUILD)/handoff_1.3
-TOP_LAYOUT := $(BUILD)/lulua_d2d_ctrl
-TOP_FINAL_STEP := final-ctrl
-else
+# hand-off views of the final layouts, collected in one folder with a manifest
+HANDOFF_RELEASE ?= 1.4
 HANDOFF := $(BUILD)/handoff
 TOP_LAYOUT := $(BUILD)/lulua_d2d
 TOP_FINAL_STEP := final-top
-endif
 HANDOFF_CHECK := $(HANDOFF)/check
 TOP_VIEWS := $(TOP_LAYOUT)/views
 TOP_CORNERS := slow typical fast
@@ -87,8 +79,8 @@ handoff-cases:
 
 # the layout runs that the final layouts of build/ come from, as the layout runs table
 # names them; the manifest takes each run's commit from that table
-HANDOFF_RUN_FEC ?= F25
-HANDOFF_RUN_TOP ?= $(if $(filter 1.3,$(HANDOFF_RELEASE)),K16,D24)
+HANDOFF_RUN_FEC ?= F26
+HANDOFF_RUN_TOP ?= D25
 
 handoff-folder: $(TOP_FINAL_STEP) views-fec views-top
 	@test -n "$(HANDOFF_RUN_TOP)" || { echo "handoff: HANDOFF_RUN_TOP must name the top's run in the layout runs table"; false; }
