@@ -343,6 +343,15 @@ module tb;
     check(fab_link_up === 1'b1, $sformatf("%s: link up within %0d cycles", what, limit));
   endtask
 
+  // a reset, then traffic both ways until the link is up
+  task automatic start_traffic(input int limit, input string what);
+    reset_all();
+    tx_limit = limit;
+    tx_enable = 1'b1;
+    rx_enable = 1'b1;
+    wait_link_up(400, what);
+  endtask
+
   task automatic wait_flits(input int count, input int limit);
     int waited;
     waited = 0;
@@ -567,11 +576,7 @@ module tb;
   task automatic test_latency();
     int tx_first_pin;
     int rx_first_port;
-    reset_all();
-    tx_limit = 4;
-    tx_enable = 1'b1;
-    rx_enable = 1'b1;
-    wait_link_up(400, "latency");
+    start_traffic(4, "latency");
     fork
       begin
         @(posedge core_clk);
@@ -590,11 +595,7 @@ module tb;
   task automatic test_counters();
     logic [31:0] data;
     logic [1:0] response;
-    reset_all();
-    tx_limit = 60;
-    tx_enable = 1'b1;
-    rx_enable = 1'b1;
-    wait_link_up(400, "counters");
+    start_traffic(60, "counters");
     wait_flits(10, 400);
     corrupt_slots[1] = 1;
     corrupt_slots[2] = 1;
@@ -640,11 +641,7 @@ module tb;
   task automatic test_credit();
     logic [31:0] data;
     logic [1:0] response;
-    reset_all();
-    tx_limit = 80;
-    tx_enable = 1'b1;
-    rx_enable = 1'b1;
-    wait_link_up(400, "credit");
+    start_traffic(80, "credit");
     wait_flits(20, 400);
     rx_credit_release = cycle + 300;
     wait_flits(80, 4000);
@@ -698,11 +695,7 @@ module tb;
   task automatic test_marker_payload();
     logic [31:0] data;
     logic [1:0] response;
-    reset_all();
-    tx_limit = 60;
-    tx_enable = 1'b1;
-    rx_enable = 1'b1;
-    wait_link_up(400, "marker payload");
+    start_traffic(60, "marker payload");
     wait_flits(10, 400);
     marker_slots[1] = 1;
     wait_flits(30, 600);
@@ -720,11 +713,7 @@ module tb;
   // a codeword that is training and fails its decode on every module retrains the link, on
   // one module it is a bad flit
   task automatic test_training_in_data();
-    reset_all();
-    tx_limit = 60;
-    tx_enable = 1'b1;
-    rx_enable = 1'b1;
-    wait_link_up(400, "training in data");
+    start_traffic(60, "training in data");
     wait_flits(10, 400);
     training_slots[2] = 1;
     wait_flits(25, 600);
