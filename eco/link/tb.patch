@@ -416,7 +416,7 @@ diff -ruN a/tb/lulua_tb.sv b/tb/lulua_tb.sv
 diff -ruN a/tb/lulua_tb_repairs.svh b/tb/lulua_tb_repairs.svh
 --- a/tb/lulua_tb_repairs.svh
 +++ b/tb/lulua_tb_repairs.svh
-@@ -0,0 +1,647 @@
+@@ -0,0 +1,671 @@
 +  // repairs test, each case from its own reset
 +
 +  string repair_case = "";
@@ -1032,6 +1032,28 @@ diff -ruN a/tb/lulua_tb_repairs.svh b/tb/lulua_tb_repairs.svh
 +    drain(what, 600);
 +  endtask
 +
++  // lanes 8 to 15 of every module behind lanes 0 to 7 by 1 to 7 words, so that the two halves
++  // of a module lie in different words of a codeword when its slot flywheel is loaded
++  task automatic repair_lane_split(input string what);
++    int offsets [6] = '{1, 2, 3, 5, 6, 7};
++    int start;
++    both_reset(what);
++    foreach (offsets[i]) begin
++      draw_channel(8, 6, '{0, 0, 0, 0}, 0);
++      for (int m = 0; m < 4; m++)
++        for (int l = 8; l < 16; l++)
++          pending_lane_skew[m][l] += offsets[i];
++      note($sformatf("%s: lanes 8 to 15 %0d words late", what, offsets[i]));
++      start = cycle;
++      retrain_channel($sformatf("%s, %0d words", what, offsets[i]));
++      // a clean channel needs one search: the link is up some 160 cycles after the retrain
++      check(cycle - start <= 250, $sformatf("%s, %0d words: link up %0d cycles after the retrain, at most 250", what,
++                                            offsets[i], cycle - start));
++      wait_cycles(200);
++    end
++    drain(what, 600);
++  endtask
++
 +  task automatic test_repairs();
 +    void'($value$plusargs("case=%s", repair_case));
 +    if (case_on("1"))
@@ -1056,6 +1078,8 @@ diff -ruN a/tb/lulua_tb_repairs.svh b/tb/lulua_tb_repairs.svh
 +      repair_axi_write("case 6a, axi reset against a write");
 +    if (case_on("6b"))
 +      repair_axi_retrain("case 6b, axi reset against a retrain");
++    if (case_on("7"))
++      repair_lane_split("case 7, lanes split across a codeword");
 +    check(started, {"no case ", repair_case});
 +  endtask
 +
