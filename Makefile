@@ -280,9 +280,10 @@ SIGNOFF_LEVEL_JOBS_lulua_d2d := 12
 signoff-level-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_LEVEL_JOBS_$*) $(if $(RELEASE),--release,--record)
 
-# the stand-in for the top's mutant check, whose equivalence proofs do not finish on the
-# flattened bridge: the peer fields of partitions 1 to 3, which a surviving mutant changes,
-# drive no load in the top's final netlist, and a netlist in which one does must fail
+# the peer fields of partitions 1 to 3, which one of the top's surviving mutants changes,
+# drive no load in the top's final netlist, so that mutant changes no port; the sign-off's
+# proofs of equivalence do not finish on the flattened bridge. a netlist in which one
+# such pin drives a cell must fail
 PEER_PINS := $(foreach m,1 2 3,u_fec$(m).lk_rx_peer_flags u_fec$(m).lk_rx_peer_slot)
 
 unloaded-pins: final-top
