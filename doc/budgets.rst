@@ -48,7 +48,7 @@ wire and buffers alone, since each partition sits over its PHY module.
 The top's port budget is therefore passed on, with 50 ps (500 ps at the
 10 ns shift period) kept for the top's wire.
 ``scan_en`` also passes the top's buffer tree to all four partitions, for
-which 100 ps is kept.
+which 100 ps is kept in the functional mode and 1,500 ps in the shift mode.
 
 Table
 =====
@@ -66,13 +66,15 @@ Port                     Clock       func ps  shift ps  Counts from
 ``phy_tx_data``          core_clk    450      4500      mean clock arrival
 ``scan_in``              core_clk    450      4500      mean clock arrival
 ``scan_out``             core_clk    450      4500      mean clock arrival
-``scan_en``              core_clk    500      \-        mean clock arrival
+``scan_en``              core_clk    500      5500      mean clock arrival
 =======================  ==========  =======  ========  ====================
 
-``scan_en`` is held by case analysis in both modes (0 in func, 1 in
-shift), so its budget bounds no path and is kept only so that every port
-has one.
-In shift mode ``test_mode`` is held at 1 as well, and
+``scan_en`` is held at 0 by case analysis in the functional mode, so its
+functional budget bounds no path and is kept only so that every port has
+one.
+In the shift mode ``scan_en`` is timed, so its changes into shift and into
+capture are checked at every scan flop and clock gate, ``test_mode`` is
+held at 1, and
 the receive domain runs on ``core_clk`` through the test clock mux, so
 ``phy_rx_data`` is timed against ``core_clk`` there.
 Every minimum delay is 0 ps.

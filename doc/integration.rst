@@ -11,11 +11,76 @@ These notes give what the chip needs beyond the interface document to
 place, supply, clock and time the block.
 Layout figures are those of the final layouts of runs F9 (partition) and
 D10 (top), as the layout runs table names them, except where the sections
-Release 1.3, Release 1.2 and Release 1.1 give the figures of those
-releases.
-Release 1.3 is the latest release; since it keeps release 1.2's base
-layers, a chip built with release 1.2 takes it by a change of its metal
-and via masks alone.
+Release 1.4, Release 1.3, Release 1.2 and Release 1.1 give the figures of
+those releases.
+Release 1.4 is the latest release; it keeps the footprint of releases 1.1
+to 1.3, but both levels are laid out again, so a chip takes it with a new
+set of masks.
+
+Release 1.4
+===========
+
+Release 1.4 repairs faults of release 1.3 that lost or stopped traffic in
+legal cases, and times ``scan_en`` in the shift mode.
+Both levels are laid out again from the repaired RTL (runs F26 and D25,
+with release 1.2's flow); the outline, every pin, the pin order and the
+places of the partitions and replay SRAMs are those of release 1.1, which
+``make footprint-check`` confirms, and the register map is release 1.3's.
+What the chip sees differently:
+
+* Link training follows the repaired rules of the Lulua-D2D plan (section
+  Link states).
+  After a core reset the first search waits ``REPLAY.timer`` cycles (512
+  from reset), so the link comes up about 500 cycles later than in release
+  1.3, and the partner must be a release 1.4 bridge or follow the same
+  rules.
+  A channel error in a training codeword can cost a retrain but never a
+  loss of state, and a flit whose payload looks like the training marker is
+  delivered like any other.
+* The fabric receive credit counts up to 65,535 flits.
+* An acknowledgement that frees a full replay window is used in the slot
+  choice of its own cycle.
+* An AXI access acts only on a handshake and at most once, also across an
+  AXI reset (Lulua-D2D interface, section AXI4-Lite).
+* ``scan_en`` has a shift budget of 4,000 ps (section Port budgets), and
+  its changes into shift and into capture are timed.
+
+The scan chains of release 1.4 hold 2,127 scan cells in each partition
+chain (all inverting) and 3,617 and 3,618 in the top's chains 16 and 18
+(inverting) and 17 and 19 (not inverting), so a load takes 3,618 shift
+cycles (``make scan-shift-final``).
+
+Release 1.4's figures come from the development run of commit b95f37d
+and its verdicts from the sign-off runs of commit 97bc22c on the same
+layouts (see the release 1.4 record): ``SIGNOFF PASS`` for the partition
+and ``SIGNOFF PASS`` for the top.
+The comparison of the bridge's timing models with its own port timing
+fails its tolerance (section Hand-off views).
+
+==========================================  ======================  ======================
+Figure                                      Release 1.3 (K16)       Release 1.4 (D25)
+==========================================  ======================  ======================
+Setup and hold slack, top (sign-off)        +13.7 ps (SS),          +41.0 ps (SS),
+                                            +6.0 ps (FF)            +7.1 ps (FF)
+Setup and hold slack, partition             +63.1 ps (SS),          +55.5 ps (SS),
+(sign-off)                                  +9.5 ps (FF)            +4.5 ps (FF)
+Flat timing across both levels              +12.7 ps (SS),          +29.7 ps (SS),
+                                            +6.0 ps (FF)            +8.8 ps (FF)
+Largest ``core_clk`` arrival, skew (SS)     402.4 ps, 50.3 ps       382.9 ps, 50.5 ps
+Largest ``axi_clk`` arrival, skew (SS)      413.9 ps, 44.4 ps       384.7 ps, 31.5 ps
+Receive clocks, arrival and skew (SS)       197.3 ps, 17.3 ps       202.8 ps, 20.8 ps
+Partition clock-pin spread (SS)             7.4 ps                  5.6 ps
+Power of one bridge (sign-off)              329.68 mW               326.03 mW
+Power of one partition (sign-off)           56.52 mW                56.10 mW
+Static drop, worst rail (sign-off)          1.42% (VDD)             1.41% (VDD)
+Standard-cell area, partition and top       6,273.6 and 8,210.2     6,323.2 and 8,332.1
+                                            um2                     um2
+Registers in the top's chains 16 to 19      3,607, 3,608, 3,610,    3,617, 3,618, 3,617,
+                                            3,608                   3,618
+Shift cycles for one load                   3,610                   3,618
+Bridge models against own port timing       up to 1.17 ps           up to 6.60 ps (fails
+                                                                    the 2.0 ps tolerance)
+==========================================  ======================  ======================
 
 Release 1.3
 ===========
@@ -571,7 +636,7 @@ After ``core_rst_n`` rises the block leaves reset on the 8th rising edge of
 returns transmit credits, so the fabric must give no receive credit
 earlier.
 The AXI ready outputs stay low for about 14 core cycles after ``axi_rst_n``
-rises, and the receive side of module *m* writes again from the 8th edge
+rises, and the receive side of module *m* writes again from the 5th edge
 of its receive clock after ``phy<m>_rx_rst_n`` rises.
 The reasons and the release of each port are given in the plan, section
 Resets, and in the interface document, section Reset release.
@@ -614,7 +679,10 @@ A load therefore takes 3,598 shift cycles.
 In release 1.3 (layout K16) chain 18 holds 3,610 scan cells and does not
 invert, and a load takes 3,610 shift cycles (see the section Release
 1.3).
-Only the shift mode is timed, and there is no capture at speed.
+The shift mode is timed at the slow and fast corners, with ``scan_en``
+free, so the change of ``scan_en`` into shift and into capture is checked
+for setup and hold at every scan flop and every clock gate's test pin;
+there is no capture at speed.
 
 No SRAM is in a scan chain and the block carries no memory test (no BIST
 and no test port to the SRAMs).
@@ -680,7 +748,7 @@ derates of 5%.
    * - ``scan_en``
      - ``core_clk``
      - 400
-     - held at 1
+     - 4,000
      - mean arrival
    * - ``core_rst_n``, ``axi_rst_n``, ``phy<m>_rx_rst_n``
      - none
@@ -693,8 +761,10 @@ derates of 5%.
      - held at 1
      -
 
-``scan_en`` and ``test_mode`` are held by case analysis in each mode, so
-their budgets bound no path.
+``test_mode`` is held by case analysis in each mode, so its budget bounds
+no path.
+``scan_en`` is held at 0 in the functional mode, where its budget bounds
+no path, and is timed in the shift mode.
 The worst setup path of the block starts at ``fab_tx_valid`` and ends at a
 beat clock gate, with 72.2 ps of slack at the slow corner in the sign-off
 of run D10.
@@ -710,8 +780,10 @@ receive credit and returns each within 4 cycles of a flit's last beat.
 The NAK-to-replay bound of 8 cycles holds at every channel latency,
 because the read start of the receive FIFOs is placed at the phase it
 needs.
-The lanes of one module may skew by up to 16 words, and the four lanes that
-share an SRAM by up to 3 words.
+All 64 lanes may skew by up to 16 words, and the four lanes that share an
+SRAM by up to 3 words.
+``REPLAY.timer`` must exceed the round trip, as for the replay, since the
+search after a core reset waits that long (the plan, section Link states).
 
 Estimates
 ---------
@@ -759,20 +831,24 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the bridge's own views from the final layout of
-release 1.2, one session a corner, collects every view under
+release 1.4 (run D25), one session a corner, collects every view under
 ``build/handoff/`` and lists each file with the run and commit that made it
 in ``MANIFEST.rst`` there.
 At commit 0cd22f7, ``make handoff`` does the same from the final layout of
 release 1.1 (the ECO's) and ``make handoff-1.0`` from that of release 1.0,
 under ``build/handoff_1.0/``.
 ``make handoff-check`` compares each corner's model of the bridge with the
-bridge's own timing of its ports (within 2.0 ps; run D24's models are
-within 1.18 ps, but the models characterize each input with the others at
-the top of their slew axis, so where inputs meet in logic they ask for
-more setup than the bridge needs: 2.73 ps at ``s_axi_awaddr[5]`` to
-``[8]`` on run D20) and reads the views back: the abstracts into a chip floorplan
-with two bridges, the GDS into KLayout, and each timing model, netlist and
-set of parasitics into OpenSTA.
+bridge's own timing of its ports (within 2.0 ps) and reads the views back.
+The models characterize each input with the others at the top of their
+slew axis, so where inputs meet in logic they ask for more setup or hold
+than the bridge needs: 2.73 ps at ``s_axi_awaddr[5]`` to ``[8]`` on run
+D20, 1.18 ps on D24, and on D25 up to 6.60 ps at ``s_axi_wvalid`` and
+``s_axi_awvalid`` (hold) and ``s_axi_araddr`` and ``s_axi_arvalid``
+(setup), which fails the check; the models are the stricter in every
+case, so a chip timed with them keeps margin.
+The read-back takes the abstracts into a chip floorplan with two bridges,
+the GDS into KLayout, and each timing model, netlist and set of parasitics
+into OpenSTA.
 
 .. list-table::
    :header-rows: 1

@@ -90,6 +90,8 @@ Port                Dir  Width  Meaning
 
 The bridge sends a flit as four beats in consecutive cycles, and only with
 credit for the flit at its first beat.
+It holds up to 65,535 flits of credit, far more than any fabric's receive
+buffer can give; pulses beyond that are dropped.
 Credit given during a core reset is dropped, and the count is zero after it.
 
 AXI4-Lite slave
@@ -131,8 +133,13 @@ An address outside the register map, or one that is not a multiple of 4,
 gives SLVERR, and such a read returns zero.
 During a core reset the ready outputs stay low, and an access accepted
 before it ends with SLVERR.
-During an AXI reset the valid outputs fall within 8 core cycles of the
-reset's assertion and every accepted access is dropped.
+A response given before the reset reaches the slave, up to 8 core cycles
+after the pin falls, may be OKAY.
+During an AXI reset the valid and ready outputs fall within 8 core cycles
+of the reset's assertion, and every accepted access is dropped.
+An access acts only on a handshake, and at most once: one whose handshake
+falls on the first AXI edge after ``axi_rst_n`` falls, before the reset
+reaches the slave, may still act.
 
 PHY module *m* (m = 0 to 3)
 ---------------------------
@@ -176,22 +183,26 @@ Offset   Name                      Type  Reset          Fields
                                                         2 ``data_next``, 3 ``data``); [2] receive side
                                                         in the data phase; [3] ``fab_link_up``;
                                                         [7:4] module locked; [8] partner locked;
-                                                        [9] ``lanes_disabled``; [10] partner lost its
-                                                        replay state at the last training
+                                                        [9] ``lanes_disabled``; [10] a loss of the
+                                                        partner's replay state was taken in the
+                                                        last training
 0x020    ``CNT_CORRECTED``         RC    0              codewords corrected
 0x024    ``CNT_UNCORRECTABLE``     RC    0              codewords uncorrectable
 0x028    ``CNT_CRC``               RC    0              codewords with a CRC error
 0x02C    ``CNT_NAK``               RC    0              NAKs sent
 0x030    ``CNT_REWIND``            RC    0              rewinds done, counted or not
-0x034    ``CNT_RETRAIN``           RC    0              entries to ``train`` after the first
-0x038    ``CNT_STATE_LOSS``        RC    0              trainings at which the partner had lost its
-                                                        replay state
+0x034    ``CNT_RETRAIN``           RC    0              entries to ``train`` after the first,
+                                                        and each ``CTRL.retrain`` written while
+                                                        the link is in ``train``
+0x038    ``CNT_STATE_LOSS``        RC    0              losses of the partner's replay state taken
 0x03C    ``CNT_BYTES_CORRECTED``   RC    0              bytes corrected by the decoders of all four
                                                         modules (from release 1.1)
 =======  ========================  ====  =============  ==============================================
 
 Counters are 32 bits and saturate.
 They count codewords of the data phase only.
+Codewords read from a module after its receive reset count like any other
+until the link retrains.
 ``CNT_BYTES_CORRECTED`` adds, for each codeword, the number of bytes that
 its decoder corrected (0, 1 or 2), as the partition reports it on
 ``lk_rx_status``.
@@ -207,8 +218,11 @@ error.
 ``CNT_REWIND`` counts every rewind that resends at least one flit,
 including the one at the start of a data phase after a training that kept
 the replay state.
-``CNT_STATE_LOSS`` counts the first training after every core reset, since
-the partner's training words then say kept = 0.
+``CNT_STATE_LOSS`` counts the trainings at which the partner's training
+words say kept = 0, as they do after a core reset of the partner, once for
+each such reset (the plan, section Link states).
+After a core reset of this end alone the partner still says kept = 1, so
+nothing is counted and ``STATUS[10]`` stays 0.
 Reserved bits read as zero and are not writable.
 A write of any value to a counter (type RC) clears it.
 
@@ -248,18 +262,27 @@ Byte strobes select the bytes written in RW registers; a write to
 Where requests meet
 -------------------
 
+* A write acts in the first core cycle after its handshake, and a read
+  returns the registers as they are in the second.
 * A counter increment in the same cycle as its clear leaves the counter at
   the increment's value, so no event is lost. A read in that cycle returns
   the value before both. The same holds for ``clear_counters``, unless
   ``hold_counters`` is 1 in that cycle, and then the counter is zero.
-* ``hold_counters`` takes effect from the next core cycle, like every
-  field that drives the link. In the cycle of the write that sets it, the
-  counters still take that cycle's events, and in the cycle of the write
-  that clears it they still drop them.
+* ``hold_counters`` takes effect in the core cycle after the write acts,
+  like every field that drives the link. In the cycle in which the write
+  that sets it acts, the counters still take that cycle's events, and in
+  the cycle in which the write that clears it acts they still drop them.
 * Several modules' events in one slot add to a counter together.
-* A write to a field that drives the link takes effect from the next core
-  cycle. ``LANE_EN`` written during the data phase retrains the link when
-  it disables a lane.
+* A ``CTRL.retrain`` that meets the link's change from ``train`` to
+  ``aligned`` acts after it: one training codeword goes out with
+  locked = 1, then the link trains again and the entry is counted.
+* A field that drives the link takes effect in the core cycle after the
+  write acts. ``LOCK`` and ``LANE_EN``, which the partitions register
+  again, and ``REPLAY.timer``, whose compare with the timer is registered,
+  take effect one cycle later, so a bad codeword, the timer or a change of
+  link state in the cycle between may see the old or the new value.
+  ``LANE_EN`` written during the data phase retrains the link when it
+  disables a lane.
 * In the replay SRAMs, slot *S* is written or read, never both, in cycles
   S-3 to S, and the choice is made in S-4. A NAK that arrives in the cycle
   of the choice affects the next slot.

@@ -269,8 +269,9 @@ The replay timer counts core cycles while the link is in the data phase,
 *A* differs from *N*, no replay runs and the hold view is 0.
 It is cleared when *A* moves, at every rewind, in every cycle in which the
 hold view is 1, and during training.
-When it reaches ``REPLAY.timer`` the sender rewinds to *A* (replay start =
-*A*, started by NAK = 0), counts one rewind and clears the timer.
+When it reaches or passes ``REPLAY.timer`` the sender rewinds to *A*
+(replay start = *A*, started by NAK = 0), counts one rewind and clears the
+timer.
 ``REPLAY.timer`` must exceed the longest time from sending a flit to
 receiving the header that answers it, or the timer fires on a healthy
 link.
@@ -330,26 +331,48 @@ Model check
 The rules above were model-checked in Murphi (``make model``, outside CI) before the
 replay and receive units were written.
 One model covers the messages between two link ends over a channel that corrupts
-flits, and the other the replay pipeline cycle by cycle.
+flits, another the replay pipeline cycle by cycle, and a third the training
+and the loss of replay state.
 
-=================  ======================================  ===========  ========
-Run                Configuration                           States       Time
-=================  ======================================  ===========  ========
-``link_general``   2 bad flits A to B, 1 lost NAK, one     7,347,516    98 s
-                   retrain, timer, fabric credit varies
-``link_dr1``       one bad codeword, no timer, credit      8,004        < 1 s
-                   always there
-``link_stall``     no faults, timer, fabric credit held    3,144        < 1 s
-                   back without bound
-``pipeline``       all four header phases, one training,   1,207,311    48 s
-                   fabric delay 1 to 3 cycles
-=================  ======================================  ===========  ========
+====================  ========================================  ===========  ========
+Run                   Configuration                             States       Time
+====================  ========================================  ===========  ========
+``link_general``      2 bad flits A to B, 1 lost NAK, one       7,347,516    98 s
+                      retrain, timer, fabric credit varies
+``link_dr1``          one bad codeword, no timer, credit        8,004        < 1 s
+                      always there
+``link_stall``        no faults, timer, fabric credit held      3,144        < 1 s
+                      back without bound
+``pipeline``          all four header phases, one training,     1,207,311    48 s
+                      fabric delay 1 to 3 cycles
+``states_general``    two core resets, one corrupted            11,726,530   344 s
+                      codeword, one retrain, two flits A to B
+``states_both``       as ``states_general``, one flit each      20,005,307   552 s
+                      way
+====================  ========================================  ===========  ========
 
 The link model uses a window of 3 with sequence numbers modulo 12 (the
 plan's 64 of 256 scaled down), channels two flits deep, ``REPLAY.limit``
 = 1 and one flit of fabric receive credit.
 The pipeline model uses a window of 4 with sequence numbers modulo 8, and
 acknowledgement numbers of its own receiver modulo 4.
+The training model uses a window of 2 with sequence numbers modulo 4.
+Each end has its link state, receive data phase, kept and the record of a
+loss taken, with its sender and receiver; two ordered channels two
+codewords deep carry training codewords (locked, kept, data_next), flits
+with their headers, and the zeros of a core reset.
+Core resets strike either end at any time, a corrupted codeword is read as
+no training codeword or as a bad flit, and a search drops the codewords in
+flight.
+It checks that no flit is delivered twice between two core resets of its
+receiver, that flits arrive in order, that no flit taken after the last
+core reset or loss of state of its sender is lost, that a loss of state
+follows a partner reset, that an end with kept = 0 has *N* = *E* = 0, that
+every header lies in the window, and that both ends can always reach the
+data phase with every flit acknowledged.
+Its run ``states_search_at_reset`` drops the search hold-off after a core
+reset (section Link states) and fails: the reset end reads a data_next
+that the partner sent on its old stream, and a flit is lost.
 
 Rules of the plan that had to change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -469,6 +492,27 @@ as ``<run>.log``.
    * - idle slot while the fabric keeps up
      - fabric delay of 4 cycles (``plan_fabric_delay``)
      - See above.
+   * - ack or nak outside the window
+     - no search hold-off after a core reset (``plan_search_at_reset``)
+     - The partner, still aligned on the reset end's old stream, sends data_next with kept = 1; the reset end locks on it, sets kept = 1 and never shows kept = 0, and the partner's next header lies outside its empty window.
+   * - fresh end has sent or delivered a flit
+     - data_next without kept = 1 (``wait_kept``)
+     - An end with kept = 0 sends a data flit.
+   * - loss of state without a partner reset
+     - a loss taken at every kept = 0 (``loss_always``)
+     - A second kept = 0 read at start-up takes a second loss.
+   * - fresh end has sent or delivered a flit
+     - kept not set by entering the receive data phase (``kept_late``)
+     - An end delivers a flit while its kept is still 0.
+   * - both ends reach the data phase (liveness)
+     - kept not set by the partner's kept = 0 (``kept_fresh``)
+     - Two fresh ends each wait for the other's data_next.
+   * - loss of state without a partner reset
+     - flags taken from one lane (``one_lane``)
+     - One flipped kept bit clears the record of a loss taken, and the next kept = 0 takes a second loss.
+   * - flit taken after a reset lost
+     - *E* not restarted at a loss (``keep_e``)
+     - The partner restarts at 0 while this end still expects its old *E*, and drops the new flit 0 as behind *E*.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -477,8 +521,8 @@ The link model carries data in one direction only, from A to B, and B's
 headers ride on idle flits.
 Bad flits on the return path lose only a NAK: a lost header without a NAK
 is repeated by the next slot, so it is modelled as a delay.
-Loss of replay state (kept = 0) and the training itself are not modelled,
-and a retrain flushes both channels at once.
+Loss of replay state (kept = 0) and the training itself are left to the
+training model, and a retrain flushes both channels at once.
 The model has no time.
 The replay timer fires only when the link is quiet (both channels empty,
 the partner has no header to send, no replay runs), which stands for a
@@ -495,6 +539,14 @@ It has no rewind count, replay timer or limit, one SRAM stands for the
 eight, one training period is allowed, and payload data is not carried, so
 the data check rests on the SRAM addressing and the buffer's beat order.
 The header phase is fixed for a run, and all four phases are explored.
+
+The training model has no time, so it checks the hold-off's logic (the
+partner has read the reset before the search starts) and not its figure.
+Lanes, modules and the pick are one step that may start the read at any
+training codeword, and loss of lock, the replay limit, hold and fabric
+credit are left out.
+It allows at most two core resets, one corrupted codeword and one requested
+retrain, and two flits in one direction or one each way.
 
 Transmit slot schedule
 ======================
@@ -539,6 +591,8 @@ The fabric gives credit in flits (``fab_rx_credit``).
 The bridge delivers a flit only with credit for all of it at its first
 beat, and uses one credit a flit.
 A credit pulse counts in the cycle in which it is on the port.
+The delivery of a flit is decided in the cycle before its first beat, so a
+pulse counts for a flit whose first beat is at least one cycle later.
 To keep full rate the fabric must hold at least two flits of credit and
 return each within 4 cycles of the flit's last beat.
 
@@ -595,10 +649,16 @@ Bit 15 of words 1 to 3 is always zero, so only word 0 can match the marker.
 first slot after the release of the core reset and advances every slot.
 ``locked`` says that the sender's receive side has aligned every module and
 started reading.
-``kept`` says that the sender still holds its replay state, which is false
-from a core reset until the next data phase starts.
+``kept`` says that the sender's replay state is one that the partner has
+matched; it is 0 from a core reset until the rule of section Link states
+sets it.
 ``data_next`` says that the next slot from this sender is in the data phase.
 A disabled lane sends zeros.
+
+A partition takes a codeword as a training codeword only when every
+enabled lane shows the marker in word 0 and the same word 2, and it reports
+the flags of word 2 only from such a codeword, so a flag that one lane
+damaged is never read.
 
 Lane alignment
 --------------
@@ -612,6 +672,9 @@ partition sets a read offset for each SRAM and a word delay of 0 to 3 for
 each lane within it.
 The module is locked when every enabled lane is found and the lanes that
 share an SRAM lie within 3 words of each other.
+A search, started by the top, by a change of the lane enables or by the
+receive reset, uses only words written into the FIFOs after it started, so
+codewords that a stream wrote before it stopped are never aligned on.
 
 Module alignment
 ----------------
@@ -624,6 +687,9 @@ at that slot.
 The start waits a further 0 to 3 cycles so that decoded headers reach the
 top at the phase of the transmit slot schedule that the NAK-to-replay bound
 needs.
+When the four reported slots do not lie within 16 slots of each other, some
+partition has locked on an old stream, and the top starts the search of all
+four partitions again.
 From then on each partition reads one word a cycle at every lane, and every
 codeword it decodes belongs to the same slot in all four modules.
 
@@ -641,13 +707,29 @@ State           Behaviour
 ==============  ===========================================================
 
 The transmit side enters ``data_next`` when its own receive side is
-aligned and the partner's training words report locked = 1.
+aligned, the partner's training words report locked = 1 and its own kept is
+1.
 The receive side treats the slot after a training codeword with
 data_next = 1 as the first of the data phase.
+Until then, from the first training codeword after the read start on,
+every codeword that it reads must be a training codeword in all four
+modules; any other codeword means that the partner's stream was lost or
+damaged, and the link returns to ``train``.
+Codewords ahead of that first training codeword are passed over, because
+the oldest reported slot can be a flit that the partner sent before it fell
+back.
+So a damaged data_next codeword costs one training and loses nothing.
 ``fab_link_up`` is high while both sides are in the data phase.
 The link returns to ``train`` when a module loses lock, a lane is disabled,
 the rewind count passes the replay limit, a training codeword arrives in
 the data phase, or software writes ``CTRL.retrain``.
+In the data phase a module's codeword counts as training only when it also
+fails its decode or its CRC check, which each of the 2,048 training
+codewords does (1,779 are uncorrectable, and 269 decode with two byte
+errors and fail the CRC), so a flit whose payload looks like the marker is
+handled like any other.
+On a retrain that this end starts, its receive side stops handling the
+partner's slots in the cycle in which the link enters ``train``.
 The data phase needs all 64 lanes enabled and locked.
 With any lane disabled the link stays in ``train``, ``fab_link_up`` is low,
 and ``STATUS.lanes_disabled`` gives the cause.
@@ -656,20 +738,39 @@ A training codeword with locked = 0 that arrives while the transmit side
 is in ``data_next`` or ``data`` and the receive side is not yet in the data
 phase also returns the link to ``train``, since the partner has fallen back
 before its own data_next.
-A change of the lane enables while the link trains restarts the search and
-is not counted as a new entry to ``train``.
+A change of the lane enables while the link is in ``train`` restarts the
+search and is not counted as a new entry to ``train``.
 
 A partition that sees ``LOCK.loss_limit`` bad codewords in a row of the
 data phase declares loss of lock, and a good codeword or a training
 codeword ends the run.
 
 When the partner's training words say kept = 0, the partner has lost its
-replay state.
-This end then clears its replay buffer, restarts both its sequence numbers
-at zero and counts a loss of state.
-Flits that were not yet acknowledged are lost.
+replay state in a core reset.
+If the transmit side is in ``aligned``, this end takes the loss: it clears its replay buffer, restarts the sender's *A*, *N* and *R*
+and the receiver's *E* at zero, with the gap state ``open`` and no NAK
+request waiting, counts a loss of state and sets ``STATUS[10]``.
+It takes one partner reset once: further training words with kept = 0
+change nothing until it has read a training word with kept = 1.
+Flits that were not yet acknowledged when the loss is taken are lost.
+
+After a core reset the first search starts only ``REPLAY.timer`` cycles
+after the reset is released.
+``REPLAY.timer`` exceeds the round trip, so by then the partner has read
+this end's reset and fallen back, and, since a search uses only words
+written after it starts, nothing that the partner sent on this end's old
+stream is ever read.
+An end sets its own kept to 1 when its receive side enters the data phase,
+since the partner sent its data_next only after it had read kept = 0 and
+taken the loss, or when it reads kept = 0 from the partner, since both ends
+are then fresh.
+Because the transmit side enters ``data_next`` only with kept = 1, an end
+with kept = 0 has sent no flit and delivered none since its core reset, and
+the partner's restart at zero matches it.
 With kept = 1 on both sides the link resumes where it stopped: the sender
 rewinds to *A*, and the receiver still expects *E*.
+A flit is lost only across a core reset of either end, and delivered twice
+only across a core reset of the end that receives it.
 
 Clocks and modes
 ================
@@ -1065,7 +1166,7 @@ its own delay, so each of the 48 words now has a clock gate and is loaded
 only when the lane's delay is above the word's place, and always outside
 those states.
 The delays change only in the lock check, which lies outside them, and the
-search waits seven cycles after any restart before it reads the history,
+search waits fifteen cycles after any restart before it reads the history,
 by which time every word has been loaded again; so every word that any
 logic reads holds the value that release 1.1 would hold.
 These gates also take ``scan_en`` on their test pin.
@@ -1128,6 +1229,20 @@ equivalence proofs pair a register whose next state reads itself only by
 its name.
 The partition, its views and every other function are those of release
 1.2.
+
+Release 1.4 repairs faults of release 1.3 in which legal traffic was lost
+or stopped, and times ``scan_en`` in the shift mode.
+Release 1.3's patch is merged into the RTL, and the register of
+``hold_counters`` takes its own name.
+The repairs are the training rules of section Link states (flags only from
+agreeing lanes, kept and the loss of state, the search hold-off after a
+core reset, the lost-stream retrain and the search after a failed pick),
+training marks in the data phase taken only with a failed decode or CRC,
+a 16-bit receive credit count, an acknowledgement that reaches the window
+test of its own choice cycle, and an AXI slave that acts only on a
+handshake and once.
+Both levels are laid out again at the footprint of release 1.1, with the
+flow of release 1.2.
 
 Release 1.1 adds the counter ``CNT_BYTES_CORRECTED`` (Lulua-D2D interface,
 section Registers), which gives link margining the number of corrected

@@ -705,6 +705,9 @@ mismatch over a nonzero number of comparisons.
 limit, and ``make lockstep-cases`` applies each bad input under
 ``tests/cases/lockstep_*.patch`` to a copy of ``rtl/`` and must see the
 check fail.
+Both targets compare release 1.2 with release 1.1, and run at commit
+c0eea6e (release 1.2) or b2fe709 (release 1.3); release 1.4 changes the
+function and is not compared.
 
 The cases hold ``fab_rx_data`` in ``d2d_link_rx`` while ``fab_rx_valid``
 will be low, and ``lk_rx_ready_slot`` in ``fec_deskew`` while
@@ -746,6 +749,9 @@ Release 1.3
 
 Release 1.3 adds ``hold_counters`` and ``clear_counters`` to ``CTRL``
 (Lulua-D2D interface, section Registers).
+The targets named in this section (``make unit-ctrl``, ``make
+unit-ctrl-cases``, ``make lockstep-ctrl``) and the lockstep comparisons
+run at commit b2fe709, release 1.3.
 Its bench is the locked bench (``tb/`` with ``eco/tb.patch``) with
 ``eco/ctrl/tb.patch`` on top, which adds the run ``test=counters`` and
 changes no other run.
@@ -814,3 +820,155 @@ the comparison with release 1.1 does.
 All 12 runs passed with no mismatch and the same comparison counts as in
 the table above, and ``make lockstep-ctrl-cases`` saw both bad inputs
 fail it on release 1.3's copy.
+
+Release 1.4
+===========
+
+Release 1.4 repairs the receive, link and register faults of release 1.3
+and times ``scan_en`` in the shift mode (see the README, section Release
+1.4).
+Its bench is the locked bench with ``eco/ctrl/tb.patch`` and then
+``eco/link/tb.patch`` on top.
+The second patch makes the far end follow the repaired training rules of
+the plan (section Link states): it takes the flags of a training codeword
+only when every lane agrees, keeps kept = 0 until it reads the bridge's
+data_next or kept = 0, takes one loss for each bridge reset, enters
+data_next only with kept = 1, and holds off its first search after a core
+reset by its replay timer.
+It can also take a core reset of its own (zeros on every lane, then
+training from slot 0 with kept = 0), and its scoreboards then excuse only
+the flits that the rules allow to be lost.
+It locks at power-on only on codewords that say locked = 1, so that the
+bridge, which leaves reset later, reads its kept = 0 and counts the
+power-on loss as the locked runs expect.
+
+The run ``test=repairs`` holds one case for each fault, each from its own
+reset and each selectable alone with ``+case=``:
+
+======  ===========================================  ============================================
+Case    Input                                        Checks
+======  ===========================================  ============================================
+1       far-end flits whose module 1, 2, 3 and 1     every flit delivered, no NAK, retrain or
+        to 3 slices read 0xB38F in word 0 of every   link fall; a true training codeword in the
+        lane; then the far end trains in the data    data phase still drops the link within 100
+        phase                                        cycles and counts one retrain
+2       far-end core reset 14 to 56 cycles after     link up within 1,500 cycles by itself,
+        ``CTRL.retrain``, quiet 24 to 30 cycles,     ``CNT_STATE_LOSS`` + 1, ``STATUS[10]`` = 1,
+        module 1's markers spoilt in the far end's   nothing lost
+        last training codewords
+3a      the kept bit of lane 0 of module 0 flipped   no loss of state (``CNT_STATE_LOSS`` and
+        in one far-end training codeword, the 5th    ``STATUS[10]`` unchanged), every header in
+        to 14th after the retrain                    the far end's window, nothing lost
+3b      far-end core reset 0 to 60 cycles after      as case 2
+        ``CTRL.retrain``, quiet 24 to 48 cycles
+3c      both ends reset, the far end locks late,     no data_next with kept = 0, no kept = 0
+        ``CTRL.retrain`` 0 to 36 cycles after its    after a delivery, one retrain, nothing lost
+        data_next
+3d      bridge core reset 0 to 138 cycles after the  link up by itself, the far end takes
+        far end's first data flit, and 0 to 66       exactly one loss, ``CNT_STATE_LOSS`` and
+        cycles after the bridge's first locked       ``STATUS[10]`` stay 0, nothing that either
+        codeword with a 40-cycle channel             fabric gave after the reset lost or doubled
+3e      two far-end core resets, the second 4 to 68  one or two losses counted as the resets
+        cycles after the first one's quiet, or 0 to  require, ``STATUS[10]`` = 1, link up by
+        68 cycles after the far end's first data     itself, nothing lost or doubled
+        flit, also with a flipped kept bit
+4       the far end holds its acknowledgements       the new flit leaves in the slot chosen when
+        until N - A = 64, then acknowledges one      the acknowledgement is applied: as soon
+        flit, at two channel latencies               after it as a NAK's replay, at most 8 cycles
+5       256, 257 and 300 receive credit pulses from  exactly as many flits delivered
+        the 8th edge, then data at full rate
+6a      ``LOCK`` written, ``axi_rst_n`` falling 0    without a handshake ``LOCK`` unchanged and
+        to 3 cycles after the offer edge             no response; with one, old or new value
+6b      ``CTRL.retrain``, alone and with             without a handshake no retrain; with one,
+        ``clear_counters``, cut by an AXI reset,     ``CNT_RETRAIN`` up by at most 1 and at most
+        valids dropped or kept to the first edge     one link fall
+7       lanes 8 to 15 of every module 1, 2, 3, 5,    the link up within 250 cycles of each
+        6 and 7 words behind lanes 0 to 7            retrain (one search), nothing lost
+======  ===========================================  ============================================
+
+On release 1.3's RTL every case of the faults fails except 3b: with the
+repaired far end, which waits out its hold-off, release 1.3 no longer
+aligns on the far end's old stream in that input.
+Case 7 tests no fault of release 1.3; it answers a surviving mutant of the
+slot flywheel (below), with which each retrain took 263 to 851 cycles.
+On release 1.4's RTL the whole run passes in 162,768 cycles (watchdog
+180,000), 30,145 checks.
+Case 3e fails when it runs alone (``+test=repairs +case=3e``), on release
+1.4 as on release 1.3: at one offset the link drops 60 cycles after it came
+up, with CRC errors in five slots of all four modules and one retrain,
+and with no flit lost; the cause has not been traced.
+The case stays in the bench and this miss is listed in the README.
+
+Sign-off takes at most 12 runs, so release 1.4's design descriptions list
+``test=repairs`` in place of ``test=random`` of seed 8 (seed 9 was left
+out for release 1.3's ``test=counters``).
+``make bench-extra`` runs both seeds with the simulator on the RTL, in CI.
+
+The unit benches check what the ports cannot show:
+
+=====================  ==================================================  ============  ============
+Bench                  New checks                                          Release 1.3   Release 1.4
+=====================  ==================================================  ============  ============
+receive (``fec_rx``)   a flag flipped on the lowest and on the highest     272 failed    3,720 passed
+                       lane is not taken as training; a stream that stops
+                       and a new one at another slot phase: the partition
+                       locks only on the new one
+link (``d2d``)         a marker-like payload, training in the data phase,  12 failed     156 passed
+                       a codeword that is no training codeword after the
+                       read start, ready slots apart, 300 credits, kept
+                       at 1 in every data_next, the first search 512
+                       cycles after a core reset
+register (``csr``)     an AXI reset 1 or 2 core cycles after the offer     72 failed     6,197 passed
+                       edge, valids dropped or kept, for writes of
+                       ``LOCK``, ``CTRL`` and each counter, and a read
+decoder                the training mark taken with word 2; all 2,048      \-            20,192 passed
+                       training codewords (every slot and flag value)
+                       come out flagged: 1,779 uncorrectable and 269 with
+                       a CRC error, at every expected slot
+=====================  ==================================================  ============  ============
+
+The register bench now runs with the block's own clock and reset unit,
+whose phase pulse at an AXI reset stretches one AXI cycle.
+``make unit-cases`` applies each fault under ``tests/cases/unit_csr_*.patch``
+to a copy of the RTL and must see the register bench fail:
+
+=============================================  ===============
+Fault                                          Failed checks
+=============================================  ===============
+hold ignored                                   1,882
+``CNT_STATE_LOSS`` left out of clear-all       169
+increment in the cycle of clear-all dropped    486
+while not held
+hold not reset by ``core_rst_n``               11
+no saturation                                  272
+write strobe in every cycle of a write         406
+write without a handshake                      52
+=============================================  ===============
+
+The recorded mutant draw of release 1.4 catches 29 of 30 at the partition
+(15 of 20 in control logic).
+At the top the development run caught 25 of 30 (17 of 20), one short of
+the bar; case 7 was then added for survivor 0, and the sign-off run of
+commit 97bc22c caught 26 of 30 (17 of 20).
+The top's survivors of the development run are:
+
+==========  ===========================================================  ============================================
+Survivor    Mutant                                                       Why no port shows it
+==========  ===========================================================  ============================================
+0           module 3's reference lane taken with bit 3 at 1 when its     caught by case 7 of ``test=repairs``: the
+            slot flywheel is loaded                                      flywheel then takes a slot from the wrong
+                                                                         half of the module, and the pick searches
+                                                                         again
+10          bit 3 of a partial sum of syndrome S0 inverted in module 1   a constant added to each of the four words
+                                                                         of a codeword cancels in S0
+19          bit 5 of module 2's receive write pointer reset to 1         believed equivalent: every later read is
+                                                                         placed from the pointer, not from 0
+23          a deskew history clock gate's test pin at 1                  the gate only opens more often, and every
+                                                                         word read is loaded first
+29          module 2's ``held_peer_flags[1]`` at 0                       it reaches only that partition's
+                                                                         ``lk_rx_peer_flags``, which drive no load at
+                                                                         the top (``make unloaded-pins``)
+==========  ===========================================================  ============================================
+
+Of the four left, only survivor 29 is shown by a check; the others rest
+on reasoning.
