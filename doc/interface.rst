@@ -218,9 +218,11 @@ error.
 ``CNT_REWIND`` counts every rewind that resends at least one flit,
 including the one at the start of a data phase after a training that kept
 the replay state.
-``CNT_STATE_LOSS`` counts the trainings at which the partner's training
-words say kept = 0, as they do after a core reset of the partner, once for
-each such reset (the plan, section Link states).
+``CNT_STATE_LOSS`` counts the losses of the partner's replay state that
+this end takes (the plan, section Link states): partner resets between
+which it reads no training word with kept = 1 count once, and after a core
+reset of both ends an end whose kept = 0 the partner read first may count
+none.
 After a core reset of this end alone the partner still says kept = 1, so
 nothing is counted and ``STATUS[10]`` stays 0.
 Reserved bits read as zero and are not writable.
