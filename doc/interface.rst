@@ -215,9 +215,10 @@ like any other, so it counts as a CRC error too unless only its parity
 bytes were hit.
 A codeword whose correction fails the CRC counts as corrected and as a CRC
 error.
-``CNT_REWIND`` counts every rewind that resends at least one flit,
-including the one at the start of a data phase after a training that kept
-the replay state.
+``CNT_REWIND`` counts every rewind made while a sent flit is
+unacknowledged (*A* differs from *N*), including the one after a training
+that kept the replay state, which is counted when the transmit side enters
+``data_next``, even if the link retrains before any flit is sent again.
 ``CNT_STATE_LOSS`` counts the losses of the partner's replay state that
 this end takes (the plan, section Link states): partner resets between
 which it reads no training word with kept = 1 count once, and after a core

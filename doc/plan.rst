@@ -282,9 +282,10 @@ retrains instead of replaying.
 With the reset value of 8 the ninth counted rewind without progress
 retrains.
 
-After a training with kept = 1 on both sides, the sender rewinds to *A* at
-the first data slot (started by NAK = 0) without counting, and starts with
-a hold view of 0 and a cleared timer and rewind count.
+After a training with kept = 1 on both sides, the sender rewinds to *A*
+when the transmit side enters ``data_next`` (started by NAK = 0) without
+counting, and starts with a hold view of 0 and a cleared timer and rewind
+count.
 
 Acknowledgement fields (nak, hold and ack_seq) are written into the header
 of every data and idle flit after the replay buffer, from the receiver's
