@@ -29,7 +29,9 @@ endef
 
 # steps run side by side, as many at once as STEP_JOBS, each after the steps
 # that it needs; every step is tried, its output is printed whole when it
-# ends, and the count of those that passed and failed ends the output
+# ends, and the count of those that passed and failed ends the output. A
+# failed step that stands as a miss in signoff/pending, under the step's name,
+# is printed with that row; it still counts as failed
 STEP_LOGS = $(BUILD)/steps
 STEP_JOBS ?= 4
 
@@ -51,6 +53,8 @@ for step in $(1); do \
     passed=$$((passed + 1)); \
   else \
     failed=$$((failed + 1)); echo "FAIL $$step"; \
+    awk -v step=$$step '$$1 == step { sub(/^[^ ]+ +/, ""); print "  listed miss in signoff/pending: " $$0 }' \
+      signoff/pending; \
   fi; \
 done; \
 echo "steps took $$(( $$(date +%s) - start )) s"; \

@@ -95,7 +95,7 @@ check-cases:
 	@mkdir -p $(CHECKS_BUILD)
 	@status=0; \
 	$(foreach case,$(CHECK_CASES), \
-	  echo "== $(case)"; \
+	  echo "== bad input $(case): its check must find the fault"; \
 	  $(call case_command,$(case)) \
 	    --build $(CHECKS_BUILD) --case $(case) $(call case_options,$(case)) > $(CHECKS_BUILD)/$(basename $(notdir $(case))).log 2>&1; \
 	  result=$$?; \
@@ -129,6 +129,7 @@ define lockstep_cases
 @passed=0; failed=0; \
 for case in $(LOCKSTEP_CASES); do \
   name=$$(basename $$case .patch); work=$(3)/cases/$$name; \
+  echo "== bad input $$case: the comparison must find the fault"; \
   rm -rf $$work; mkdir -p $$work; cp -r $(2) $$work/; \
   if ! patch -s -d $$work -p1 < $$case; then \
     echo "FAIL $$case: does not apply to $(2)"; failed=$$((failed + 1)); continue; \
@@ -176,7 +177,7 @@ power-breakdown-cases:
 	@status=0; \
 	$(foreach case,$(POWER_CASES), \
 	  log=$(POWER_BUILD)/$(basename $(notdir $(case))).log; \
-	  echo "== $(case)"; \
+	  echo "== bad input $(case): its check must find the fault"; \
 	  $(POWER_BREAKDOWN) --case $(case) --out $(POWER_BUILD)/$(basename $(notdir $(case))).rst > $$log 2>&1; \
 	  result=$$?; \
 	  if [ $$result -ne 0 ] && grep -q '$(strip $(call power_case_sign,$(case)))' $$log; then \
@@ -215,7 +216,7 @@ spare-map-cases:
 	  for table in $$tables; do \
 	    name=$$(basename $$case .def); [ $$table = $(SPARE_MAP_NO_ECO) ] && name=$${name}_no_eco; \
 	    log=$(CHECKS_BUILD)/$$name.log; \
-	    echo "== $$case$$([ $$table = none ] || echo " with $$table")"; \
+	    echo "== bad input $$case$$([ $$table = none ] || echo " with $$table"): the map must find the fault"; \
 	    $(SPARE_MAP) --def $$case $$([ $$table = none ] || echo --patch $$table) --out $(CHECKS_BUILD)/$$name.tsv \
 	      > $$log 2>&1; \
 	    result=$$?; \

@@ -53,7 +53,7 @@ handoff-cases:
 	@status=0; \
 	$(foreach case,$(PORT_TIMING_CASES), \
 	  log=$(HANDOFF_CHECK)/$(basename $(notdir $(case))).log; \
-	  echo "== $(case)"; \
+	  echo "== bad input $(case): its check must find the fault"; \
 	  $(PORT_TIMING) --liberty $(TOP_VIEWS)/lulua_d2d.typical.lib --ports $(TOP_VIEWS)/lulua_d2d.typical.ports \
 	    --case $(case) > $$log 2>&1; \
 	  result=$$?; \
@@ -66,7 +66,7 @@ handoff-cases:
 	  fi;) \
 	$(foreach case,$(READBACK_CASES), \
 	  log=$(HANDOFF_CHECK)/$(basename $(notdir $(case))).log; \
-	  echo "== $(case)"; \
+	  echo "== bad input $(case): its check must find the fault"; \
 	  $(call layout,scripts/handoff_readback.tcl,$$log,HANDOFF=$(HANDOFF) CASE=$(case)) > /dev/null; \
 	  if grep -q '^FAIL' $$log && grep -q '^[0-9]* passed, [1-9][0-9]* failed' $$log; then \
 	    grep '^FAIL' $$log; \

@@ -99,7 +99,7 @@ layout-check-cases:
 	@status=0; \
 	$(foreach case,$(LAYOUT_CASES), \
 	  log=$(LAYOUT_CHECKS_BUILD)/$(basename $(notdir $(case))).log; \
-	  echo "== $(case)"; \
+	  echo "== bad input $(case): its check must find the fault"; \
 	  $(call layout_case_command,$(case)) --case $(case) > $$log 2>&1; \
 	  result=$$?; \
 	  if [ $$result -eq $(call layout_case_exit,$(case)) ] && grep -q '$(strip $(call layout_case_sign,$(case)))' $$log; then \
