@@ -138,3 +138,80 @@ Not checked
   its views stage writes no port report.
 * The chip's real bump plan and TSV cells were not placed, and no chip
   route was tried over or around the bridges.
+
+Model comparison of release 1.4
+===============================
+
+``make handoff-folder`` in a checkout of commit 4800a77 with an empty build
+folder laid both levels out again and wrote the views of the final layout
+(run D25's flow); ``make port-timing`` then gave D25's figures to the
+hundredth of a picosecond:
+
+=======  =======  =========================================  ======
+Corner   Figures  Largest difference                         Faults
+=======  =======  =========================================  ======
+slow     8,244    +6.60 ps (``s_axi_wvalid`` hold)           10
+typical  8,244    +5.42 ps (``s_axi_awvalid`` hold)          10
+fast     8,244    +3.96 ps (``s_axi_wvalid`` hold)           8
+=======  =======  =========================================  ======
+
+Every difference is positive: the models ask for more setup or hold than
+the bridge does.
+The faults are setup at ``s_axi_araddr[0]``, ``[1]``, ``[4]``, ``[5]`` and
+``[6]``, ``s_axi_arvalid``, ``s_axi_awvalid`` and ``s_axi_wvalid`` (the
+last two not at the fast corner), and hold at ``s_axi_awvalid`` and
+``s_axi_wvalid``.
+The tolerance of 2.0 ps stays, so ``make handoff-check`` fails and the
+miss stands in ``signoff/pending`` under ``handoff-check``.
+
+Causes
+------
+
+Probe sessions at the slow corner read D25's final database, the views'
+constraints and their extraction, as the views stage does; they were
+copies of the views stage with the change named, and are not in the tree:
+
+* Setup. The model writer times each input with every other input at the
+  top of its slew axis (319.9 ps).
+  With the other inputs at 319.9 ps and the input itself at 0 ps, the
+  bridge's own setup figures come within 0.3 ps of the model's:
+  ``s_axi_arvalid`` 94.83 ps (model 94.83 ps, own figure with the others
+  at 0 ps 88.61 ps), ``s_axi_araddr[0]`` -34.30 ps (-34.30 ps, -38.66 ps)
+  and ``s_axi_wvalid`` 394.02 ps (393.73 ps, 390.20 ps).
+* Hold. The slew of the other inputs does not move the hold figures
+  (``s_axi_wvalid`` 200.14 ps with the others at 319.9 ps, 200.17 ps at
+  0 ps).
+  The hold path of ``s_axi_wvalid`` and ``s_axi_awvalid`` ends at
+  ``u_csr.access[1]`` through an OAI22 gate whose rising output the router
+  times faster when gate inputs switch together, its default in every
+  stage: 18.03 ps on that arc, against 25.95 ps with the inputs timed one
+  by one.
+  With the setting on, the model's hold of ``s_axi_wvalid`` is 206.77 ps
+  against the bridge's 200.17 ps; with it off in the same session, model
+  and bridge agree to the hundredth at every corner (``s_axi_wvalid``
+  194.25 ps, ``s_axi_awvalid`` 200.40 ps at the slow corner).
+  So the model writer and the router's own path timing apply the setting
+  differently; where they differ was not traced further.
+
+Attempts
+--------
+
+Each was run in the views stage alone, on D25's final database:
+
+1. A maximum transition of 40 ps on every input but the clocks, in the
+   session that writes the model: the model's slew axis stays at 0 to
+   319.9 ps and its arcs do not change (seen before on D20).
+2. The driving cell of the functional constraints kept on every input but
+   the clocks: the model's arcs are the same to the last digit, since the
+   model writer sets the slew of each input itself.
+3. The router's timing of gate inputs that switch together turned off for
+   the whole views session: every hold arc then agrees, but setup still
+   differs by up to +6.23 ps at the slow corner (8 faults), +4.15 ps at
+   typical and +3.83 ps at fast (``s_axi_arvalid``), and the models would
+   give ``s_axi_wvalid`` 5.92 ps less hold than the bridge as the flow
+   times it. Not taken.
+
+The setup part comes from how the model writer characterizes an input,
+which none of these settings reaches, and the hold part from a difference
+between the model writer and the router's own timing.
+A chip timed with these models keeps the margin that they add.
