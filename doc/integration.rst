@@ -840,12 +840,15 @@ under ``build/handoff_1.0/``.
 ``make handoff-check`` compares each corner's model of the bridge with the
 bridge's own timing of its ports (within 2.0 ps) and reads the views back.
 The models characterize each input with the others at the top of their
-slew axis, so where inputs meet in logic they ask for more setup or hold
-than the bridge needs: 2.73 ps at ``s_axi_awaddr[5]`` to ``[8]`` on run
-D20, 1.18 ps on D24, and on D25 up to 6.60 ps at ``s_axi_wvalid`` and
-``s_axi_awvalid`` (hold) and ``s_axi_araddr`` and ``s_axi_arvalid``
-(setup), which fails the check; the models are the stricter in every
-case, so a chip timed with them keeps margin.
+slew axis, so where inputs meet in logic they ask for more setup than the
+bridge needs: 2.73 ps at ``s_axi_awaddr[5]`` to ``[8]`` on run D20,
+1.18 ps on D24, and on D25 up to 6.22 ps at ``s_axi_araddr`` and
+``s_axi_arvalid``.
+On D25 they also ask for up to 6.60 ps more hold at ``s_axi_wvalid`` and
+``s_axi_awvalid`` than the bridge, since the model writer times gate
+inputs that switch together otherwise than the router's own timing does.
+Both fail the check, and the miss stands open; the models are the
+stricter in every case, so a chip timed with them keeps that margin.
 The read-back takes the abstracts into a chip floorplan with two bridges,
 the GDS into KLayout, and each timing model, netlist and set of parasitics
 into OpenSTA.
