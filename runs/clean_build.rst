@@ -9,6 +9,8 @@ each level with the release bars (which compare the figures with
 ``runs/signoff.csv``), the project's own checks, the hand-off views and
 their read-back, and every own check on its bad inputs.
 C2 is the build of release 1.0.
+C7 ran ``make signoff`` without ``RELEASE=1``, so without the release
+bars.
 
 Build C1, commit f496479
 ========================
@@ -430,3 +432,54 @@ configuration ``lulua_d2d_ctrl`` (release 1.3), with 0 cells added,
 removed, resized or moved, the bridge at 329.68 mW (goal at most 331 mW)
 and every own step of both releases passing; its figures equal the
 development run of commit 319c5cb, which recorded them.
+
+Build C7, commit 338f170 (release 1.4, without the release bars)
+================================================================
+
+``make signoff`` in a fresh clone of commit 338f170 with an empty build
+folder took 2 hours 29 minutes (8,936 s) and ended with 25 steps passed
+and one failed, ``handoff-check``, which the step summary printed with
+its row in ``signoff/pending``.
+The run had the session's HOME and environment, not empty ones, and no
+``RELEASE=1``; the clone did not stand beside the locked files, so
+sign-off's ``lock`` check had nothing to compare (not applicable).
+A dry run of ``.ci/run`` ran beside it for its first 44 minutes.
+
+=================================  ======  =======  =============================================
+Step                               Result  Time     Figures
+=================================  ======  =======  =============================================
+views-fec, final-top               pass    281 s,   both levels synthesized and laid out to GDS
+                                           540 s
+signoff-level-lulua_fec            pass    1603 s   ``SIGNOFF PASS``, 27 passed; 56.10 mW,
+                                                    setup +55.5 ps, hold +4.5 ps
+signoff-level-lulua_d2d            pass    6105 s   ``SIGNOFF PASS``, 28 passed, goals 6 of 6;
+                                                    bridge 326.03 mW, setup +41.0 ps, hold
+                                                    +7.1 ps
+handoff                            pass    108 s
+handoff-check                      fail    226 s    models against own port timing: up to
+                                                    +6.60 ps (``s_axi_wvalid`` hold, slow),
+                                                    +5.42 ps (typical), +3.96 ps (fast),
+                                                    against 2.0 ps; the other 21 read-back
+                                                    checks passed
+flat-timing, clock-report          pass    599 s,   flat setup +29.7 ps (SS), hold +8.8 ps
+                                           297 s    (FF); partition clock-pin spread 7.3 ps
+ir-tsv-only                        pass    945 s    55.63% (VDD) with the TSV field alone,
+                                                    1.35% with the bumps and the field
+area-checks, size-report,          pass    12 to
+scan-shift-final,                          73 s
+footprint-check, unloaded-pins,
+power-breakdown
+check-cases, layout-check-cases,   pass    1 to     every own check on its bad inputs
+handoff-cases, unit-cases,                 798 s
+spare-map-cases,
+power-breakdown-cases,
+unloaded-pins-cases
+reset-xcheck, reset-random, unit,  pass    1 to
+bench-sources                              444 s
+=================================  ======  =======  =============================================
+
+The synthesized netlists and final DEF files of both levels equal, byte
+for byte, those that ``make handoff-folder`` built at commit 4800a77 in the
+development checkout on the same machine.
+Every sign-off figure of both levels equals its record in
+``runs/signoff.csv`` to the five significant digits that the run prints.
